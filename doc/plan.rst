@@ -1,0 +1,799 @@
+Crossbill-TWE plan
+==================
+
+Crossbill-TWE is the tree walk engine of the N-body accelerator. It walks a
+hashed oct-tree for groups of target bodies and streams the cells that each
+group interacts with to four force pipelines. Eight identical walk slices
+(``twe_slice``) do the walking, and each keeps a cache of the cells its walks
+have touched. When a slice misses, it asks the top (``twe_top``) for the cell.
+The top hands out walks, merges the slices' misses into requests to the tree
+memory, broadcasts each returned cell to the slices that asked for it, and
+collects the slices' records onto four lanes. The design is in ASAP7 and runs
+at 850 MHz (1.176 ns) at the slow corner. The slice is hardened once and placed
+eight times.
+
+What is seen at the top's ports and registers, including the record layouts,
+the exact opening test and the outcome of each collision, is given in the
+interface specification (``doc/interface.rst``). This page explains how the
+design gets there and why it is sized the way it is.
+
+Walks and number formats
+------------------------
+
+A cell is named by its octant path from the root with a leading 1. A cell at
+level L has 3L + 1 bits, and level 14 is the deepest, which gives 43-bit keys.
+No key is 0, so we use a zero key word to mark an empty table slot.
+
+A walk tests its start key (normally the root) and goes depth first from
+there. A leaf becomes a kind 1 record, a cell that passes the opening test a
+kind 0 record, and any other cell is opened. Its children named in the child
+mask are then tested in octant order. The walk keeps one stack level per open
+cell, so a walk from the root needs at most 15 of its 16 levels.
+
+Coordinates, radii and masses are u0.32. The opening distance s_L of level L
+is the cell size over theta, so s_0 = 1/theta is above 1 and s_L is held as
+u2.30. The test forms s_L + r with 32 fraction bits, and that sum needs 35 bits
+with three integer bits, because s_L reaches 4 - 2^-30 and r almost 1. A sum of
+2.0 or more always opens the cell. That is exact, because the squared distance
+within the unit cube is below 3 and the square of such a sum is at least 4. A
+smaller sum fits 33 bits,
+and its 66-bit square is compared with the 66-bit sum of the three squared
+33-bit differences. No step rounds, so the reference model and the RTL agree
+bit for bit.
+
+The stack level is the only record that stays inside the slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Record
+     - Bits
+     - Fields
+   * - Stack level
+     - 64
+     - [42:0] key, [50:43] child mask, [58:51] children done, [63:59] zero
+
+The slice's fill, miss and interaction ports carry the cell, key and
+interaction records of the top's ports unchanged.
+
+Walk slice
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Unit
+     - Function
+     - Storage
+   * - Walk scheduler
+     - Holds CONTEXTS walk contexts (group, top stack level, state, parked
+       key). Picks one ready context a cycle, round-robin, and issues its next
+       child.
+     - Key stack in one ``fakeregfile_128x64`` (word = context x 16 + level).
+       Each context's top level also in flops.
+   * - Child key and hash
+     - Forms the child key and its bank and home slot.
+     -
+   * - Cell cache
+     - Four banks with linear probing inside the bank, at most 8 probes.
+       A probe reads the key word and the body at one address.
+     - Per bank one ``fakeram_256x64`` (key words) and one
+       ``fakeram_256x128`` (bodies)
+   * - Opening test
+     - Hit queue, then differences, squares, sums and compare.
+     - Hit queue of five entries
+   * - Parked-walk match
+     - Compares each fill's key with every parked context, wakes the matches
+       and inserts the fill into its bank.
+     - Fill FIFO, fill buffer of one cell
+   * - Interaction queue
+     - Keeps records and end records in order towards the slice output.
+     - FIFO
+
+CONTEXTS is a package constant, planned at 8 and allowed from 4 to 8. It is
+not a parameter, because neither the hardened block nor the testbench may
+override one. It may not go below the count at which the workload run still
+reaches 4 tests per cycle (see `Throughput`_).
+
+The slice has these ports, all on core_clk and registered on both sides. No
+ready signal crosses the slice boundary. Each link is credit controlled, and
+the sender's credit counter resets to the receiver's FIFO depth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 6 64
+
+   * - Port
+     - Dir
+     - Bits
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, synchronized and pipelined by the top
+   * - ``walk_valid``, ``walk_data``
+     - in
+     - 1, 192
+     - a walk, sent only against a free-context credit
+   * - ``walk_done``
+     - out
+     - 1
+     - pulse when a context is freed (its end record has entered the
+       interaction queue), returns one dispatch credit
+   * - ``fill_valid``, ``fill_data``
+     - in
+     - 1, 192
+     - a returned cell for this slice (broadcast valid and this slice's mask
+       bit)
+   * - ``fill_credit``
+     - out
+     - 1
+     - pulse when an entry of the fill FIFO (FILL_FIFO_DEPTH = 8) is freed
+   * - ``miss_valid``, ``miss_key``
+     - out
+     - 1, 43
+     - a cell request, sent only while the slice holds a credit
+   * - ``miss_credit``
+     - in
+     - 1
+     - pulse when the top's miss FIFO for this slice (MISS_FIFO_DEPTH = 4)
+       frees an entry
+   * - ``interaction_valid``, ``interaction_data``
+     - out
+     - 1, 160
+     - one record, sent only against a credit
+   * - ``interaction_credit``
+     - in
+     - 1
+     - pulse when the column station's FIFO for this slice
+       (INTERACTION_FIFO_DEPTH = 8) frees an entry
+   * - ``config_valid``, ``config_addr``, ``config_data``
+     - in
+     - 1, 4, 32
+     - one configuration write. Addresses 0 to 14 set s_L, and 15 is the
+       flush command (data ignored).
+   * - ``status_ready``
+     - out
+     - 1
+     - low from reset and from a flush command until the sweep of all 1,024
+       key slots has ended
+   * - ``status_idle``
+     - out
+     - 1
+     - high when every context is idle and the miss link, fill FIFO, fill
+       buffer and insertions are idle
+   * - ``scan_en``
+     - in
+     - 1
+     - scan enable and test enable of the clock gates
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - scan chains, stitched in the layout (``scan_out`` is tied low in RTL)
+
+The memories are instances ``u_bank_0`` to ``u_bank_3`` (``twe_cache_bank``),
+each holding ``u_key_ram`` and ``u_body_ram``, and the key stack ``u_stack``
+inside the scheduler. Each wrapper names its macro ``u_macro``.
+
+Bank pipeline
+~~~~~~~~~~~~~
+
+Each bank is a three-stage ring. In the address stage the bank address
+register takes an address, in the memory stage both SRAMs read, and in the
+decide stage the registered key word is compared with the probe's key. The
+probe then hits, finds an empty slot (a miss) or continues at the next slot.
+We work out the next slot and the probe count in the memory stage, so the
+decide stage only compares and selects. The decide loop (key-word register,
+43-bit compare, three-way choice, bank address register) is the one-cycle
+path that the requirements fix, and we estimate it at about 0.5 ns.
+
+The bank address register takes, in this order of priority, a continuing probe,
+an insertion and a new issue. A new issue that loses its bank is cancelled,
+and its context stays ready and is picked again later. We let insertion go
+ahead of new issues so that the fill buffer drains even while the scheduler is
+busy.
+
+The hash folds the key into 10 bits by XOR of its 10-bit slices, bits [1:0]
+pick the bank and [9:2] the home slot. The eight children of a cell differ in
+their low three bits, so they spread over all four banks.
+
+Per-context loop
+~~~~~~~~~~~~~~~~
+
+Each context has one cell in flight. A first-probe hit takes 7 cycles from
+issue to issue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Step
+   * - 0
+     - the scheduler picks a context, forms the child key and hash and loads
+       the bank address register
+   * - 1
+     - the SRAMs sample the address
+   * - 2
+     - the SRAM data lands in the key-word and body registers
+   * - 3
+     - decide, and the three differences from the body register, into the hit
+       queue
+   * - 4
+     - squares
+   * - 5
+     - sums
+   * - 6
+     - compare, and the context's top level is updated at the end of the cycle
+   * - 7
+     - the context issues again
+
+A continuing probe adds 3 cycles. While a level's last child is in flight the
+parent level is read from the key stack, so a pop costs no cycle. With 8
+contexts, 7 keep the issue slot full on first-probe hits and the eighth covers
+a second probe or a pop.
+
+Hazards and their rules
+-----------------------
+
+Hit queue and credits
+~~~~~~~~~~~~~~~~~~~~~
+
+Up to four banks and the wake path can each deliver a result in one cycle,
+while the test pipeline takes one a cycle. The hit queue has five entries, any
+of which can take a result from any source, and it drains oldest first (lowest
+bank first among results of one cycle, wake last). The scheduler holds two
+credit counts and issues only when both allow it:
+
+* Hit-queue credits, five at reset. One is taken at each issue or wake and
+  returned when the cell leaves the hit queue or its probe misses.
+* Interaction credits, one per entry of the interaction queue. One is taken at
+  each issue or wake and returned when the cell is opened, when its context
+  parks, or when its record leaves the queue. A cell whose result can end the
+  walk takes a second credit for the end record, which is returned at once if
+  the walk goes on.
+
+Because results can't be refused once the SRAM has been read, this is the only
+way that a stalled lane stops the slice without losing a result.
+
+Insertion
+~~~~~~~~~
+
+A fill is inserted into its key's bank through the same ring, at the first
+empty or matching slot within 8 probes. When all 8 slots hold other keys, the
+slot given by a 3-bit round-robin count of the bank is overwritten, and the
+count advances. Entries are removed only by a sweep, so no lookup chain is ever
+cut and each key sits within 8 slots of its home. Eight probes without a match
+are therefore a true miss. The table rules are given in full in the interface
+specification (``doc/interface.rst``), because collision cases are built from
+them.
+
+Fill buffer and waking
+~~~~~~~~~~~~~~~~~~~~~~
+
+A fill moves from the fill FIFO into the fill buffer, which returns a fill
+credit. The buffer's key is compared with every parked context and the result
+is registered. Each matching context then takes its test from the buffer's
+body, one a cycle, ahead of new issues. The buffer is freed once the insertion
+has been written and all matches have taken their tests, so a woken walk never
+needs the table to still hold its cell. An absent fill wakes its matches with
+a kind 3 end record instead of a test and is not inserted. While a sweep runs,
+a fill that arrives is dropped and its credit returned.
+
+Park and re-request
+~~~~~~~~~~~~~~~~~~~
+
+A child whose probe ends without a match parks its walk on that key, and the
+context raises a request. The request is sent from the context's key register,
+round-robin over the contexts with a request waiting, so a busy miss link never
+stalls a bank. Each park raises a request of its own, even when another context
+or slice already waits for the key. A park can come just after the broadcast
+that would have woken it, and only its request is sure to bring another
+response. A context that parks in the same cycle as the compare of a fill with
+its key is not matched by that fill. A context woken before its request was
+sent drops the request. The coalescer merges the duplicates.
+
+Coalescer entries
+~~~~~~~~~~~~~~~~~
+
+An entry holds a key, a slice mask and a state (to send, sent). A request
+that matches a live entry ORs its slice bit into the mask, and otherwise takes
+a free entry. A response matches only entries in state sent. The matching
+entry's mask goes with the fill onto the broadcast, and the entry is freed in
+the same cycle. A request compared in that cycle does not see the freed entry
+and takes a new one. Entries freed in a cycle can be taken from the next.
+
+Flush
+~~~~~
+
+A flush is written through the register port. Dispatch stops taking walks at
+once. The flush is carried out only when every context is idle, the
+coalescer, its input FIFOs and the broadcast path are empty, and every slice
+reports its miss link, fill FIFO, fill buffer and insertions idle. The top then
+sends the flush command on the configuration bus, and each slice repeats its
+reset sweep. Without these conditions a fill for a duplicate request could
+still be on the broadcast when the sweep starts and be inserted after it, and
+the next tree would hit the stale cell.
+
+Absent cells and malformed keys
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A response with bit 52 set says that the tree has no such cell. It is matched
+and broadcast like any other, never inserted, and every walk parked on it ends
+with a kind 3 record. Without it a child mask that names a missing cell would
+park its walk for good and leak a coalescer entry. A start key whose leading 1
+is not at bit 3L, and a non-leaf at level 14, also end the walk with a kind 3
+record. The context checks the start key when it takes the walk, and the
+level-14 check is made on the cell record before the opening test.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function and pipeline
+   * - Port registers
+     - Each west and east port is registered at the edge. ``walk`` and
+       ``resp`` go into small input FIFOs, ``req`` and the lanes come from
+       output FIFOs sized to the round trip of their credits.
+   * - Walk dispatch
+     - Sends each walk to the slice with the most free contexts, round-robin
+       among equals, over the walk bus. Keeps one credit count per slice,
+       which ``walk_done`` returns.
+   * - Miss coalescer
+     - 16 entries. Takes one slice request a cycle, round-robin over the eight
+       miss FIFOs, and merges or allocates. Entries to send go out on ``req``
+       in allocation order. A response is matched in the cycle after it enters
+       the west register, and a response that matches nothing is dropped and
+       counted.
+   * - Fill broadcast
+     - One 192-bit bus with an 8-bit slice mask along the spine. A fill leaves
+       only when each slice in its mask holds a fill credit.
+   * - Interaction collector
+     - One merge station per column in the spine takes the lower and upper
+       slices' records round-robin into lane c. The four lanes run east to the
+       output FIFOs.
+   * - Register port
+     - Port side on cfg_clk at the west edge, registers in the core domain,
+       and the configuration bus to the slices.
+   * - Reset distribution
+     - Synchronizes both resets and pipelines the core reset to the slices.
+
+All spine links use credits. Stations are plain registers, each receiver has
+a FIFO sized to its round trip, and no ready signal crosses a station
+combinationally. We place about one station for every 350 um of wire.
+
+All records of a walk come from one slice and one merge station, so they keep
+their order on the lane and the end record comes last. Merging at the columns
+halves the interaction wires along the spine. In the sustained workload the
+lanes carry almost all of the spine's traffic, and weighting wires by traffic
+as in "Performance and Temperature Aware Floorplanning Optimization for 2D and
+3D Microarchitectures" (section 3.2, Intermodule Communication) points the
+same way, since it keeps the collector's long wires as few as possible.
+
+Register port
+~~~~~~~~~~~~~
+
+The request crosses into the core domain through a two-flop synchronizer, while
+the address, write flag and data are held steady by the four-phase protocol.
+The acknowledge and read data come back the same way. The held buses are not
+cut in timing but bounded by a maximum delay of one core_clk period. The core
+side forwards a write to ``OPENING_L`` on the configuration bus, which has a
+fixed latency and no back-pressure, and raises its acknowledge only after that
+latency has passed. After a cfg reset the port side keeps its request low and
+ignores the acknowledge until the synchronized acknowledge has been low for two
+cfg_clk cycles after the reset is released. That way an acknowledge left over
+from the core side can't complete the next access.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 16 22 24
+
+   * - Clock
+     - func
+     - shift
+     - Uncertainty (setup, hold)
+     - Entry
+   * - core_clk
+     - 1.176 ns
+     - 10 ns
+     - 25 ps, 8 ps
+     - south edge, middle channel
+   * - cfg_clk
+     - 5.0 ns, asynchronous
+     - 10 ns
+     - 25 ps, 8 ps
+     - west edge
+
+Setup is checked at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF. The
+SRAM views are typical only, so their instances carry a 10% derate and any
+figure that rests on them is an estimate. In func mode ``scan_en`` and
+``test_mode`` are 0, and in shift mode both are 1.
+
+Both resets assert asynchronously and are synchronized in the top, cfg_rst_n
+at the west edge and core_rst_n at the clock entry. The synchronizers are the
+only flops with an asynchronous reset. All other flops reset synchronously,
+because ASAP7 scan flops have no reset pin. The slices get the core reset as a
+pipelined synchronous signal, and the top's end of each slice link is reset
+from the same pipeline stage as the slice. No link carries anything until all
+sweeps have ended, so the few cycles of skew between slices do no harm.
+
+A core reset alone drops all walks, empties the coalescer, clears the tables
+by the sweep and returns the registers to their reset values. The slice ports
+behave as below, and the top's ports as given in the interface specification
+(``doc/interface.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Slice port
+     - During and after a core reset
+   * - ``walk_done``, ``fill_credit``, ``miss_valid``, ``interaction_valid``
+     - low until the slice gets work after the sweep
+   * - ``status_ready``
+     - low until the sweep ends, 256 cycles after ``rst_n`` rises plus the
+       pipeline
+   * - ``status_idle``
+     - high once the reset has reached the slice, since all contexts are idle
+   * - all inputs
+     - ignored while ``rst_n`` is low. Credits on both sides return to their
+       reset values.
+
+A cfg reset alone touches only the port side of the register port, and the
+slices and the core_clk ports of the top carry on.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+All flops except the reset synchronizers are on a scan chain, and no chain
+mixes clocks. Each slice has four chains. The top joins chain i of the lower
+and upper slices of column c into top chain 4c + i, so chains 0 to 15 run
+through the slices. Chains 16 to 19 hold the top's core_clk flops and chain 20
+its cfg_clk flops, which makes 21 in all. In shift mode ``test_mode`` holds the
+reset synchronizers released so that scan controls every flop.
+
+Clock gates are the ``twe_clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R``,
+with ``scan_en`` as test enable. The gated groups are the contexts, the bank
+data registers, the test pipeline stages, the FIFOs and the stations. The
+local synchronous reset is ORed into each gate's enable, because a gated
+group that is idle during reset would otherwise keep its state, and from
+power-up it would stay unknown.
+
+OpenSTA passes no edge through a gate whose test enable is held at 1. So the
+flow's shift constraints leave ``scan_en`` free, which lets the flow repair hold
+on all shift paths, and only the sign-off modes hold it by case analysis. For
+the same reason sign-off's shift mode times no flop behind a gate. Our
+slice and flat timing scripts therefore add a shift session with ``scan_en``
+free at SS and FF on the final parasitics, and fail on any scan flop that has
+no clock.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Region (west to east)
+     - Width
+   * - West region (port registers, register port, coalescer, dispatch)
+     - 60 um
+   * - Four slice columns
+     - 4 x 148 um
+   * - Three channels between the columns
+     - 3 x 12 um
+   * - East region (lane output FIFOs and registers)
+     - 24 um
+   * - Die
+     - 712 um
+
+The slices sit in two rows of 120 um with a 50 um spine between them, so the
+die is 712 by 290 um (2.46 to 1). The lower row is placed R0 and the upper row
+MX, which puts the ports of each slice on its spine edge. Slice s is in column
+s / 2 and row s mod 2 (0 lower), and its instance is ``u_slice_s``. core_clk
+enters in the middle channel of the south edge, between columns 1 and 2.
+
+Slice
+~~~~~
+
+The SRAMs are ``fakeram_256x64`` (16.72 by 42.0 um), ``fakeram_256x128``
+(16.72 by 84.0 um) and ``fakeregfile_128x64`` (8.36 by 33.6 um), with their
+pins on one long edge. A slice holds 8,708 um^2 of SRAM. With the spine edge at
+the top (R0), the eight cache SRAMs stand in a band along the far edge in six
+columns: B0, B1, K0 over K1, K2 over K3, B2, B3, where B is a body SRAM and K a
+key SRAM. The columns are paired back to back so that each of the three gaps is
+faced by two pin edges. B0 and B1 face the west gap, the two key columns face
+the central gap, which holds all four decide loops, and B2 and B3 face the east
+gap. Six columns take 100.3 um of the 148 um, which leaves about 15 um per
+gap, and the band is about 148 by 86 um.
+
+The scheduler, the key stack SRAM and the port registers fill the 34 um strip
+along the spine edge. We put the test pipeline at the middle of the strip
+above the central gap, and the fill buffer and body data registers in the body
+gaps, so that no region is placed above about 60%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Slice area
+     - um^2
+     - Share
+   * - Outline 148 x 120
+     - 17,760
+     -
+   * - SRAM (4 + 4 + 1 macros)
+     - 8,708
+     -
+   * - Core outside the SRAMs
+     - 9,052
+     - 100%
+   * - Cells at the estimate (about 24,000)
+     - about 3,900
+     - 43%
+   * - Strip, 148 x 34 less the key stack
+     - about 4,750
+     - holds 2,850 at 60%
+   * - Three gaps, about 15 x 84 each
+     - about 3,780
+     - holds 2,270 at 60%
+
+The first floorplan is 148 by 120 um, at about 43%. The outline is fixed at
+RTL freeze from 52% utilization, which counts standard cells and taps over the
+core area outside the SRAMs, placed with scan and with the SRAM hold buffers.
+The core area outside the SRAMs is then the cell area over 0.52, and the
+outline keeps its 148 um width and takes the height that this gives. For
+example, 4,700 um^2 of cells at freeze gives 9,040 um^2, which is still 148 by
+120. The die is then derived again as 60 + 4w + 36 + 24 by 2h + 50 and kept
+near 2.5 to 1.
+
+Spine
+~~~~~
+
+The busiest cut of the spine is between columns 2 and 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Link across the cut
+     - Wires
+   * - Three lanes (160 data, valid, credit)
+     - 486
+   * - Fill broadcast (192 data, 8 mask, valid, 2 credits)
+     - 203
+   * - Walk bus (192 data, valid, 3 slice select)
+     - 196
+   * - Miss links of column 3 (2 x (43 key, valid, credit))
+     - 90
+   * - Configuration bus (4 address, 32 data, valid)
+     - 37
+   * - Walk done, status and reset of column 3
+     - about 10
+   * - Total
+     - about 1,020
+
+The horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch) give 1,040 and
+780 tracks in 50 um, about 1,820 together, so the busiest cut uses about 56%
+of them.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Source (typical corner, estimate)
+     - Per slice
+     - Total
+   * - 4 x ``fakeram_256x64`` at 4 mW
+     - 16 mW
+     - 128 mW
+   * - 4 x ``fakeram_256x128`` at 7 mW
+     - 28 mW
+     - 224 mW
+   * - 1 x ``fakeregfile_128x64`` at 3 mW
+     - 3 mW
+     - 24 mW
+   * - SRAM
+     - 47 mW
+     - 376 mW
+   * - Clock
+     -
+     - about 75 mW
+   * - Logic
+     -
+     - about 100 mW
+   * - Total
+     -
+     - about 550 mW
+
+Over the 0.206 mm^2 die this is about 2.7 W/mm^2, and the SRAMs alone are
+1.8 W/mm^2. Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry
+only power, and M7 carries the straps that join them to the slices' M6 supply
+pins. Static IR drop is held within 3% per rail, shared as 0.5% inside a slice
+and 2.5% in the top grid, because the two drops add. Most of the drop is in
+the top grid at this density, so we give it the larger share. The top is fed
+at the bump sites of the chip's array, taken as 50 um apart for each rail,
+which gives about 80 sites per rail over the die and about 10 mA each at
+0.7 V. Each bump goes to sign-off as several source points on the M9 straps
+under its pad, and the M8 and M9 straps under the bumps are sized for it.
+
+Budgets
+-------
+
+Timing
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Path at SS, 1.176 ns
+     - Estimate
+   * - Decide loop (key-word register, 43-bit compare, choice, address
+       register)
+     - about 0.5 ns
+   * - SRAM read, address register to data register (218 ps access, 10%
+       derate)
+     - about 0.45 ns
+   * - West input to first register (530 ps outside, 25 ps uncertainty)
+     - 0.6 ns left
+   * - East output register to port (420 ps outside, 25 ps uncertainty)
+     - 0.7 ns left
+   * - One spine hop of 350 um with repeaters
+     - about 0.5 ns
+
+The slice's port budgets are written once and met by each instance in both
+orientations. Each slice port is registered just inside the spine edge, and
+the top's station for it sits in the spine within about 250 um. We give the
+outside 0.6 ns of input and output delay, which leaves the slice about 0.55 ns
+for a path that crosses only the strip.
+
+Latencies
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Returned cell, to the farthest slice (column 3)
+     - Cycle
+   * - ``resp_data`` in the west input register
+     - 0
+   * - coalescer key match registered
+     - 1
+   * - broadcast register (fill and mask)
+     - 2
+   * - mid-die station, about 300 um east
+     - 3
+   * - slice fill input register, about 260 um further
+     - 4
+   * - parked-key compare registered
+     - 5
+   * - context ready (wake)
+     - 6, limit 8
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Interaction, from the westmost slice
+     - Cycle
+   * - slice output register
+     - 0
+   * - column merge station
+     - 1
+   * - mid-die station, about 220 um east
+     - 2
+   * - east output register, about 340 um further
+     - 3, limit 6
+
+Throughput
+~~~~~~~~~~
+
+The lanes carry at most 4 records a cycle. If a fraction f of the tests makes
+a record, the tests are bounded by 4/f, which is about 5 a cycle for the
+workload's trees (f about 0.8). To reach the target of 4 tests a cycle, each
+slice must make 0.5.
+
+A slice issues at most one cell a cycle, and each context has one cell in
+flight for the 7-cycle loop, plus 3 cycles for each further probe. At 1.5
+probes a hit the loop averages 8.5 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - CONTEXTS
+     - Tests per cycle per slice
+     - Summed over 8 slices
+   * - 8
+     - about 0.94
+     - about 7.5 (the lanes bind at 5)
+   * - 5
+     - about 0.59
+     - about 4.7
+   * - 4
+     - about 0.47
+     - about 3.8
+
+So the lanes bind at 8 contexts, and at least 5 are needed. The workload run
+decides the final count.
+
+Area
+~~~~
+
+A slice is about 24,000 cells (about 6,500 flops, four 32-bit squarers, the
+compares and the FIFOs), about 3,900 um^2 beside 8,708 um^2 of SRAM. The top
+is about 18,000 cells, mostly station and FIFO flops, in the 64,400 um^2 of
+the die outside the slices. That is about 210,000 cells and 72 SRAMs as
+placed. Synthesis uses RVT and LVT, and SLVT is left to timing repair, within
+35% of the cells.
+
+Verification
+------------
+
+The reference model and the generated cases come before the RTL. The testbench
+is written from the interface specification (``doc/interface.rst``) and checks
+all records against the model. Its runs are workload, cold, contention,
+backpressure, resets, flush, absent, registers and theta. The workload run
+gives one walk to each slice with every opening distance at its maximum, so
+that each slice caches the whole tree, and then writes the real distances and
+measures. It fails on any ``req_valid`` during the measured walks and prints
+``FIGURE tests_per_kcycle N``, which is 1000 times the model's test count over
+the cycles from the first measured walk taken to the last end record out.
+
+The project's scripts cover what the sign-off command does not measure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Script
+     - Check
+   * - scan_shift
+     - a pattern shifted through each of the 21 chains
+   * - x_after_reset
+     - four-state simulation from power-up, no control output unknown after
+       reset
+   * - flat_timing
+     - setup and hold across both levels, with the shift session above
+   * - slvt_share
+     - SLVT at most 35% of cells
+   * - utilization
+     - slice utilization against the 52% outline
+   * - wake_latency, interaction_latency
+     - the two latencies above against 8 and 6 cycles
+   * - port_skew
+     - skew and insertion delay of the port registers across the levels
+   * - ir_split
+     - slice and top static IR drop together within 3%
+
+A short check in CI, floorplan_check, holds the placed design to the
+floorplan and scan rules (utilization per region, keep-outs, pin sides, macro
+orientation, chains and routing layers).
+
+Model-checked protocol
+----------------------
+
+The miss, fill and wake protocol (coalescer entries, broadcast, parked-walk
+match, re-request, absent responses and flush) is model-checked in Murphi
+before its RTL is written. The smallest size at which requests collide is two
+slices with two contexts each, two keys and a two-entry coalescer. The models
+have not yet been run, and their results, what they leave out, what had to be
+decided and each counterexample will be recorded here.
