@@ -1,0 +1,106 @@
+# Layout flow through placement, for the slice and the top
+
+BUILD ?= build
+LAYOUT := $(BUILD)/layout
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+
+SLICE_NETLIST ?= $(BUILD)/synth/twe_slice/twe_slice.v
+SLICE_FLOW_SDC ?= constraints/twe_slice_flow.sdc
+SLICE_FUNC_SDC ?= constraints/twe_slice_func.sdc
+TOP_NETLIST ?= $(BUILD)/synth/twe_top/twe_top.v
+TOP_FLOW_SDC ?= constraints/twe_top_flow.sdc
+TOP_FUNC_SDC ?= constraints/twe_top_func.sdc
+
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+SCAN_SCRIPTS := scripts/scan_swap.tcl scripts/scan_stitch.tcl
+STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow SCRIPTS_DIR=scripts
+
+.PHONY: place-slice place-top floorplan-check floorplan-check-slice floorplan-check-top FORCE
+.DELETE_ON_ERROR:
+
+# A stage reruns only when the content of its inputs or settings changes.
+# $(1) level, $(2) stage, $(3) script, $(4) input files, $(5) settings
+define layout_stage
+$(LAYOUT)/$(1)/$(2).inputs: $(4) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(4) | cut -d' ' -f1; echo '$(5)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(LAYOUT)/$(1)/$(2).odb: $(LAYOUT)/$(1)/$(2).inputs
+	$(STAGE_ENV) STAGE_DIR=$(LAYOUT)/$(1) $(5) $(PNR_RUN) -log $(LAYOUT)/$(1)/$(2).log $(3)
+endef
+
+SLICE_OUTLINE ?=
+SLICE_SETTINGS := NETLIST=$(SLICE_NETLIST) FLOW_SDC=$(SLICE_FLOW_SDC) FUNC_SDC=$(SLICE_FUNC_SDC) \
+  OUTLINE="$(SLICE_OUTLINE)"
+SLICE_COMMON := $(FLOW_LIB) flow/twe_slice/setup.tcl $(PNR_HOOK_FILES) $(SLICE_FLOW_SDC)
+SLICE_DIR := $(LAYOUT)/twe_slice
+
+$(eval $(call layout_stage,twe_slice,1_floorplan,flow/twe_slice/floorplan.tcl,\
+  $(SLICE_COMMON) $(SLICE_NETLIST) flow/twe_slice/floorplan.tcl flow/twe_slice/pdn.tcl,$(SLICE_SETTINGS)))
+$(eval $(call layout_stage,twe_slice,2_scan,flow/twe_slice/scan.tcl,\
+  $(SLICE_COMMON) $(SLICE_DIR)/1_floorplan.odb flow/twe_slice/scan.tcl $(SCAN_SCRIPTS),$(SLICE_SETTINGS)))
+$(eval $(call layout_stage,twe_slice,3_place,flow/twe_slice/place.tcl,\
+  $(SLICE_COMMON) $(SLICE_DIR)/2_scan.odb flow/twe_slice/place.tcl $(SLICE_FUNC_SDC),$(SLICE_SETTINGS)))
+
+# Timing at placement under the functional constraints
+$(SLICE_DIR)/3_place.func.rpt: $(SLICE_DIR)/3_place.odb $(SLICE_FUNC_SDC) flow/lib/report_func.tcl
+	$(STAGE_ENV) STAGE_DIR=$(SLICE_DIR) $(SLICE_SETTINGS) DESIGN=twe_slice $(PNR_RUN) -log $(SLICE_DIR)/3_place.func.log flow/lib/report_func.tcl
+
+# Slice views for the top: one session per corner, from constraints without driving cells
+SLICE_VIEWS_SDC := $(SLICE_DIR)/views/$(notdir $(SLICE_FUNC_SDC))
+$(SLICE_VIEWS_SDC): $(wildcard $(dir $(SLICE_FUNC_SDC))twe_slice_*.sdc)
+	@mkdir -p $(@D)
+	for file in $^; do grep -v '^[[:space:]]*set_driving_cell' $$file > $(@D)/$$(basename $$file); done
+
+$(SLICE_DIR)/twe_slice_%.lib: $(SLICE_DIR)/3_place.odb $(SLICE_VIEWS_SDC) flow/twe_slice/abstract.tcl
+	$(STAGE_ENV) STAGE_DIR=$(SLICE_DIR) CORNER=$* VIEWS_SDC=$(SLICE_VIEWS_SDC) $(PNR_RUN) \
+	  -log $(SLICE_DIR)/abstract_$*.log flow/twe_slice/abstract.tcl
+
+$(SLICE_DIR)/twe_slice.lef: $(SLICE_DIR)/twe_slice_SS.lib ;
+
+# Each stage writes its DEF beside its database
+$(LAYOUT)/%.def: $(LAYOUT)/%.odb ;
+$(SLICE_DIR)/3_place.v: $(SLICE_DIR)/3_place.odb ;
+
+# Pictures, drawn from the DEF by OpenROAD
+$(LAYOUT)/%.png: $(LAYOUT)/%.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ EXTRA_LEFS="$(PICTURE_LEFS)" DENSITY_MAP=$(PICTURE_DENSITY) \
+	  $(OPENROAD) -no_splash -no_init -exit scripts/layout_picture.tcl > $@.log 2>&1 || { cat $@.log; exit 1; }
+
+place-slice: $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/3_place.func.rpt $(SLICE_DIR)/1_floorplan.png $(SLICE_DIR)/3_place.png
+
+TOP_SETTINGS := NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_FLOW_SDC) FUNC_SDC=$(TOP_FUNC_SDC) \
+  SLICE_VIEWS=$(SLICE_DIR)
+TOP_VIEWS := $(SLICE_DIR)/twe_slice.lef $(SLICE_DIR)/twe_slice_SS.lib $(SLICE_DIR)/twe_slice_FF.lib
+TOP_COMMON := $(FLOW_LIB) flow/twe_top/setup.tcl $(PNR_HOOK_FILES) $(TOP_FLOW_SDC) $(TOP_VIEWS)
+TOP_DIR := $(LAYOUT)/twe_top
+PICTURE_DENSITY ?= 0
+$(TOP_DIR)/%.png: PICTURE_LEFS = $(abspath $(SLICE_DIR)/twe_slice.lef)
+$(TOP_DIR)/%.png: PICTURE_DENSITY = 1
+$(TOP_DIR)/1_floorplan.png $(TOP_DIR)/3_place.png: $(SLICE_DIR)/twe_slice.lef
+
+$(eval $(call layout_stage,twe_top,1_floorplan,flow/twe_top/floorplan.tcl,\
+  $(TOP_COMMON) $(TOP_NETLIST) flow/twe_top/floorplan.tcl flow/twe_top/pdn.tcl,$(TOP_SETTINGS)))
+$(eval $(call layout_stage,twe_top,2_scan,flow/twe_top/scan.tcl,\
+  $(TOP_COMMON) $(TOP_DIR)/1_floorplan.odb flow/twe_top/scan.tcl $(SCAN_SCRIPTS),$(TOP_SETTINGS)))
+$(eval $(call layout_stage,twe_top,3_place,flow/twe_top/place.tcl,\
+  $(TOP_COMMON) $(TOP_DIR)/2_scan.odb flow/twe_top/place.tcl $(TOP_FUNC_SDC),$(TOP_SETTINGS)))
+
+$(TOP_DIR)/3_place.func.rpt: $(TOP_DIR)/3_place.odb $(TOP_FUNC_SDC) flow/lib/report_func.tcl
+	$(STAGE_ENV) STAGE_DIR=$(TOP_DIR) $(TOP_SETTINGS) DESIGN=twe_top $(PNR_RUN) -log $(TOP_DIR)/3_place.func.log flow/lib/report_func.tcl
+
+place-top: $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.func.rpt $(TOP_DIR)/1_floorplan.png $(TOP_DIR)/3_place.png
+
+# Floorplan and scan targets, held against the placed designs
+floorplan-check: floorplan-check-slice floorplan-check-top
+
+floorplan-check-slice: $(SLICE_DIR)/3_place.def
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow LEVEL=twe_slice DEF=$< OUTLINE="$(SLICE_OUTLINE)" \
+	  $(OPENROAD) -no_splash -no_init -exit scripts/check_floorplan.tcl
+
+floorplan-check-top: $(TOP_DIR)/3_place.def $(SLICE_DIR)/twe_slice.lef
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow LEVEL=twe_top DEF=$< SLICE_VIEWS=$(SLICE_DIR) \
+	  $(OPENROAD) -no_splash -no_init -exit scripts/check_floorplan.tcl

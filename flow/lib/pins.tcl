@@ -1,0 +1,116 @@
+# Ordered pin rows along one die edge
+
+# Ports in the order of the given prefixes; inside a prefix, by first appearance and bit
+proc ports_by_prefix {prefixes} {
+  set block [ord::get_db_block]
+  set ordered {}
+  foreach prefix $prefixes {
+    set bases {}
+    set bits [dict create]
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[string match "$prefix*" $name] && [lsearch -exact $ordered $name] < 0} {
+        if {![regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
+          set base $name
+          set bit -1
+        }
+        if {[lsearch -exact $bases $base] < 0} {
+          lappend bases $base
+        }
+        dict lappend bits $base [list $bit $name]
+      }
+    }
+    foreach base $bases {
+      foreach entry [lsort -integer -index 0 [dict get $bits $base]] {
+        lappend ordered [lindex $entry 1]
+      }
+    }
+  }
+  return $ordered
+}
+
+# Track positions of a layer along an edge that no supply wire of that layer covers
+proc free_pin_tracks {layer_name from to pitch} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set layer [$tech findLayer $layer_name]
+  set units [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid $layer]
+  if {[$layer getDirection] eq "VERTICAL"} {
+    set tracks [$grid getGridX]
+  } else {
+    set tracks [$grid getGridY]
+  }
+  set blocked {}
+  set keep_clear [expr {[$layer getSpacing] + [$layer getWidth]}]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne $layer} {
+          continue
+        }
+        if {[$layer getDirection] eq "VERTICAL"} {
+          lappend blocked [list [expr {[$box xMin] - $keep_clear}] [expr {[$box xMax] + $keep_clear}]]
+        } else {
+          lappend blocked [list [expr {[$box yMin] - $keep_clear}] [expr {[$box yMax] + $keep_clear}]]
+        }
+      }
+    }
+  }
+  set step [expr {round($pitch * $units)}]
+  set low [expr {round($from * $units)}]
+  set high [expr {round($to * $units)}]
+  set free {}
+  set last -1000000000
+  foreach track $tracks {
+    if {$track < $low || $track > $high || $track - $last < $step} {
+      continue
+    }
+    set clear 1
+    foreach span $blocked {
+      if {$track >= [lindex $span 0] && $track <= [lindex $span 1]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend free $track
+      set last $track
+    }
+  }
+  return $free
+}
+
+# Puts the ports in order on free tracks of one edge: from one end of a span, centred, or spread over it
+proc place_pin_row {edge layer_name from to pitch ports {align start}} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set tracks [free_pin_tracks $layer_name $from $to $pitch]
+  set count [llength $ports]
+  if {$count > [llength $tracks]} {
+    error "$count pins do not fit on $layer_name between $from and $to ([llength $tracks] free tracks)"
+  }
+  set free [llength $tracks]
+  set position 0
+  foreach port $ports {
+    switch $align {
+      start { set index $position }
+      end { set index [expr {$free - $count + $position}] }
+      centre { set index [expr {($free - $count) / 2 + $position}] }
+      spread { set index [expr {$position * $free / $count}] }
+    }
+    set track [expr {double([lindex $tracks $index]) / $units}]
+    switch $edge {
+      top { set location [list $track [expr {double([$die yMax]) / $units}]] }
+      bottom { set location [list $track [expr {double([$die yMin]) / $units}]] }
+      left { set location [list [expr {double([$die xMin]) / $units}] $track] }
+      right { set location [list [expr {double([$die xMax]) / $units}] $track] }
+    }
+    place_pin -pin_name $port -layer $layer_name -location $location -force_to_die_boundary
+    incr position
+  }
+}

@@ -1,0 +1,73 @@
+# Slice floorplan: outline, SRAM band, taps, grid and pins
+
+source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(FLOW_DIR)/lib/pins.tcl
+source $::env(FLOW_DIR)/twe_slice/setup.tcl
+
+read_kit SS $macro_lefs $macro_libs
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(FLOW_SDC)
+source $kit/setRC.tcl
+run_hook after_load
+
+# Outline
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+source $kit/openRoad/make_tracks.tcl
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set core [[ord::get_db_block] getCoreArea]
+set core_left [expr {double([$core xMin]) / $units}]
+set core_bottom [expr {double([$core yMin]) / $units}]
+set core_right [expr {double([$core xMax]) / $units}]
+set core_top [expr {double([$core yMax]) / $units}]
+
+# SRAM band along the far edge
+set body_width 16.72
+set key_height 42.0
+# The central gap holds the four decide loops, so it gets a larger share
+set band_free [expr {$core_right - $core_left - 6 * $body_width}]
+set centre_gap [expr {0.36 * $band_free}]
+set body_gap [expr {0.32 * $band_free}]
+
+set x_b0 $core_left
+set x_b1 [expr {$x_b0 + $body_width + $body_gap}]
+set x_k01 [expr {$x_b1 + $body_width}]
+set x_k23 [expr {$x_k01 + $body_width + $centre_gap}]
+set x_b2 [expr {$x_k23 + $body_width}]
+set x_b3 [expr {$x_b2 + $body_width + $body_gap}]
+set y_low $core_bottom
+set y_high [expr {$core_bottom + $key_height}]
+
+foreach {bank kind column row orientation} $band {
+  set master [expr {$kind eq "body" ? "fakeram_256x128" : "fakeram_256x64"}]
+  set inst [one_instance $master "*u_bank_${bank}*u_${kind}_ram*u_macro"]
+  place_macro -macro_name [$inst getName] -location [list [set x_$column] [set y_$row]] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+# Key stack in the west end of the spine strip, pins facing the scheduler.
+# place_macro rounds up to the 48 nm pin grid, so we ask one step lower to stay inside the core.
+set stack [one_instance fakeregfile_128x64 "*u_scheduler*u_stack*u_macro"]
+set stack_height 33.6
+place_macro -macro_name [$stack getName] -location [list $core_left [expr {$core_top - $stack_height - 0.048}]] -orientation $stack_orientation
+$stack setPlacementStatus FIRM
+
+# Keep-outs and taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+source $::env(FLOW_DIR)/twe_slice/pdn.tcl
+
+# Ports on the spine edge, grouped by interface, clock and reset in the middle
+set middle [expr {$die_width / 2.0}]
+set west_ports [ports_by_prefix $west_pin_groups]
+set east_ports [ports_by_prefix $east_pin_groups]
+set stack_east [expr {$core_left + 8.36 + $macro_halo}]
+place_pin_row top $pin_layer $stack_east [expr {$middle - 0.5}] $pin_pitch $west_ports spread
+place_pin_row top $pin_layer [expr {$middle - 0.5}] [expr {$middle + 0.5}] $pin_pitch $middle_pins centre
+place_pin_row top $pin_layer [expr {$middle + 0.5}] $core_right $pin_pitch $east_ports spread
+
+save_stage 1_floorplan
+report_stage 1_floorplan

@@ -1,0 +1,59 @@
+# Walk slice settings
+
+set design twe_slice
+set macro_names {fakeram_256x64 fakeram_256x128 fakeregfile_128x64}
+set macro_lefs {}
+set macro_libs {}
+foreach name $macro_names {
+  lappend macro_lefs $kit/lef/$name.lef
+  lappend macro_libs $kit/lib/NLDM/$name.lib
+}
+
+# Floorplan. The plan's first outline of 148 x 120 um held the estimate of 3,900 um2 of
+# cells. The first synthesized slice has about 8,100 um2 after the scan swap, which fills
+# that outline past 100%, so we scale it at the same aspect to about 52%. The outline
+# is fixed at RTL freeze from 52% utilization.
+set die_width 176.0
+set die_height 143.0
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
+  lassign $::env(OUTLINE) die_width die_height
+}
+set core_margin_x 0.216
+set core_margin_y 0.54
+set macro_halo 1.0
+
+# SRAM band: bank, RAM, column, row and orientation of each macro
+# Columns B0 B1 K0/K1 K2/K3 B2 B3 stand in pairs back to back. Each pair's pin edges
+# face one gap: MY turns the pins, which all lie on the left edge, to the east.
+set band {
+  0 body b0 low MY
+  1 body b1 low R0
+  2 body b2 low MY
+  3 body b3 low R0
+  0 key k01 high MY
+  1 key k01 low MY
+  2 key k23 high R0
+  3 key k23 low R0
+}
+set stack_orientation MY
+set tap_distance 25
+set tap_master TAPCELL_ASAP7_75t_R
+
+# Layers and pins. Signals leave M1 to the cells' own pins and rails.
+set routing_layers M2-M6
+set clock_layers M4-M6
+set pin_layer M5
+set pin_pitch 0.096
+set supply_pin_layer M6
+set west_pin_groups {scan_en scan_in walk_ miss_ config_ status_}
+set middle_pins {core_clk rst_n}
+set east_pin_groups {interaction_ fill_ scan_out}
+
+# Placement
+set place_density 0.55
+set region_density_limit 0.60
+set utilization_max 0.60
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Scan
+set scan_chains 4

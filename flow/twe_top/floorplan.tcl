@@ -1,0 +1,69 @@
+# Top floorplan: outline from the slice, eight slices about the spine, taps, grid and pins
+
+source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(FLOW_DIR)/lib/pins.tcl
+source $::env(FLOW_DIR)/twe_top/setup.tcl
+
+read_kit SS $macro_lefs $macro_libs
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(FLOW_SDC)
+source $kit/setRC.tcl
+run_hook after_load
+
+# Outline
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set slice_master [[ord::get_db] findMaster twe_slice]
+set slice_width [expr {double([$slice_master getWidth]) / $units}]
+set slice_height [expr {double([$slice_master getHeight]) / $units}]
+# Rows and sites round the core down, and place_macro rounds slices up to the pin grid,
+# so the core gets a row and a site to spare (the spine and the east region take them)
+set row_height 0.27
+set site_width 0.054
+set layout_width [expr {$west_region + $columns * $slice_width + ($columns - 1) * $channel + $east_region}]
+set layout_height [expr {2 * $slice_height + $spine}]
+set layout_width [expr {(ceil($layout_width / $site_width) + 1) * $site_width}]
+set layout_height [expr {(ceil($layout_height / $row_height) + 1) * $row_height}]
+set die_width [expr {$layout_width + 2 * $core_margin}]
+set die_height [expr {$layout_height + 2 * $core_margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $kit/openRoad/make_tracks.tcl
+puts [format "outline %.3f x %.3f um from slices of %.3f x %.3f um" $die_width $die_height $slice_width $slice_height]
+
+# Slices. place_macro rounds up to the 48 nm pin grid, so the column pitch is rounded
+# down to it to keep every channel within its width.
+set pin_grid 0.048
+set column_pitch [expr {floor(($slice_width + $channel) / $pin_grid) * $pin_grid}]
+set first_column [expr {ceil(($core_margin + $west_region) / $pin_grid) * $pin_grid}]
+for {set slice 0} {$slice < 2 * $columns} {incr slice} {
+  set column [expr {$slice / 2}]
+  set row [expr {$slice % 2}]
+  set x [expr {$first_column + $column * $column_pitch}]
+  set y [expr {$core_margin + $row * ($slice_height + $spine)}]
+  set inst [one_instance twe_slice "u_slice_$slice"]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [lindex $row_orientations $row]
+  $inst setPlacementStatus FIRM
+}
+
+# Keep-outs and taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+source $::env(FLOW_DIR)/twe_top/pdn.tcl
+
+# Ports: tree memory and register port west, lanes east, clocks, resets and scan in the middle channel
+set channel_left [expr {$core_margin + $west_region + 2 * $slice_width + $channel}]
+set channel_right [expr {$channel_left + $channel}]
+set spine_centre [expr {$core_margin + $slice_height + $spine / 2.0}]
+place_pin_row left $west_pin_layer [expr {$spine_centre - $west_pin_band / 2}] [expr {$spine_centre + $west_pin_band / 2}] \
+  $pin_pitch [ports_by_prefix $west_pin_groups] spread
+place_pin_row right $east_pin_layer [expr {$spine_centre - $east_pin_band / 2}] [expr {$spine_centre + $east_pin_band / 2}] \
+  $pin_pitch [ports_by_prefix $east_pin_groups] spread
+place_pin_row bottom $south_pin_layer $channel_left $channel_right $pin_pitch [ports_by_prefix $south_pin_groups] centre
+place_pin_row top $north_pin_layer $channel_left $channel_right $pin_pitch [ports_by_prefix $north_pin_groups] centre
+
+save_stage 1_floorplan
+report_stage 1_floorplan

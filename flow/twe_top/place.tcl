@@ -1,0 +1,21 @@
+# Top placement: timing-driven at the slow corner against the slices' views, repair, legalise
+
+source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(FLOW_DIR)/twe_top/setup.tcl
+
+load_stage 2_scan $::env(FLOW_SDC)
+set_dont_use $dont_use
+set_routing_layers -signal $routing_layers -clock $clock_layers
+
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+write_verilog -remove_cells [list $tap_master] $stage_dir/3_place.v
+save_stage 3_place
+report_stage 3_place
