@@ -1,0 +1,13 @@
+# Subsystem top, for placement and repair: functional clocks, scan_en and test_mode free
+
+create_clock -name core_clk -period 1176 [get_ports core_clk]
+create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
+
+# scan_en and test_mode are left free here, unlike the sign-off modes, so that
+# shift paths and the gated registers are timed and get hold repair
+source [file join [file dirname [info script]] twe_top_common.sdc]
+
+# scan_en and test_mode only change while the clocks run at the shift period,
+# so their setup gets eight core periods; hold stays on the launch edge
+set_multicycle_path -setup 8 -from [get_ports {scan_en test_mode}]
+set_multicycle_path -hold 7 -from [get_ports {scan_en test_mode}]
