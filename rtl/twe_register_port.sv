@@ -91,12 +91,15 @@ module twe_register_port (
     end
   end
 
-  // Read data is stable in the core domain while its acknowledge is high
+  // Read data is stable in the core domain while its acknowledge is high, and
+  // the port shows zero whenever it is not acknowledging a read
   always_ff @(posedge cfg_clock) begin
     if (!cfg_reset_n) begin
       reg_rdata <= '0;
-    end else if (state == PORT_REQUEST && acknowledge_sync) begin
+    end else if (state == PORT_REQUEST && acknowledge_sync && !core_write) begin
       reg_rdata <= core_read_data;
+    end else if (state == PORT_ACKED && !request_in) begin
+      reg_rdata <= '0;
     end
   end
 

@@ -125,7 +125,7 @@ module twe_top
     .clock(core_clk),
     .reset_n(west_reset_n),
     .scan_en(scan_en),
-    .accept(started),
+    .accept(walk_enable),
     .in_valid(walk_valid),
     .in_ready(walk_ready),
     .in_data(walk_data),
