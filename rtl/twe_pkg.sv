@@ -2,7 +2,7 @@
 package twe_pkg;
 
   // Sizing
-  localparam int CONTEXTS = 8;
+  localparam int CONTEXTS = 4;
   localparam int SLICES = 8;
   localparam int LANES = 4;
   localparam int BANKS = 4;
@@ -22,8 +22,8 @@ package twe_pkg;
 
   // Spine link receiver depths, which are also the senders' initial credits
   localparam int MISS_FIFO_DEPTH = 4;
-  localparam int FILL_FIFO_DEPTH = 8;
-  localparam int INTERACTION_FIFO_DEPTH = 8;
+  localparam int FILL_FIFO_DEPTH = 4;
+  localparam int INTERACTION_FIFO_DEPTH = 4;
 
   // Scan chains
   localparam int SLICE_CHAINS = 4;
