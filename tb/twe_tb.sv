@@ -1,0 +1,1207 @@
+`timescale 1ns/1ps
+// Top-level testbench of twe_top
+module twe_tb;
+  import twe_pkg::*;
+
+  localparam logic [11:0] CONTROL = 12'h000;
+  localparam logic [11:0] STATUS = 12'h001;
+  localparam logic [11:0] CONTEXTS_REGISTER = 12'h002;
+  localparam logic [11:0] ERRORS = 12'h003;
+  localparam logic [11:0] DROPPED = 12'h004;
+  localparam logic [11:0] OPENING = 12'h010;
+  localparam logic [11:0] MISSES = 12'h020;
+  localparam logic [11:0] INTERACTIONS = 12'h028;
+
+  localparam longint unsigned WATCHDOG_CYCLES = 600000;
+  localparam longint unsigned STALL_CYCLES = 20000;
+  localparam int ACK_CYCLES = 32;
+  localparam int ACK_CYCLES_AFTER_RESET = 200;
+  localparam longint unsigned RESET_GRACE = 4;
+
+  // Clocks and resets
+  real period_ns;
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // cfg_clk starts off phase so that its edges wander against core_clk
+  initial begin
+    #1.3;
+    forever #2.5 cfg_clk = ~cfg_clk;
+  end
+
+  // Design ports
+  logic         walk_valid = 1'b0;
+  logic         walk_ready;
+  logic [191:0] walk_data = '0;
+  logic         resp_valid;
+  logic         resp_ready;
+  logic [191:0] resp_data;
+  logic         req_valid;
+  logic         req_ready;
+  logic [63:0]  req_data;
+  logic         reg_req = 1'b0;
+  logic         reg_write = 1'b0;
+  logic [11:0]  reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic [3:0]   lane_valid;
+  logic [3:0]   lane_ready;
+  logic [159:0] lane_data [4];
+  logic [20:0]  scan_out;
+
+  // Port checks start once the reset has acted
+  logic checks_on = 1'b0;
+  logic lane_stalls = 1'b0;
+
+  twe_top dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .cfg_clk     (cfg_clk),
+    .cfg_rst_n   (cfg_rst_n),
+    .walk_valid  (walk_valid),
+    .walk_ready  (walk_ready),
+    .walk_data   (walk_data),
+    .resp_valid  (resp_valid),
+    .resp_ready  (resp_ready),
+    .resp_data   (resp_data),
+    .req_valid   (req_valid),
+    .req_ready   (req_ready),
+    .req_data    (req_data),
+    .reg_req     (reg_req),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .lane0_valid (lane_valid[0]),
+    .lane0_ready (lane_ready[0]),
+    .lane0_data  (lane_data[0]),
+    .lane1_valid (lane_valid[1]),
+    .lane1_ready (lane_ready[1]),
+    .lane1_data  (lane_data[1]),
+    .lane2_valid (lane_valid[2]),
+    .lane2_ready (lane_ready[2]),
+    .lane2_data  (lane_data[2]),
+    .lane3_valid (lane_valid[3]),
+    .lane3_ready (lane_ready[3]),
+    .lane3_data  (lane_data[3]),
+    .scan_en     (1'b0),
+    .test_mode   (1'b0),
+    .scan_in     (21'd0),
+    .scan_out    (scan_out)
+  );
+
+  // Tree memory and force pipelines
+  twe_tree_memory u_memory (
+    .core_clk   (core_clk),
+    .active     (checks_on),
+    .req_valid  (req_valid),
+    .req_ready  (req_ready),
+    .req_data   (req_data),
+    .resp_valid (resp_valid),
+    .resp_ready (resp_ready),
+    .resp_data  (resp_data)
+  );
+
+  twe_lane_sink u_lane_0 (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .checks_on  (checks_on),
+    .stalls     (lane_stalls),
+    .seed       (32'h1f2e3d4c),
+    .valid      (lane_valid[0]),
+    .data       (lane_data[0]),
+    .ready      (lane_ready[0])
+  );
+
+  twe_lane_sink u_lane_1 (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .checks_on  (checks_on),
+    .stalls     (lane_stalls),
+    .seed       (32'h5a6b7c8d),
+    .valid      (lane_valid[1]),
+    .data       (lane_data[1]),
+    .ready      (lane_ready[1])
+  );
+
+  twe_lane_sink u_lane_2 (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .checks_on  (checks_on),
+    .stalls     (lane_stalls),
+    .seed       (32'h0badf00d),
+    .valid      (lane_valid[2]),
+    .data       (lane_data[2]),
+    .ready      (lane_ready[2])
+  );
+
+  twe_lane_sink u_lane_3 (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .checks_on  (checks_on),
+    .stalls     (lane_stalls),
+    .seed       (32'h600dcafe),
+    .valid      (lane_valid[3]),
+    .data       (lane_data[3]),
+    .ready      (lane_ready[3])
+  );
+
+  // Scoreboard state
+  string test_name;
+  longint unsigned cycle = 0;
+  int errors = 0;
+  logic [159:0] expect_all [int][$];
+  logic [159:0] expected [int][$];
+  int group_source [int];
+  int group_lane [int];
+  int required_lane [int];
+  bit dropped [int];
+  int open_walks = 0;
+  int walks_taken = 0;
+  int records = 0;
+  int error_ends = 0;
+  longint unsigned last_end_cycle = 0;
+
+  // Walk source
+  logic [191:0] walk_queue [$];
+
+  // Measured pass
+  bit measuring = 1'b0;
+  bit measure_started = 1'b0;
+  longint unsigned measure_start = 0;
+  int measured_walks = 0;
+  int lane_walks [4];
+  string lane_log [$];
+
+  // What the register port has told us about the core
+  bit enable_known_zero = 1'b1;
+  bit ready_while_disabled = 1'b0;
+  bit flush_watch = 1'b0;
+  longint unsigned first_take_in_flush = 0;
+  longint unsigned first_ready_in_flush = 0;
+
+  // Core resets
+  longint unsigned reset_cycle = 0;
+  bit reset_handled = 1'b1;
+
+  // Case contents
+  logic [191:0] walks [$];
+  logic [191:0] warm_walks [$];
+  logic [31:0] distances [15];
+  logic [31:0] warm_distances [15];
+  bit has_warm_distances = 1'b0;
+  bit has_tree_after = 1'b0;
+  longint unsigned tests_count = 0;
+  bit has_tests = 1'b0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void finish_run();
+    int total;
+    total = errors + u_memory.errors;
+    $display("walks taken %0d, records %0d, requests %0d, responses %0d", walks_taken, records,
+             u_memory.requests, u_memory.responses);
+    if (total == 0 && open_walks == 0) begin
+      $display("BENCH PASS");
+      $finish;
+      return;
+    end
+    $display("%0d errors, %0d walks open", total, open_walks);
+    $fatal(1, "BENCH FAIL");
+  endfunction
+
+  // Walk and record bookkeeping
+  function automatic void arm(logic [191:0] walk);
+    int group;
+    int source;
+    logic [159:0] records_of_walk [$];
+    group = int'(walk[143:128]);
+    source = group_source.exists(group) ? group_source[group] : group;
+    walks_taken++;
+    if (measuring && !measure_started) begin
+      measure_started = 1'b1;
+      measure_start = cycle;
+    end
+    if (enable_known_zero)
+      fail($sformatf("walk of group %h taken while CONTROL.enable is 0", group));
+    if (flush_watch && first_take_in_flush == 0)
+      first_take_in_flush = cycle;
+    if (!expect_all.exists(source)) begin
+      fail($sformatf("walk of group %h has no records in expect.mem", source));
+      return;
+    end
+    if (expected.exists(group) && expected[group].size() != 0) begin
+      fail($sformatf("walk of group %h taken while a walk of that group is open", group));
+      return;
+    end
+    records_of_walk = expect_all[source];
+    foreach (records_of_walk[i])
+      records_of_walk[i][143:128] = 16'(group);
+    expected[group] = records_of_walk;
+    group_lane.delete(group);
+    dropped.delete(group);
+    open_walks++;
+  endfunction
+
+  function automatic void take_record(int lane, logic [159:0] record);
+    int group;
+    logic [1:0] kind;
+    logic [159:0] wanted;
+    group = int'(record[143:128]);
+    kind = record[145:144];
+    records++;
+    if (dropped.exists(group)) begin
+      fail($sformatf("lane %0d: record %h of group %h, whose walk the core reset dropped", lane, record, group));
+      return;
+    end
+    if (!expected.exists(group) || expected[group].size() == 0) begin
+      fail($sformatf("lane %0d: record %h of group %h, which has no open walk", lane, record, group));
+      return;
+    end
+    if (!group_lane.exists(group)) begin
+      group_lane[group] = lane;
+      if (required_lane.exists(group) && required_lane[group] != lane)
+        fail($sformatf("walk of group %h came out on lane %0d, dispatch puts it on lane %0d",
+                       group, lane, required_lane[group]));
+    end else if (group_lane[group] != lane) begin
+      fail($sformatf("walk of group %h moved from lane %0d to lane %0d", group, group_lane[group], lane));
+    end
+    wanted = expected[group].pop_front();
+    if (record != wanted)
+      fail($sformatf("lane %0d group %h: got %h, expected %h", lane, group, record, wanted));
+    if (kind == KIND_ERROR)
+      error_ends++;
+    if (expected[group].size() == 0) begin
+      open_walks--;
+      last_end_cycle = cycle;
+      expected.delete(group);
+      if (measuring) begin
+        measured_walks++;
+        lane_walks[lane]++;
+        lane_log.push_back($sformatf("measured walk %h on lane %0d", group, lane));
+      end
+    end else if (kind == KIND_END || kind == KIND_ERROR) begin
+      fail($sformatf("lane %0d group %h: end record with %0d records still expected", lane, group,
+                     expected[group].size()));
+    end
+  endfunction
+
+  // A walk taken before dispatch entered reset is lost, and so are its remaining records
+  function automatic void drop_open_walks();
+    int groups [$];
+    foreach (expected[group])
+      groups.push_back(group);
+    foreach (groups[i]) begin
+      dropped[groups[i]] = 1'b1;
+      expected.delete(groups[i]);
+      open_walks--;
+    end
+    enable_known_zero = 1'b1;
+    u_memory.new_epoch();
+    $display("core reset at cycle %0d dropped %0d open walks", reset_cycle, groups.size());
+  endfunction
+
+  // Core clock side: walk source, lane records, port rules
+  always @(posedge core_clk) begin
+    logic offering;
+
+    cycle <= cycle + 1;
+
+    if (!reset_handled && cycle >= reset_cycle + RESET_GRACE) begin
+      reset_handled = 1'b1;
+      drop_open_walks();
+    end
+
+    offering = walk_valid;
+    if (walk_valid && walk_ready) begin
+      arm(walk_data);
+      offering = 1'b0;
+    end
+    if (!offering && walk_queue.size() != 0) begin
+      walk_valid <= 1'b1;
+      walk_data <= walk_queue.pop_front();
+    end else if (!offering) begin
+      walk_valid <= 1'b0;
+    end
+
+    for (int lane = 0; lane < 4; lane++)
+      if (checks_on && lane_valid[lane] === 1'b1 && lane_ready[lane])
+        take_record(lane, lane_data[lane]);
+
+    if (checks_on) begin
+      if ($isunknown({walk_ready, resp_ready, req_valid, lane_valid}))
+        fail($sformatf("control output unknown: walk_ready %b resp_ready %b req_valid %b lane_valid %b",
+                       walk_ready, resp_ready, req_valid, lane_valid));
+      if (req_valid === 1'b1 && $isunknown(req_data))
+        fail("req_data unknown while req_valid is high");
+      for (int lane = 0; lane < 4; lane++)
+        if (lane_valid[lane] === 1'b1 && $isunknown(lane_data[lane]))
+          fail($sformatf("lane%0d_data unknown while its valid is high", lane));
+      if (measuring && req_valid === 1'b1)
+        fail($sformatf("req_valid high in the measured pass (key %h)", req_data[42:0]));
+      if (enable_known_zero && reset_handled && walk_ready === 1'b1 && !ready_while_disabled)
+        fail("walk_ready high while CONTROL.enable is 0");
+      ready_while_disabled = enable_known_zero && walk_ready === 1'b1;
+      if (flush_watch && walk_ready === 1'b1 && first_ready_in_flush == 0)
+        first_ready_in_flush = cycle;
+    end
+
+    if (!core_rst_n && reset_handled && checks_on)
+      if (walk_ready !== 1'b0 || resp_ready !== 1'b0 || req_valid !== 1'b0 || lane_valid !== 4'b0)
+        fail($sformatf("port active in core reset: walk_ready %b resp_ready %b req_valid %b lane_valid %b",
+                       walk_ready, resp_ready, req_valid, lane_valid));
+
+    if (cycle > WATCHDOG_CYCLES) begin
+      fail("watchdog: run too long");
+      finish_run();
+    end
+  end
+
+  // Request port holds its offer
+  request_hold: assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_on)
+    req_valid && !req_ready |=> req_valid && $stable(req_data))
+    else $error("req_valid or req_data changed before the request was taken");
+
+  // Register port rules, on cfg_clk
+  acknowledge_rises_on_request: assert property (@(posedge cfg_clk) disable iff (!cfg_rst_n || !checks_on)
+    $rose(reg_ack) |-> reg_req)
+    else $error("reg_ack rose without reg_req");
+
+  acknowledge_falls_after_request: assert property (@(posedge cfg_clk) disable iff (!cfg_rst_n || !checks_on)
+    $fell(reg_ack) |-> !reg_req)
+    else $error("reg_ack fell while reg_req was high");
+
+  read_data_idle: assert property (@(posedge cfg_clk) disable iff (!cfg_rst_n || !checks_on)
+    !reg_ack |-> reg_rdata == '0)
+    else $error("reg_rdata nonzero while reg_ack is low");
+
+  int cfg_reset_edges = 0;
+
+  always @(posedge cfg_clk) begin
+    cfg_reset_edges <= cfg_rst_n ? 0 : cfg_reset_edges + 1;
+    if (checks_on && !cfg_rst_n && cfg_reset_edges >= 1 && (reg_ack !== 1'b0 || reg_rdata !== '0))
+      fail($sformatf("reg_ack %b, reg_rdata %h in a cfg reset", reg_ack, reg_rdata));
+  end
+
+  always @(posedge cfg_clk)
+    if (checks_on && cfg_rst_n) begin
+      if ($isunknown(reg_ack))
+        fail("reg_ack unknown");
+      else if (reg_ack && $isunknown(reg_rdata))
+        fail("reg_rdata unknown during an acknowledge");
+    end
+
+  // Register host. Inputs change at falling edges, away from the edges that sample them.
+  int ack_limit = ACK_CYCLES;
+  bit access_now = 1'b0;
+
+  task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                 output logic [31:0] value);
+    int waited;
+    longint unsigned request_cycle;
+    value = '0;
+    if (!access_now)
+      @(negedge cfg_clk);
+    access_now = 1'b0;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    request_cycle = cycle;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+      if (waited > ack_limit) begin
+        fail($sformatf("no reg_ack within %0d cfg_clk cycles (address %h)", ack_limit, address));
+        finish_run();
+      end
+    end while (reg_ack !== 1'b1);
+    value = reg_rdata;
+    if (write && reg_rdata !== '0)
+      fail($sformatf("reg_rdata %h during the acknowledge of a write", reg_rdata));
+    if (address == CONTROL && write && !data[0])
+      enable_known_zero = 1'b1;
+    if (address == CONTROL && write && data[1]) begin
+      flush_watch = 1'b1;
+      first_take_in_flush = 0;
+      first_ready_in_flush = 0;
+    end
+    if (address == CONTROL && !write && flush_watch) begin
+      if (value[1]) begin
+        if (first_take_in_flush != 0 && first_take_in_flush <= request_cycle) begin
+          fail($sformatf("walk taken at cycle %0d while the flush was pending", first_take_in_flush));
+          flush_watch = 1'b0;
+        end
+        if (first_ready_in_flush != 0 && first_ready_in_flush <= request_cycle) begin
+          fail($sformatf("walk_ready high at cycle %0d while the flush was pending", first_ready_in_flush));
+          flush_watch = 1'b0;
+        end
+      end else begin
+        flush_watch = 1'b0;
+      end
+    end
+    @(negedge cfg_clk);
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+      if (waited > ACK_CYCLES) begin
+        fail($sformatf("reg_ack still high %0d cfg_clk cycles after reg_req fell", ACK_CYCLES));
+        finish_run();
+      end
+    end while (reg_ack !== 1'b0);
+  endtask
+
+  task automatic register_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    if (address == CONTROL && data[0])
+      enable_known_zero = 1'b0;
+    register_access(1'b1, address, data, ignored);
+  endtask
+
+  task automatic register_read(input logic [11:0] address, output logic [31:0] value);
+    register_access(1'b0, address, '0, value);
+  endtask
+
+  task automatic register_check(input logic [11:0] address, input logic [31:0] wanted, input string name);
+    logic [31:0] value;
+    register_read(address, value);
+    if (value !== wanted)
+      fail($sformatf("%s (%h) reads %h, expected %h", name, address, value, wanted));
+  endtask
+
+  // Case files
+  function automatic int read_walk_file(string path, bit warm);
+    int fd;
+    logic [191:0] walk;
+    if (warm)
+      warm_walks.delete();
+    else
+      walks.delete();
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return -1;
+    while ($fscanf(fd, "%h\n", walk) == 1)
+      if (warm)
+        warm_walks.push_back(walk);
+      else
+        walks.push_back(walk);
+    $fclose(fd);
+    return warm ? warm_walks.size() : walks.size();
+  endfunction
+
+  function automatic int read_distance_file(string path, bit warm);
+    int fd;
+    int count;
+    logic [31:0] value;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return -1;
+    count = 0;
+    while (count < 15 && $fscanf(fd, "%h\n", value) == 1) begin
+      if (warm)
+        warm_distances[count] = value;
+      else
+        distances[count] = value;
+      count++;
+    end
+    $fclose(fd);
+    return count;
+  endfunction
+
+  function automatic bit case_exists(string name);
+    int fd;
+    fd = $fopen({"tests/cases/", name, "/walks.mem"}, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  function automatic bit load_case(string name);
+    string folder;
+    int fd;
+    int count;
+    int group;
+    logic [159:0] record;
+    folder = {"tests/cases/", name, "/"};
+
+    if (u_memory.load({folder, "tree.mem"}, 1'b0) < 0) begin
+      fail({"cannot read ", folder, "tree.mem"});
+      return 1'b0;
+    end
+    has_tree_after = u_memory.load({folder, "tree_after.mem"}, 1'b1) >= 0;
+    u_memory.use_after = 1'b0;
+    void'(u_memory.load_allowed({folder, "requests.mem"}));
+
+    if (read_distance_file({folder, "distances.mem"}, 1'b0) != 15) begin
+      fail({"cannot read 15 distances from ", folder, "distances.mem"});
+      return 1'b0;
+    end
+    count = read_distance_file({folder, "warm_distances.mem"}, 1'b1);
+    has_warm_distances = count == 15;
+    if (count >= 0 && count != 15)
+      fail({"cannot read 15 distances from ", folder, "warm_distances.mem"});
+
+    if (read_walk_file({folder, "walks.mem"}, 1'b0) <= 0) begin
+      fail({"cannot read ", folder, "walks.mem"});
+      return 1'b0;
+    end
+    void'(read_walk_file({folder, "warm_walks.mem"}, 1'b1));
+
+    expect_all.delete();
+    group_source.delete();
+    fd = $fopen({folder, "expect.mem"}, "r");
+    if (fd == 0) begin
+      fail({"cannot read ", folder, "expect.mem"});
+      return 1'b0;
+    end
+    count = 0;
+    while ($fscanf(fd, "%h %h\n", group, record) == 2) begin
+      if (int'(record[143:128]) != group)
+        fail($sformatf("expect.mem line %0d: record of group %h filed under group %h", count + 1,
+                       record[143:128], group));
+      expect_all[group].push_back(record);
+      count++;
+    end
+    $fclose(fd);
+
+    has_tests = 1'b0;
+    fd = $fopen({folder, "tests.mem"}, "r");
+    if (fd != 0) begin
+      has_tests = $fscanf(fd, "%h\n", tests_count) == 1;
+      $fclose(fd);
+    end
+
+    $display("case %s: %0d cells, %0d warm-up walks, %0d walks, %0d expected records", name,
+             u_memory.tree.size(), warm_walks.size(), walks.size(), count);
+    return 1'b1;
+  endfunction
+
+  // Sequences
+  task automatic startup();
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (4)
+      @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    repeat (8)
+      @(negedge core_clk);
+    core_rst_n = 1'b1;
+    @(negedge core_clk);
+    checks_on = 1'b1;
+    ack_limit = ACK_CYCLES_AFTER_RESET;
+    register_check(STATUS, 32'h3, "STATUS after reset");
+    ack_limit = ACK_CYCLES;
+  endtask
+
+  task automatic write_openings(input bit warm);
+    for (int level = 0; level < 15; level++)
+      register_write(OPENING + 12'(level), warm && has_warm_distances ? warm_distances[level] : distances[level]);
+  endtask
+
+  function automatic logic [191:0] relabel(logic [191:0] walk, int flip);
+    int source;
+    logic [191:0] renamed;
+    source = int'(walk[143:128]);
+    renamed = walk;
+    renamed[143:128] = walk[143:128] ^ 16'(flip);
+    group_source[int'(renamed[143:128])] = source;
+    return renamed;
+  endfunction
+
+  task automatic offer_walks(input bit warm, input int flip);
+    if (warm)
+      foreach (warm_walks[i])
+        walk_queue.push_back(relabel(warm_walks[i], flip));
+    else
+      foreach (walks[i])
+        walk_queue.push_back(relabel(walks[i], flip));
+  endtask
+
+  task automatic wait_walks(input string phase);
+    int last_count;
+    longint unsigned progress_cycle;
+    last_count = records + walks_taken;
+    progress_cycle = cycle;
+    while (walk_queue.size() != 0 || walk_valid || open_walks != 0) begin
+      @(posedge core_clk);
+      if (records + walks_taken != last_count) begin
+        last_count = records + walks_taken;
+        progress_cycle = cycle;
+      end
+      if (cycle > progress_cycle + STALL_CYCLES) begin
+        fail($sformatf("%s: no record for %0d cycles with %0d walks open and %0d waiting", phase,
+                       STALL_CYCLES, open_walks, walk_queue.size() + (walk_valid ? 1 : 0)));
+        foreach (expected[group])
+          if (expected[group].size() != 0)
+            $display("  open walk %h waits for %h", group, expected[group][0]);
+        finish_run();
+      end
+    end
+    @(posedge core_clk);
+  endtask
+
+  task automatic wait_idle(input string phase);
+    logic [31:0] value;
+    for (int poll = 0; poll < 40; poll++) begin
+      register_read(STATUS, value);
+      if (value == 32'h3)
+        return;
+    end
+    fail($sformatf("%s: STATUS reads %h, never ready and idle", phase, value));
+  endtask
+
+  task automatic flush_tables();
+    logic [31:0] value;
+    register_write(CONTROL, 32'h3);
+    for (int poll = 0; poll < 400; poll++) begin
+      register_read(CONTROL, value);
+      if (!value[1])
+        return;
+    end
+    fail("CONTROL.flush never returned to 0");
+    finish_run();
+  endtask
+
+  task automatic play_case(input string name, input int flip);
+    if (!load_case(name))
+      finish_run();
+    if (warm_walks.size() != 0) begin
+      write_openings(1'b1);
+      offer_walks(1'b1, flip);
+      wait_walks({name, " warm-up"});
+    end
+    write_openings(1'b0);
+    offer_walks(1'b0, flip);
+    wait_walks(name);
+  endtask
+
+  task automatic sum_counters(input logic [11:0] base, output int unsigned values [8]);
+    for (int slice = 0; slice < 8; slice++)
+      register_read(base + 12'(slice), values[slice]);
+  endtask
+
+  // Sustained all-local workload and the throughput figure
+  task automatic run_workload();
+    int unsigned misses_before [8];
+    int unsigned misses_after [8];
+    int unsigned interactions_before [8];
+    int unsigned interactions_after [8];
+    longint unsigned cycles;
+    longint unsigned figure;
+
+    if (!load_case("workload"))
+      finish_run();
+    if (!has_tests)
+      fail("workload case has no tests.mem");
+    if (warm_walks.size() != 8)
+      fail($sformatf("workload case has %0d warm-up walks, one per slice needs 8", warm_walks.size()));
+    startup();
+    u_memory.latency = 12;
+
+    // Warm-up, one walk per slice from reset
+    write_openings(1'b1);
+    register_write(CONTROL, 32'h1);
+    foreach (warm_walks[i])
+      required_lane[int'(warm_walks[i][143:128])] = i / 2;
+    offer_walks(1'b1, 0);
+    wait_walks("workload warm-up");
+    required_lane.delete();
+
+    // Measured pass
+    write_openings(1'b0);
+    sum_counters(MISSES, misses_before);
+    sum_counters(INTERACTIONS, interactions_before);
+    for (int lane = 0; lane < 4; lane++)
+      lane_walks[lane] = 0;
+    measuring = 1'b1;
+    offer_walks(1'b0, 0);
+    wait_walks("workload");
+    measuring = 1'b0;
+
+    cycles = last_end_cycle - measure_start;
+    figure = cycles == 0 ? 0 : (1000 * tests_count) / cycles;
+    foreach (lane_log[i])
+      $display("%s", lane_log[i]);
+    for (int lane = 0; lane < 4; lane++)
+      $display("lane %0d (slices %0d and %0d): %0d measured walks", lane, 2 * lane, 2 * lane + 1, lane_walks[lane]);
+    sum_counters(MISSES, misses_after);
+    sum_counters(INTERACTIONS, interactions_after);
+    for (int slice = 0; slice < 8; slice++) begin
+      $display("slice %0d: %0d interactions, %0d misses in the measured pass", slice,
+               interactions_after[slice] - interactions_before[slice], misses_after[slice] - misses_before[slice]);
+      if (misses_after[slice] != misses_before[slice])
+        fail($sformatf("slice %0d missed in the measured pass", slice));
+    end
+    $display("measured %0d walks, %0d tests in %0d cycles", measured_walks, tests_count, cycles);
+    $display("FIGURE tests_per_kcycle %0d", figure);
+    wait_idle("workload");
+  endtask
+
+  // Register map
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [191:0] leaf_cell;
+    logic [191:0] walk;
+    logic [11:0] unlisted [$];
+    logic [31:0] pattern;
+    int unsigned counts [8];
+
+    startup();
+
+    // Reset values
+    register_check(CONTROL, 32'h0, "CONTROL");
+    register_check(STATUS, 32'h3, "STATUS");
+    register_check(CONTEXTS_REGISTER, 32'(CONTEXTS), "CONTEXTS");
+    register_check(ERRORS, 32'h0, "ERRORS");
+    register_check(DROPPED, 32'h0, "DROPPED");
+    for (int level = 0; level < 15; level++)
+      register_check(OPENING + 12'(level), 32'h0, $sformatf("OPENING_%0d", level));
+    for (int slice = 0; slice < 8; slice++) begin
+      register_check(MISSES + 12'(slice), 32'h0, $sformatf("MISSES_%0d", slice));
+      register_check(INTERACTIONS + 12'(slice), 32'h0, $sformatf("INTERACTIONS_%0d", slice));
+    end
+
+    // Read and write
+    for (int level = 0; level < 15; level++) begin
+      pattern = 32'ha5c3_0f96 ^ (32'h0101_0101 * level) ^ (32'h8000_0000 >> level);
+      register_write(OPENING + 12'(level), pattern);
+    end
+    for (int level = 0; level < 15; level++) begin
+      pattern = 32'ha5c3_0f96 ^ (32'h0101_0101 * level) ^ (32'h8000_0000 >> level);
+      register_check(OPENING + 12'(level), pattern, $sformatf("OPENING_%0d", level));
+    end
+    register_write(OPENING + 12'd7, 32'hffff_ffff);
+    register_check(OPENING + 12'd7, 32'hffff_ffff, "OPENING_7");
+    register_write(OPENING + 12'd7, 32'h0);
+    register_check(OPENING + 12'd7, 32'h0, "OPENING_7");
+    register_write(CONTROL, 32'hffff_fffc);
+    register_check(CONTROL, 32'h0, "CONTROL after writing only unused bits");
+    register_write(CONTROL, 32'h1);
+    register_check(CONTROL, 32'h1, "CONTROL enabled");
+    register_write(CONTROL, 32'h0);
+    register_check(CONTROL, 32'h0, "CONTROL disabled");
+
+    // Flush bit reads 1 until the sweep ends, and writing 0 to it does nothing
+    register_write(CONTROL, 32'h3);
+    register_read(CONTROL, value);
+    if (value[0] !== 1'b1)
+      fail($sformatf("CONTROL reads %h during a flush, enable lost", value));
+    register_write(CONTROL, 32'h1);
+    for (int poll = 0; poll < 200 && value[1]; poll++)
+      register_read(CONTROL, value);
+    if (value !== 32'h1)
+      fail($sformatf("CONTROL reads %h after the flush", value));
+    register_check(STATUS, 32'h3, "STATUS after the flush");
+
+    // Read-only registers ignore writes
+    register_write(STATUS, 32'hffff_ffff);
+    register_write(CONTEXTS_REGISTER, 32'hffff_ffff);
+    register_write(DROPPED, 32'hffff_ffff);
+    for (int slice = 0; slice < 8; slice++) begin
+      register_write(MISSES + 12'(slice), 32'hffff_ffff);
+      register_write(INTERACTIONS + 12'(slice), 32'hffff_ffff);
+    end
+    register_check(STATUS, 32'h3, "STATUS after a write");
+    register_check(CONTEXTS_REGISTER, 32'(CONTEXTS), "CONTEXTS after a write");
+    register_check(DROPPED, 32'h0, "DROPPED after a write");
+    for (int slice = 0; slice < 8; slice++) begin
+      register_check(MISSES + 12'(slice), 32'h0, $sformatf("MISSES_%0d after a write", slice));
+      register_check(INTERACTIONS + 12'(slice), 32'h0, $sformatf("INTERACTIONS_%0d after a write", slice));
+    end
+
+    // Counters: three walks over a tree of one leaf go to slices 0, 1 and 2
+    leaf_cell = '0;
+    leaf_cell[42:0] = 43'd1;
+    leaf_cell[51] = 1'b1;
+    leaf_cell[191:64] = 128'h3000_0000_6000_0000_5000_0000_4000_0000;
+    u_memory.tree.delete();
+    u_memory.tree[43'd1] = leaf_cell;
+    u_memory.latency = 6;
+    expect_all.delete();
+    for (int group = 32'h100; group < 32'h103; group++) begin
+      expect_all[group].push_back({14'd0, KIND_LEAF, 16'(group), leaf_cell[191:64]});
+      expect_all[group].push_back({14'd0, KIND_END, 16'(group), 96'd0, 32'd1});
+    end
+    for (int group = 32'h110; group < 32'h112; group++)
+      expect_all[group].push_back({14'd0, KIND_ERROR, 16'(group), 128'd0});
+    for (int group = 32'h100; group < 32'h103; group++) begin
+      walk = '0;
+      walk[95:0] = 96'h4000_0000_4000_0000_4000_0000;
+      walk[127:96] = 32'h0100_0000;
+      walk[143:128] = 16'(group);
+      walk[186:144] = 43'd1;
+      required_lane[group] = (group - 32'h100) / 2;
+      walk_queue.push_back(walk);
+      wait_walks("registers");
+    end
+    required_lane.delete();
+    register_check(MISSES + 12'd0, 32'h1, "MISSES_0");
+    register_check(MISSES + 12'd1, 32'h1, "MISSES_1");
+    register_check(MISSES + 12'd2, 32'h1, "MISSES_2");
+    register_check(MISSES + 12'd3, 32'h0, "MISSES_3");
+    register_check(INTERACTIONS + 12'd0, 32'h1, "INTERACTIONS_0");
+    register_check(INTERACTIONS + 12'd1, 32'h1, "INTERACTIONS_1");
+    register_check(INTERACTIONS + 12'd2, 32'h1, "INTERACTIONS_2");
+    register_check(INTERACTIONS + 12'd3, 32'h0, "INTERACTIONS_3");
+    register_check(ERRORS, 32'h0, "ERRORS after good walks");
+
+    // Error flags: start keys 0 and 2, then a response that nobody asked for
+    walk[186:144] = 43'd0;
+    walk[143:128] = 16'h110;
+    walk_queue.push_back(walk);
+    walk[186:144] = 43'd2;
+    walk[143:128] = 16'h111;
+    walk_queue.push_back(walk);
+    wait_walks("registers, bad start keys");
+    register_check(ERRORS, 32'h2, "ERRORS after kind 3 ends");
+    u_memory.inject(43'h4000_0000_123);
+    repeat (20)
+      @(posedge core_clk);
+    register_check(DROPPED, 32'h1, "DROPPED after an unmatched response");
+    register_check(ERRORS, 32'h3, "ERRORS after an unmatched response");
+    register_write(ERRORS, 32'h1);
+    register_check(ERRORS, 32'h2, "ERRORS after clearing bit 0");
+    register_write(ERRORS, 32'h0);
+    register_check(ERRORS, 32'h2, "ERRORS after writing 0");
+    register_write(ERRORS, 32'hffff_fffe);
+    register_check(ERRORS, 32'h0, "ERRORS after clearing bit 1");
+    register_check(DROPPED, 32'h1, "DROPPED after clearing ERRORS");
+
+    // Unlisted addresses read 0 and ignore writes
+    unlisted = '{12'h005, 12'h00f, 12'h01f, 12'h030, 12'h03f, 12'h040, 12'h100, 12'h410, 12'h420,
+                 12'h428, 12'h7ff, 12'h800, 12'h810, 12'hfff};
+    register_write(OPENING + 12'd3, 32'h1234_5678);
+    foreach (unlisted[i]) begin
+      register_write(unlisted[i], 32'hffff_ffff);
+      register_check(unlisted[i], 32'h0, "unlisted address");
+    end
+    register_check(CONTROL, 32'h1, "CONTROL after writes to unlisted addresses");
+    register_check(OPENING + 12'd3, 32'h1234_5678, "OPENING_3 after writes to unlisted addresses");
+    register_check(OPENING + 12'd0, 32'ha5c3_0f96 ^ 32'h8000_0000, "OPENING_0 after writes to unlisted addresses");
+    register_check(ERRORS, 32'h0, "ERRORS after writes to unlisted addresses");
+    register_check(DROPPED, 32'h1, "DROPPED after writes to unlisted addresses");
+    sum_counters(MISSES, counts);
+    if (counts[0] != 1 || counts[4] != 0)
+      fail("MISSES changed after writes to unlisted addresses");
+    wait_idle("registers");
+  endtask
+
+  // Opening-distance corners, one case per theta
+  task automatic run_theta();
+    string name;
+    startup();
+    u_memory.latency = 10;
+    register_write(CONTROL, 32'h1);
+    play_case("theta", 0);
+    for (int part = 2; part < 10; part++) begin
+      name = $sformatf("theta_%0d", part);
+      if (!case_exists(name))
+        break;
+      flush_tables();
+      play_case(name, 0);
+    end
+    wait_idle("theta");
+  endtask
+
+
+  // Cold caches, answers out of order, requests merged across slices
+  task automatic run_cold();
+    int unsigned misses [8];
+    longint unsigned total;
+    startup();
+    u_memory.latency = 24;
+    u_memory.jitter = 16;
+    register_write(CONTROL, 32'h1);
+    play_case("cold", 0);
+    sum_counters(MISSES, misses);
+    total = 0;
+    foreach (misses[slice])
+      total += misses[slice];
+    $display("cold: %0d misses in the slices, %0d requests at the port", total, u_memory.requests);
+    if (total <= longint'(u_memory.requests))
+      fail("no miss was merged with another slice's request");
+    wait_idle("cold");
+  endtask
+
+  // Lane ready and request ready low in stretches, gaps between answers
+  task automatic run_backpressure();
+    startup();
+    u_memory.latency = 16;
+    u_memory.jitter = 8;
+    u_memory.request_stalls = 1'b1;
+    u_memory.response_gaps = 1'b1;
+    lane_stalls = 1'b1;
+    register_write(CONTROL, 32'h1);
+    play_case("cold", 0);
+
+    // Again with warm tables, so that the lanes carry most of the load
+    offer_walks(1'b0, 32'h8000);
+    wait_walks("backpressure, warm tables");
+    lane_stalls = 1'b0;
+    u_memory.request_stalls = 1'b0;
+    wait_idle("backpressure");
+  endtask
+
+  // Contention in the slices. The answer latency steps one cycle a pass, so that wakes land at
+  // every offset against second probes and first-probe hits.
+  task automatic run_contention();
+    if (!load_case("contention"))
+      finish_run();
+    startup();
+    register_write(CONTROL, 32'h1);
+    for (int pass = 0; pass < 6; pass++) begin
+      if (pass != 0)
+        flush_tables();
+      u_memory.latency = 3 + pass;
+      write_openings(1'b1);
+      offer_walks(1'b1, 0);
+      wait_walks("contention warm-up");
+      write_openings(1'b0);
+      offer_walks(1'b0, 0);
+      wait_walks($sformatf("contention, latency %0d", u_memory.latency));
+    end
+    wait_idle("contention");
+  endtask
+
+  // Resets
+  task automatic core_reset(input int length);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    reset_cycle = cycle;
+    reset_handled = 1'b0;
+    repeat (length)
+      @(negedge core_clk);
+  endtask
+
+  task automatic cfg_reset_in_access(input bit acknowledged, input logic [11:0] address);
+    int waited;
+    @(negedge cfg_clk);
+    reg_write = 1'b0;
+    reg_addr = address;
+    reg_req = 1'b1;
+    waited = 0;
+    if (acknowledged)
+      while (reg_ack !== 1'b1 && waited < ACK_CYCLES) begin
+        @(posedge cfg_clk);
+        waited++;
+      end
+    else
+      repeat (2)
+        @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    repeat (3)
+      @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+
+    // The access in the first cycle after the reset waits for the core side to finish the old one
+    access_now = 1'b1;
+    ack_limit = ACK_CYCLES + 16;
+    register_check(CONTEXTS_REGISTER, 32'(CONTEXTS), "CONTEXTS read in the first cycle after a cfg reset");
+    ack_limit = ACK_CYCLES;
+    register_check(OPENING + 12'd1, distances[1], "OPENING_1 after a cfg reset");
+  endtask
+
+  task automatic run_resets();
+    int discarded;
+    int unsigned dropped_count;
+    longint unsigned limit;
+
+    if (!load_case("cold"))
+      finish_run();
+    startup();
+    u_memory.latency = 60;
+    write_openings(1'b0);
+    register_write(CONTROL, 32'h1);
+    offer_walks(1'b0, 0);
+
+    // Mid-traffic, with answers on their way
+    limit = cycle + STALL_CYCLES;
+    while ((records < 200 || u_memory.waiting() < 8) && cycle < limit)
+      @(posedge core_clk);
+    if (cycle >= limit)
+      fail("resets: traffic never built up");
+    $display("resets: core reset with %0d walks open, %0d records out, %0d answers on their way", open_walks,
+             records, u_memory.waiting());
+    @(negedge core_clk);
+    u_memory.hold = 1'b1;
+    core_reset(12);
+    discarded = u_memory.discard_stale();
+    core_rst_n = 1'b1;
+    u_memory.hold = 1'b0;
+
+    // First cycle after the reset: a register access, with a walk still offered
+    ack_limit = ACK_CYCLES_AFTER_RESET;
+    register_check(CONTROL, 32'h0, "CONTROL read in the first cycle after a core reset");
+    ack_limit = ACK_CYCLES;
+    register_check(OPENING + 12'd4, 32'h0, "OPENING_4 after a core reset");
+    limit = cycle + STALL_CYCLES;
+    while (u_memory.stale_waiting() != 0 && cycle < limit)
+      @(posedge core_clk);
+    repeat (20)
+      @(posedge core_clk);
+    $display("resets: %0d old answers dropped by the bench, %0d answered after the reset", discarded,
+             u_memory.stale_taken);
+    if (u_memory.stale_taken == 0)
+      fail("resets: no answer to an old request reached the design after the core reset");
+    register_check(DROPPED, 32'(u_memory.stale_taken), "DROPPED after old answers");
+    register_check(ERRORS, 32'h1, "ERRORS after old answers");
+    for (int slice = 0; slice < 8; slice++) begin
+      register_check(MISSES + 12'(slice), 32'h0, $sformatf("MISSES_%0d after a core reset", slice));
+      register_check(INTERACTIONS + 12'(slice), 32'h0, $sformatf("INTERACTIONS_%0d after a core reset", slice));
+    end
+    register_write(ERRORS, 32'h1);
+
+    // The rest of the case, then the whole case again under new group ids
+    write_openings(1'b0);
+    register_write(CONTROL, 32'h1);
+    offer_walks(1'b0, 32'h8000);
+    limit = cycle + STALL_CYCLES;
+    while (records < 900 && cycle < limit)
+      @(posedge core_clk);
+    cfg_reset_in_access(1'b0, DROPPED);
+    cfg_reset_in_access(1'b1, DROPPED);
+    wait_walks("resets");
+    register_read(DROPPED, dropped_count);
+    if (dropped_count != 32'(u_memory.stale_taken))
+      fail($sformatf("DROPPED reads %0d after the walks, expected %0d", dropped_count, u_memory.stale_taken));
+    register_check(ERRORS, 32'h0, "ERRORS after the walks");
+    wait_idle("resets");
+  endtask
+
+  // Flush with cells on their way (first order) and right after the last end record (second)
+  task automatic run_flush();
+    int requests_before;
+    longint unsigned limit;
+
+    if (!load_case("flush"))
+      finish_run();
+    if (!has_tree_after || warm_walks.size() == 0)
+      fail("flush case needs tree_after.mem and warm_walks.mem");
+    startup();
+    u_memory.latency = 60;
+    register_write(CONTROL, 32'h1);
+
+    write_openings(1'b1);
+    offer_walks(1'b1, 0);
+    limit = cycle + STALL_CYCLES;
+    while ((walk_queue.size() != 0 || walk_valid || u_memory.waiting() == 0) && cycle < limit)
+      @(posedge core_clk);
+    flush_tables();
+    wait_walks("flush, first tree");
+
+    u_memory.use_after = 1'b1;
+    requests_before = u_memory.requests;
+    write_openings(1'b0);
+    offer_walks(1'b0, 0);
+    wait_walks("flush, second tree");
+    if (u_memory.requests == requests_before)
+      fail("no request after the first flush");
+
+    flush_tables();
+    u_memory.use_after = 1'b0;
+    requests_before = u_memory.requests;
+    write_openings(1'b1);
+    offer_walks(1'b1, 32'h4000);
+    wait_walks("flush, first tree again");
+    if (u_memory.requests == requests_before)
+      fail("no request after the second flush");
+    wait_idle("flush");
+  endtask
+
+  // Absent cells, bad start keys and answers that match nothing
+  task automatic run_absent();
+    int absent_before [logic [42:0]];
+    longint unsigned limit;
+    logic [42:0] stray;
+
+    if (!load_case("absent"))
+      finish_run();
+    stray = 43'h7ff_ffff_ffff;
+    if (u_memory.in_tree(stray) || u_memory.allowed.exists(stray))
+      fail("the stray key is part of the absent case");
+    startup();
+    u_memory.latency = 10;
+    write_openings(1'b0);
+    u_memory.inject(43'd0);
+    u_memory.inject(stray);
+    repeat (20)
+      @(posedge core_clk);
+    register_write(CONTROL, 32'h1);
+    offer_walks(1'b0, 0);
+    limit = cycle + STALL_CYCLES;
+    while (records < 100 && cycle < limit)
+      @(posedge core_clk);
+    u_memory.inject(stray ^ 43'h1);
+    wait_walks("absent");
+    if (error_ends == 0)
+      fail("absent case ended no walk with kind 3");
+    if (u_memory.absent_answers.size() == 0)
+      fail("absent case made no request for an absent cell");
+    register_check(DROPPED, 32'(u_memory.injected_taken), "DROPPED after stray answers");
+    register_check(ERRORS, 32'h3, "ERRORS after kind 3 ends and stray answers");
+    wait_idle("absent");
+
+    // Absent cells are never stored, so the same walks request them again
+    register_write(ERRORS, 32'h3);
+    register_check(ERRORS, 32'h0, "ERRORS after clearing");
+    absent_before = u_memory.absent_answers;
+    offer_walks(1'b0, 32'h8000);
+    wait_walks("absent, again");
+    foreach (absent_before[key])
+      if (u_memory.absent_answers[key] == absent_before[key])
+        fail($sformatf("absent key %h was not requested again", key));
+    register_check(ERRORS, 32'h2, "ERRORS after the second pass");
+    wait_idle("absent, again");
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("test %s, core_clk period %0.3f ns", test_name, period_ns);
+    case (test_name)
+      "workload":
+        run_workload();
+      "registers":
+        run_registers();
+      "theta":
+        run_theta();
+      "cold":
+        run_cold();
+      "backpressure":
+        run_backpressure();
+      "contention":
+        run_contention();
+      "resets":
+        run_resets();
+      "flush":
+        run_flush();
+      "absent":
+        run_absent();
+      default: begin
+        fail({"unknown test ", test_name});
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
