@@ -3,7 +3,7 @@
 THREADS ?= 4
 BUILD ?= build
 
-.PHONY: all test ci cases cases-check model-test bench early signoff-function
+.PHONY: all test ci cases cases-check model-test early signoff-function pictures slice-views
 
 all: place-slice place-top
 
@@ -38,3 +38,17 @@ early: $(BUILD)/layout/twe_slice/3_place.def $(BUILD)/synth/twe_top/twe_top.v
 # The checks that CI runs on every landing
 test ci:
 	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/ci.sh
+
+# Layout pictures for the documents, drawn from the placed levels
+pictures: $(BUILD)/layout/twe_slice/3_place.def $(BUILD)/layout/twe_top/3_place.def
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/layout/twe_slice/3_place.def \
+	  IMAGE=doc/images/twe_slice_placed.png EXTRA_LEFS="" DENSITY_MAP=0 WIDTH=700 \
+	  $(OPENROAD) -no_splash -no_init -exit scripts/layout_picture.tcl > $(BUILD)/pictures_slice.log 2>&1
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/layout/twe_top/3_place.def \
+	  IMAGE=doc/images/twe_top_placed.png EXTRA_LEFS="$(abspath $(BUILD)/layout/twe_slice/twe_slice.lef)" DENSITY_MAP=1 WIDTH=900 \
+	  $(OPENROAD) -no_splash -no_init -exit scripts/layout_picture.tcl > $(BUILD)/pictures_top.log 2>&1
+
+# Timing views and abstract of the placed slice, one corner a session, for the top
+SLICE_VIEWS = $(foreach corner,SS TT FF,$(BUILD)/layout/twe_slice/twe_slice_$(corner).lib)
+slice-views: $(SLICE_VIEWS)

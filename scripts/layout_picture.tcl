@@ -18,4 +18,8 @@ set options [list -display_option {Nets/Power false} -display_option {Nets/Groun
 if {$::env(DENSITY_MAP)} {
   lappend options -display_option [list "Heat Maps/Placement Density" true]
 }
-save_image -width 1600 {*}$options $::env(IMAGE)
+set width 1600
+if {[info exists ::env(WIDTH)]} {
+  set width $::env(WIDTH)
+}
+save_image -width $width {*}$options $::env(IMAGE)
