@@ -40,3 +40,36 @@ lef = "build/layout/twe_slice/twe_slice.lef"
 gds = "build/layout/twe_slice/6_final.gds"
 lib = { slow = "build/layout/twe_slice/twe_slice_SS.lib", typical = "build/layout/twe_slice/twe_slice_TT.lib", fast = "build/layout/twe_slice/twe_slice_FF.lib" }
 report = "build/signoff/twe_slice/report.json"
+
+# Scan ports carry data only in shift mode, but stay timed in func so that no
+# port is left unconstrained
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.529]
+output_ns = [0.0, 0.529]
+
+# Shift mode keeps the functional budgets on the functional ports
+[[timing.port]]
+name = ["walk_*", "resp_*", "req_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = ["lane*"]
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
