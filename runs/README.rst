@@ -1,0 +1,105 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS (0.63 V, 100 C) with
+5% derates, 10% on the SRAMs and the functional constraints, before the clock
+tree (ideal clocks). Cell counts leave out taps and macros unless a column says
+otherwise. The records beside this file give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - syn-1
+     - 471a31c
+     - slice, 8 contexts
+     - synthesis
+     - -38
+     - -500
+     - not timed
+     - not run
+     - not run
+     - 39,019 cells
+   * - syn-2
+     - 7998b68
+     - top
+     - synthesis
+     - -57
+     - not recorded
+     - not timed
+     - not run
+     - not run
+     - 41,171 cells
+   * - pl-1
+     - 471a31c
+     - slice, 148 x 120 um
+     - failed in the scan stage (GPL-0301, 100.8% utilization)
+     - none
+     - none
+     - none
+     - not run
+     - not run
+     - 47,285 cells
+   * - pl-2
+     - 471a31c
+     - slice, 176 x 143 um
+     - placement
+     - +34
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 53.4% utilization
+   * - syn-3
+     - f8fa7a9
+     - slice, 4 contexts
+     - synthesis
+     - -6
+     - -22
+     - not timed
+     - not run
+     - not run
+     - 31,517 cells
+   * - syn-4
+     - f8fa7a9
+     - top
+     - synthesis
+     - -33
+     - -259
+     - not timed
+     - not run
+     - not run
+     - 32,779 cells
+   * - pl-3
+     - f8fa7a9
+     - slice, 176 x 143 um
+     - placement
+     - +98
+     - 0
+     - -7
+     - not run
+     - not run
+     - 34,760 cells, 37% utilization
+   * - pl-4
+     - f8fa7a9
+     - top, 825 x 337 um
+     - placement
+     - -27
+     - -40
+     - +5
+     - not run
+     - not run
+     - 41,703 cells and 8 slices
+
+The hold column at placement is with ideal clocks and says little. Overflow
+and DRC come with global and detailed routing, which this milestone does not
+reach.
