@@ -5,8 +5,11 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 faults that they could show. The plan was then fixed. A second review looked at
 the fixed plan and found two more cases. Each row below gives the failing case,
-its severity, what we changed and the run or check that covers it. The bench
-runs and the project's scripts are described in the plan.
+its severity, what we changed and the run or check that covers it, with
+whether that runs now. The testbench runs are described in the plan, and CI
+runs all nine of them at both levels through the sign-off command's bench
+check. Flat timing and the IR split come with the routed levels in the next
+milestone.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +29,9 @@ runs and the project's scripts are described in the plan.
      - A five-entry hit queue in front of the test pipeline. The scheduler
        issues only against credits for the hit queue and the interaction
        queue.
-     - contention (with an assertion that the first test stage takes one entry
-       a cycle), backpressure
+     - Testbench runs contention and backpressure, with the hit queue's
+       assertions that it drains at most one entry a cycle and never fails to
+       find an entry. Runs now.
    * - 2
      - The per-context loop was 9 cycles, not the 8 counted. A slice then makes
        0.89 tests a cycle and 4 contexts give 3.56 summed, below 4. Pops cost
@@ -36,8 +40,9 @@ runs and the project's scripts are described in the plan.
      - A 7-cycle loop: differences in the decide cycle, the context updated at
        the end of the compare, the parent level read ahead. CONTEXTS may not go
        below the count at which the workload reaches 4 tests per cycle.
-     - workload (``tests_per_kcycle`` of at least 4000, and a cover on one
-       context's issue-to-issue period)
+     - Testbench run workload (``tests_per_kcycle`` of at least 4000, 4046 at
+       4 contexts), and the scheduler's cover on one context's 7-cycle
+       issue-to-issue period. Runs now.
    * - 3
      - s_L exceeds the unit-cube format at the top levels (s_0 = 2.0 at theta
        0.5), and s_L + r wraps a 32-bit squarer. A group at (0.05, 0.05, 0.05)
@@ -46,8 +51,8 @@ runs and the project's scripts are described in the plan.
      - high
      - s_L held as u2.30. A sum of 2.0 or more opens, and a smaller sum is
        squared in 33 bits. The model uses the same formats.
-     - theta (theta 0.4, 0.5 and 0.7 with that group, and s_L + r at 1 -
-       2^-32, 1.0, 2 - 2^-32 and 2.0)
+     - Testbench run theta (theta 0.4, 0.5 and 0.7 with that group, and
+       s_L + r at 1 - 2^-32, 1.0, 2 - 2^-32 and 2.0). Runs now.
    * - 4
      - A flush is taken while a fill for a duplicate request is still on the
        broadcast, or while an insertion still probes after its woken walk has
@@ -57,8 +62,9 @@ runs and the project's scripts are described in the plan.
        are empty and every slice's miss link, fill FIFO, fill buffer and
        insertions are idle. A fill reaching a slice during a sweep is dropped.
        The flush is in the protocol model.
-     - flush (both orders, a tree-memory latency of 50 cycles or more, and a
-       tree word changed after the flush)
+     - Testbench run flush (both orders, a tree-memory latency of 50 cycles
+       or more, and a tree word changed after the flush), and the protocol
+       models (``make model``, outside CI). Runs now.
    * - 5
      - A 2.0% share of the IR drop is too small for the top grid, since the
        SRAMs alone are 1.8 W/mm^2 and the whole die about 2.7 W/mm^2.
@@ -66,7 +72,9 @@ runs and the project's scripts are described in the plan.
      - Split as 0.5% in the slice and 2.5% in the top. Each bump is several
        source points on the M9 straps under its pad. The power estimate is in
        the plan.
-     - ir_split (static IR at both levels together within 3%)
+     - ir_split (static IR at both levels together within 3%). Not built
+       yet, because it needs the routed grids of both levels. Next
+       milestone.
    * - 6
      - A child named in the mask but missing from the tree, or a start key of
        the wrong length, parks its walk for good. The coalescer entry leaks and
@@ -75,8 +83,8 @@ runs and the project's scripts are described in the plan.
      - Response bit 52 marks an absent cell. It is broadcast, never inserted,
        and every walk parked on it ends with kind 3. A malformed start key
        ends its walk at once with kind 3.
-     - absent (a missing child and start keys 0 and 2, then an empty coalescer
-       and new walks accepted)
+     - Testbench run absent (a missing child and start keys 0 and 2, then an
+       empty coalescer and new walks accepted). Runs now.
    * - 7
      - The synchronous reset does not reach clock-gated groups. A parked
        context with its gate off stays parked through a core reset, the
@@ -84,8 +92,10 @@ runs and the project's scripts are described in the plan.
        dropped group. From power-up the gated state stays unknown.
      - medium
      - The local reset is ORed into every clock gate's enable.
-     - x_after_reset, resets (a core reset with a context parked and no
-       request outstanding, then a walk missing on the same key)
+     - Testbench run resets (a core reset with a context parked and no
+       request outstanding, then a walk missing on the same key), which runs
+       now in the four-state simulator. The x_after_reset script from
+       power-up is not built yet.
    * - 8
      - The warm-up does not make the measured walks all-local, because
        dispatch by free contexts sends a measured walk to another slice,
@@ -94,8 +104,8 @@ runs and the project's scripts are described in the plan.
      - The workload's tree fits one slice's table. The warm-up gives one walk
        to each slice with all opening distances at their maximum, so each
        slice caches the whole tree, and the real distances are written after.
-     - workload (logs each walk's slice and fails on any request during the
-       measured walks)
+     - Testbench run workload (logs each measured walk's lane and fails on
+       any request or any slice miss during the measured walks). Runs now.
    * - 9
      - With the test enable of each clock gate held at 1 in shift, the timer
        passes no edge through the gates. Most flops are unclocked in the
@@ -103,8 +113,10 @@ runs and the project's scripts are described in the plan.
      - medium
      - The flow's shift constraints leave ``scan_en`` free, and only the
        sign-off modes hold it by case analysis.
-     - the flow's shift session after the clock tree (no gated register
-       without a clock), sign-off hold in shift at SS and FF
+     - The slice's shift-mode timing check (``scripts/shift_timing.tcl``,
+       ``make shift-timing-slice``) at SS and FF, which fails on a gated
+       register without a clock. It is being written and runs on the placed
+       slice. Sign-off hold in shift comes with the routed levels.
    * - 10
      - The slice's logic is crowded into the strip at the spine edge (about
        63% before repair, 68 to 78% after), and 148 x 120 um is about 43%, not
@@ -114,7 +126,9 @@ runs and the project's scripts are described in the plan.
        registers in the body gaps, no region above about 60%. The outline is
        fixed at freeze from 52% of the placed area with scan and SRAM hold
        buffers, and the die is derived again.
-     - floorplan_check (cell area per region), utilization
+     - floorplan_check in CI (cell area per region on the placed slice).
+       Runs now. The utilization script against 52% is not built yet, and the
+       slice is placed on a trial outline until RTL freeze.
    * - 11
      - Sign-off's shift mode holds ``scan_en`` at 1, so it times no scan flop
        behind a clock gate. A hold violation between two gated flops after
@@ -123,7 +137,9 @@ runs and the project's scripts are described in the plan.
      - Our slice and flat timing scripts add a shift session with ``scan_en``
        free on the final parasitics at SS and FF. It fails on any scan flop
        without a clock.
-     - flat_timing, shift session (not built yet)
+     - The slice's shift-mode timing check (as in case 9) is being written.
+       flat_timing with its shift session needs both levels routed with
+       extracted parasitics. Next milestone.
    * - 12
      - The 34-bit sum s_L + r wraps, because s_L reaches 4 - 2^-30 and r
        almost 1. With s_L = 0xFFFFFFFF and r = 0.01 the sum wraps to about
@@ -131,5 +147,5 @@ runs and the project's scripts are described in the plan.
      - high
      - The sum is formed in 35 bits, and the 2.0 test looks at all three
        integer bits, in the RTL and the model.
-     - theta (s_L = 0xFFFFFFFF with r = 0.01, and s_L + r just below and at
-       2.0 and 4.0)
+     - Testbench run theta (s_L = 0xFFFFFFFF with r = 0.01, and s_L + r just
+       below and at 2.0 and 4.0). Runs now.

@@ -359,7 +359,7 @@ registers are ignored.
    * - 0x002
      - CONTEXTS
      - RO
-     - 8
+     - 4
      - walk contexts per slice
    * - 0x003
      - ERRORS
@@ -463,13 +463,15 @@ port. "Sweep end" is the end of the sweep that follows the core reset, at most
    * - ``laneN_ready``
      - Ignored while ``laneN_valid`` is low.
    * - ``reg_ack``
-     - Falls within six cfg_clk cycles after core_rst_n falls, even if
-       ``reg_req`` is still high, and stays low until sweep end. An access
-       whose ``reg_req`` is high at sweep end, whether it started before the
-       reset, during it or in the first cycle after it, is then carried out on
-       the reset registers and acknowledged. The host must therefore lower
-       ``reg_req`` as usual after ``reg_ack`` rises, or its access is carried
-       out again.
+     - An access that was acknowledged before the reset keeps ``reg_ack``
+       high until the host lowers ``reg_req``, as in any access. Every other
+       access waits with ``reg_ack`` low until sweep end. An access whose
+       ``reg_req`` is high at sweep end and that has not been acknowledged,
+       whether it started before the reset, during it or in the first cycle
+       after it, is then carried out on the reset registers and acknowledged.
+       Note that an access which the core side had finished, but whose
+       acknowledge had not yet reached the port when the reset came, is
+       carried out a second time.
    * - ``reg_rdata``
      - 0 while ``reg_ack`` is low.
    * - Other register inputs

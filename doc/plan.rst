@@ -95,7 +95,9 @@ Walk slice
 CONTEXTS is a package constant, planned at 8 and allowed from 4 to 8. It is
 not a parameter, because neither the hardened block nor the testbench may
 override one. It may not go below the count at which the workload run still
-reaches 4 tests per cycle (see `Throughput`_).
+reaches 4 tests per cycle. We set it to 4, the fewest that reaches that figure
+and the count that comes nearest the planned slice size (see `Throughput`_ and
+`Area`_).
 
 The slice has these ports, all on core_clk and registered on both sides. No
 ready signal crosses the slice boundary. Each link is credit controlled, and
@@ -134,7 +136,7 @@ the sender's credit counter resets to the receiver's FIFO depth.
    * - ``fill_credit``
      - out
      - 1
-     - pulse when an entry of the fill FIFO (FILL_FIFO_DEPTH = 8) is freed
+     - pulse when an entry of the fill FIFO (FILL_FIFO_DEPTH = 4) is freed
    * - ``miss_valid``, ``miss_key``
      - out
      - 1, 43
@@ -152,7 +154,7 @@ the sender's credit counter resets to the receiver's FIFO depth.
      - in
      - 1
      - pulse when the column station's FIFO for this slice
-       (INTERACTION_FIFO_DEPTH = 8) frees an entry
+       (INTERACTION_FIFO_DEPTH = 4) frees an entry
    * - ``config_valid``, ``config_addr``, ``config_data``
      - in
      - 1, 4, 32
@@ -236,8 +238,9 @@ issue to issue.
 
 A continuing probe adds 3 cycles. While a level's last child is in flight the
 parent level is read from the key stack, so a pop costs no cycle. With 8
-contexts, 7 keep the issue slot full on first-probe hits and the eighth covers
-a second probe or a pop.
+contexts, 7 would keep the issue slot full on first-probe hits and the eighth
+would cover a second probe or a pop. At the chosen 4 contexts a slice issues in
+at most four cycles of seven, which the workload shows is still enough.
 
 Hazards and their rules
 -----------------------
@@ -247,9 +250,11 @@ Hit queue and credits
 
 Up to four banks and the wake path can each deliver a result in one cycle,
 while the test pipeline takes one a cycle. The hit queue has five entries, any
-of which can take a result from any source, and it drains oldest first (lowest
-bank first among results of one cycle, wake last). The scheduler holds two
-credit counts and issues only when both allow it:
+of which can take a result from any source. It drains one entry a cycle,
+round-robin over the entries, and the choice is registered a cycle ahead to
+keep it off the squarers' path. Each context has only one cell in flight, so
+the drain order never changes the order of a walk's records. The scheduler
+holds two credit counts and issues only when both allow it:
 
 * Hit-queue credits, five at reset. One is taken at each issue or wake and
   returned when the cell leaves the hit queue or its probe misses.
@@ -352,7 +357,7 @@ Top
    * - Miss coalescer
      - 16 entries. Takes one slice request a cycle, round-robin over the eight
        miss FIFOs, and merges or allocates. Entries to send go out on ``req``
-       in allocation order. A response is matched in the cycle after it enters
+       round-robin by entry number. A response is matched in the cycle after it enters
        the west register, and a response that matches nothing is dropped and
        counted.
    * - Fill broadcast
@@ -370,7 +375,26 @@ Top
 
 All spine links use credits. Stations are plain registers, each receiver has
 a FIFO sized to its round trip, and no ready signal crosses a station
-combinationally. We place about one station for every 350 um of wire.
+combinationally. We place about one station for every 350 um of wire, which
+gives the stations below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Link
+     - Slices 0 to 3 (columns 0 and 1)
+     - Slices 4 to 7 (columns 2 and 3)
+   * - Walk bus, fill broadcast, miss links, configuration bus, and the
+       returning walk-done, credit and status pulses
+     - none
+     - one station
+   * - Interaction lane, merge station to east output FIFO
+     - one station (lanes 0 and 1)
+     - none (lanes 2 and 3)
+
+The lane output FIFOs have 4 entries behind a station and 2 without one, and
+the merge stations hold 5 and 3 lane credits to cover the round trip.
 
 All records of a walk come from one slice and one merge station, so they keep
 their order on the lane and the end record comes last. Merging at the columns
@@ -426,9 +450,10 @@ Both resets assert asynchronously and are synchronized in the top, cfg_rst_n
 at the west edge and core_rst_n at the clock entry. The synchronizers are the
 only flops with an asynchronous reset. All other flops reset synchronously,
 because ASAP7 scan flops have no reset pin. The slices get the core reset as a
-pipelined synchronous signal, and the top's end of each slice link is reset
-from the same pipeline stage as the slice. No link carries anything until all
-sweeps have ended, so the few cycles of skew between slices do no harm.
+pipelined synchronous signal. They leave reset four cycles before the top's
+own logic and enter it no later, so a credit pulse that a slice sends just
+before its reset always lands while the top is still in reset. No link
+carries anything until all sweeps have ended, so the skew does no harm.
 
 A core reset alone drops all walks, empties the coalescer, clears the tables
 by the sweep and returns the registers to their reset values. The slice ports
@@ -661,8 +686,12 @@ Timing
 The slice's port budgets are written once and met by each instance in both
 orientations. Each slice port is registered just inside the spine edge, and
 the top's station for it sits in the spine within about 250 um. We give the
-outside 0.6 ns of input and output delay, which leaves the slice about 0.55 ns
-for a path that crosses only the strip.
+outside 45% of the period as input and output delay, 0.529 ns in func and
+4.5 ns in shift. That leaves the slice 0.647 ns less the 25 ps uncertainty for
+a path that crosses only the strip, and the outside enough for the station's
+clock-to-output and the spine wire to the farthest pin of the 148 um edge. The
+pins stay on the spine edge in both rows, so the one set of budgets holds for
+every instance, in R0 and in MX.
 
 Latencies
 ~~~~~~~~~
@@ -688,6 +717,11 @@ Latencies
    * - context ready (wake)
      - 6, limit 8
 
+In the top RTL as built, the returned cell reaches the fill input register of
+the farthest slice in cycle 4, as planned. The compare and the wake are inside
+the slice, and the wake_latency script that will measure the whole path is not
+built yet.
+
 .. list-table::
    :header-rows: 1
    :widths: 70 30
@@ -702,6 +736,10 @@ Latencies
      - 2
    * - east output register, about 340 um further
      - 3, limit 6
+
+In the top RTL as built, a record reaches the east output register in cycle 3
+after the slice's output register, as planned. The interaction_latency script
+is not built yet.
 
 Throughput
 ~~~~~~~~~~
@@ -732,8 +770,33 @@ probes a hit the loop averages 8.5 cycles.
      - about 0.47
      - about 3.8
 
-So the lanes bind at 8 contexts, and at least 5 are needed. The workload run
-decides the final count.
+By this estimate the lanes bind at 8 contexts and at least 5 are needed. The
+workload run of the testbench decided the count. The table gives its
+``tests_per_kcycle`` figure over 1000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - CONTEXTS
+     - Estimate, summed
+     - Workload run, summed
+   * - 8
+     - about 7.5 (lanes bind at 5)
+     - 4.799
+   * - 6
+     -
+     - 4.775
+   * - 5
+     - about 4.7
+     - 4.688
+   * - 4
+     - about 3.8
+     - 4.046
+
+The estimate was low at 4 contexts. The run reaches the target of 4 with a
+margin of 1.2%, so we use 4, which saves area in every slice. Any change that
+lengthens the per-context loop must be checked against this margin.
 
 Area
 ~~~~
@@ -744,6 +807,36 @@ is about 18,000 cells, mostly station and FIFO flops, in the 64,400 um^2 of
 the die outside the slices. That is about 210,000 cells and 72 SRAMs as
 placed. Synthesis uses RVT and LVT, and SLVT is left to timing repair, within
 35% of the cells.
+
+Synthesis gives larger figures than these estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Plan estimate (cells)
+     - Synthesis (cells)
+   * - Slice, 4 contexts
+     - about 24,000
+     - about 31,500
+   * - Slice, 8 contexts (first synthesis)
+     -
+     - about 39,000
+   * - Top, its own logic
+     - about 18,000
+     - about 32,800
+   * - Eight slices and the top
+     - about 210,000
+     - about 285,000
+
+The slice is about 30% larger than the plan's estimate of 24,000 cells even at
+4 contexts, and the top's own logic almost twice its estimate. Going to 4
+contexts and to 4-entry fill and interaction FIFOs brought the slice down from
+about 39,000 cells and the top from about 40,400. The 148 by 120 um first
+floorplan does not hold at this size. The slice outline is derived again from
+the placed area at RTL freeze, as described under `Slice`_, and the die
+follows from it.
 
 Verification
 ------------
@@ -788,12 +881,156 @@ A short check in CI, floorplan_check, holds the placed design to the
 floorplan and scan rules (utilization per region, keep-outs, pin sides, macro
 orientation, chains and routing layers).
 
+None of the scripts in the table is built yet. The slice's shift-mode timing
+check (``scripts/shift_timing.tcl``) is being written for the shift session,
+and flat_timing, port_skew and ir_split need both levels routed. Until a
+script runs, its item stays open in ``signoff/pending`` with the best figure
+so far.
+
 Model-checked protocol
 ----------------------
 
-The miss, fill and wake protocol (coalescer entries, broadcast, parked-walk
-match, re-request, absent responses and flush) is model-checked in Murphi
-before its RTL is written. The smallest size at which requests collide is two
-slices with two contexts each, two keys and a two-entry coalescer. The models
-have not yet been run, and their results, what they leave out, what had to be
-decided and each counterexample will be recorded here.
+The miss, fill and wake protocol is a main job of this design, so we
+model-checked it in Murphi. There are two models in
+``model/murphi``, and ``make model`` runs them with Rumur outside CI, with a
+limit of five minutes a run.
+
+* The message model (``messages.m``) takes one message at a time: a park and
+  its request, the miss link, the coalescer entries with key, slice mask and
+  state, the tree memory, the fill broadcast with its credits, the fill buffer,
+  the parked-walk match, insertion, absent cells and the flush. A message that
+  a state does not expect fails an assertion.
+* The pipeline model (``pipeline.m``) follows one slice cycle by cycle from
+  the decide stage to the wake: the bank address register with its
+  priorities, the fill FIFO and fill buffer, the parked-walk compare, the
+  wake and the request of each park.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 18 18
+
+   * - Run
+     - Size
+     - States
+     - Result
+   * - messages_2x1
+     - 2 slices of 1 context, 2 keys, 2 entries
+     - 19,000
+     - no error
+   * - messages_1x2
+     - 1 slice of 2 contexts, 2 keys, 2 entries
+     - 54,080
+     - no error
+   * - pipeline
+     - 1 slice of 2 contexts, 2 keys
+     - 13,137
+     - no error
+
+Each run takes about a second, and every cover is hit. The models check:
+
+* ownership: a key has at most one coalescer entry, every entry names a slice,
+  and every parked walk still holds its request or has its request, entry,
+  broadcast or fill on the way to its own slice,
+* data: a hit and a wake both get the tree's current word. Key 0 changes at
+  every flush, so a cell from before the flush shows as stale. Key 1 is
+  absent, so every walk parked on it ends and nothing is inserted,
+* order: no fill crosses a flush, and a woken walk always gets the body of the
+  key it parked on,
+* deadlock: every parked walk can still be woken, and no state is stuck.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The planned size, two slices of two contexts each, did not finish in five
+minutes. It had reached 30.6 million states after 280 s with 850,000 still
+queued. We therefore run the message model as two slices of one context and
+as one slice of two contexts. A race between two slices, or between two
+contexts of one slice, is covered, but one that needs two contexts in each of
+two slices at once is not.
+
+The message model holds one request in each miss link and folds the fill FIFO
+into the fill buffer. A walk is cut to one test. The tree memory answers in
+any order with the word that the tree holds at that time. The host's flush
+request and the stop of dispatch are not modelled, so a flush is taken in any
+state that meets its condition. A core reset appears only as one stray
+response.
+
+The pipeline model gives the bank one slot per key, so linear probing,
+continuing probes, the probe limit and overwrites are left out. So are the hit
+queue, the test pipeline and the interaction credits. The miss link always
+has a credit, the fill FIFO holds one fill, and the top is a count per key of
+the fills that it still owes the slice.
+
+Decisions
+~~~~~~~~~
+
+Writing the models forced these rules, which the RTL follows:
+
+* A response matches only a coalescer entry in state sent. A response for an
+  entry whose request is still to be sent is dropped and counted like one that
+  matches nothing, and the entry sends its request as usual. A variant of the
+  model that frees the entry in that case fails the ownership check, because
+  the request is lost.
+* A wake clears the woken context's request if it has not been sent yet.
+* The bank address register takes a continuing probe first, then an
+  insertion, then a new issue. With new issues ahead of insertions a busy
+  scheduler could hold the fill buffer, and with it the broadcast, for as long
+  as it keeps issuing to that bank.
+* A woken context takes its test from the fill buffer in place of a new issue
+  in that cycle.
+* The parked-walk compare is made once, in the cycle the fill enters the fill
+  buffer, against the contexts parked before that cycle. A context that parks
+  in that same cycle is served by its own request.
+* The fill buffer is freed in the cycle in which its insertion is written and
+  its last matched context has been served, and the next fill may enter in
+  that cycle.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Three counterexamples were found while the models were written. Each changed
+a rule, and each is covered by a run of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - No.
+     - Trace
+     - Rule that followed
+     - Testbench run
+   * - 1
+     - Two slices park on key 0, and their requests merge. The fill wakes
+       both walks, so every context is idle and the coalescer empty, and the
+       flush is taken. Slice 1 then inserts the old body after its sweep, and
+       a new walk hits it (messages_2x1).
+     - The flush also waits until every slice reports its fill buffer and
+       insertions idle.
+     - flush (both orders, tree-memory latency of 50 cycles or more, tree
+       word changed after the flush)
+   * - 2
+     - A woken context parks again on a key whose entry was just freed, and
+       its second request takes a new entry. The response to it is on the
+       broadcast when the flush is taken, and the old body reaches the slice
+       after the sweep (messages_1x2).
+     - The flush also waits until the coalescer's inputs and the broadcast
+       path are empty.
+     - flush (as above)
+   * - 3
+     - A trial rule let a park send no request when another context of the
+       slice already waited on the key. Context 1 reaches its decide stage on
+       key 0 as the fill enters the fill buffer, so the compare sees only
+       context 0. Context 1 then parks without a request and waits for ever
+       (pipeline).
+     - Every park sends its own request.
+     - cold and contention (parks and re-requests, with the answer latency
+       stepped so that fills meet parks at every offset)
+
+The models also showed that after a core reset a stray response can free the
+entry of a new request for the same key once that request has been sent. The
+key is then requested again, and the later real response is dropped and
+counted, so ``DROPPED`` and ``ERRORS[0]`` can be set after a core reset
+although nothing was lost. The resets run checks ``DROPPED`` after such
+answers. The drop of a fill that reaches a slice during its sweep is never
+reached under the final flush rule, but it stays in the design as a guard
+for a core reset.

@@ -249,8 +249,9 @@ ruleset k: key_t do
     in_flight[k] := in_flight[k] - 1;
     e := entry_for(k);
 
-    -- With no entry the response is dropped and counted
-    if e != ENTRIES then
+    -- Only an entry whose request was sent takes the response. Any other
+    -- response, including one for an entry still to be sent, is dropped and counted.
+    if e != ENTRIES & entry[e].state = SENT then
       broadcast.valid := true;
       broadcast.cell.key := k;
       broadcast.cell.word := tree[k];
@@ -397,6 +398,11 @@ end;
 
 cover "a response matches no entry"
   exists k: key_t do in_flight[k] > 0 & entry_for(k) = ENTRIES endexists;
+
+cover "a response meets an entry still to be sent"
+  exists k: key_t do
+    in_flight[k] > 0 & entry_for(k) != ENTRIES & entry[entry_for(k)].state = TO_SEND
+  endexists;
 
 cover "a walk after a change of the tree"
   tree[0] = 2
