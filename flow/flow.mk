@@ -17,7 +17,7 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl)
 SCAN_SCRIPTS := scripts/scan_swap.tcl scripts/scan_stitch.tcl
 STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow SCRIPTS_DIR=scripts
 
-.PHONY: place-slice place-top floorplan-check floorplan-check-slice floorplan-check-top FORCE
+.PHONY: place-slice place-top shift-timing-slice floorplan-check floorplan-check-slice floorplan-check-top FORCE
 .DELETE_ON_ERROR:
 
 # A stage reruns only when the content of its inputs or settings changes.
@@ -69,6 +69,26 @@ $(SLICE_DIR)/3_place.v: $(SLICE_DIR)/3_place.odb ;
 $(LAYOUT)/%.png: $(LAYOUT)/%.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ EXTRA_LEFS="$(PICTURE_LEFS)" DENSITY_MAP=$(PICTURE_DENSITY) \
 	  $(OPENROAD) -no_splash -no_init -exit scripts/layout_picture.tcl > $@.log 2>&1 || { cat $@.log; exit 1; }
+
+# Shift-mode timing: the flow's shift constraints with scan_en free, at each corner in
+# its own session. SHIFT_SPEF names extracted parasitics for a routed stage.
+SHIFT_STAGE ?= 3_place
+SHIFT_SPEF ?=
+SHIFT_CORNERS ?= SS FF
+SLICE_SHIFT_SOURCE ?= constraints/twe_slice_shift.sdc
+SLICE_SHIFT_SDC := $(SLICE_DIR)/shift/$(notdir $(SLICE_SHIFT_SOURCE))
+$(SLICE_SHIFT_SDC): $(wildcard $(dir $(SLICE_SHIFT_SOURCE))twe_slice_*.sdc)
+	@mkdir -p $(@D)
+	for file in $^; do grep -v '^[[:space:]]*set_case_analysis.*scan_en' $$file > $(@D)/$$(basename $$file); done
+
+shift-timing-slice: $(SLICE_DIR)/$(SHIFT_STAGE).odb $(SLICE_SHIFT_SDC) scripts/shift_timing.tcl
+	@failed=0; for corner in $(SHIFT_CORNERS); do \
+	  $(STAGE_ENV) STAGE_DIR=$(SLICE_DIR) DESIGN=twe_slice STAGE=$(SHIFT_STAGE) CORNER=$$corner \
+	    SHIFT_SDC=$(SLICE_SHIFT_SDC) SPEF=$(SHIFT_SPEF) $(PNR_RUN) -log $(SLICE_DIR)/shift_$$corner.log \
+	    scripts/shift_timing.tcl > /dev/null 2>&1 || failed=1; \
+	  grep -h '^shift timing' $(SLICE_DIR)/shift_$$corner.log \
+	    || { echo "shift timing $$corner: no verdict"; grep -h '^Error' $(SLICE_DIR)/shift_$$corner.log; failed=1; }; \
+	done; exit $$failed
 
 place-slice: $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/3_place.func.rpt $(SLICE_DIR)/1_floorplan.png $(SLICE_DIR)/3_place.png
 

@@ -234,84 +234,121 @@ proc single_input {inst} {
   return $inputs
 }
 
+# Buffers and inverters of the kit, the clock ones included, by master name
+proc repeater_kind {inst} {
+  set master [[$inst getMaster] getName]
+  if {[llength [single_input $inst]] != 1} {
+    return ""
+  }
+  if {[regexp {^(INV|CKINV)} $master]} {
+    return inverter
+  }
+  if {[regexp {^(BUF|HB\d|CKBUF)} $master]} {
+    return buffer
+  }
+  return ""
+}
+
+# Each link from one scan flop's QN (or a scan input) to the next scan input must
+# keep its polarity, so repeaters that timing repair added must invert an even
+# number of times. The chain as a whole inverts once per flop.
 proc trace_chain {port_name} {
   set block [ord::get_db_block]
   set net [[$block findBTerm $port_name] getNet]
   set flops {}
   set passes {}
+  set link_inversions 0
+  set odd_links {}
+  set repeaters 0
+  set inverters 0
   set guard 0
   while {[incr guard] < 200000} {
     if {$net eq "NULL"} {
-      return [list broken $flops $passes "unconnected net"]
+      return [list broken $flops $passes [list $repeaters $inverters] "unconnected net"]
     }
     lassign [net_driver $net] kind driver
-    if {$kind eq "port"} {
-      return [list $driver [lreverse $flops] [lreverse $passes] ""]
-    }
     if {$kind eq "none"} {
-      return [list broken $flops $passes "[$net getName] has no driver"]
+      return [list broken $flops $passes [list $repeaters $inverters] "[$net getName] has no driver"]
+    }
+    if {$kind eq "port"} {
+      if {$link_inversions % 2} {
+        lappend odd_links "after $driver"
+      }
+      set problem ""
+      if {[llength $odd_links]} {
+        set problem "[llength $odd_links] links invert an odd number of times [lrange $odd_links 0 2]"
+      }
+      return [list $driver [lreverse $flops] [lreverse $passes] [list $repeaters $inverters] $problem]
     }
     set inst [$driver getInst]
     set pin [[$driver getMTerm] getName]
     set master [[$inst getMaster] getName]
+    set repeater [repeater_kind $inst]
     if {$pin eq "QN" && [$inst findITerm SI] ne "NULL"} {
+      if {$link_inversions % 2} {
+        lappend odd_links "after [$inst getName]"
+      }
+      set link_inversions 0
       lappend flops $inst
       set net [[$inst findITerm SI] getNet]
     } elseif {[regexp {^scan_out\[(\d+)\]$} $pin -> bit]} {
+      if {$link_inversions % 2} {
+        lappend odd_links "after [$inst getName]"
+      }
+      set link_inversions 0
       lappend passes [$inst getName]
       set net [[$inst findITerm "scan_in\[$bit\]"] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master] && [llength [single_input $inst]] == 1} {
+    } elseif {$repeater ne ""} {
+      incr repeaters
+      if {$repeater eq "inverter"} {
+        incr link_inversions
+        incr inverters
+      }
       set net [[lindex [single_input $inst] 0] getNet]
     } else {
-      return [list broken $flops $passes "stops at [$inst getName]/$pin ($master)"]
+      return [list broken $flops $passes [list $repeaters $inverters] "stops at [$inst getName]/$pin ($master)"]
     }
   }
-  return [list broken $flops $passes "loop"]
+  return [list broken $flops $passes [list $repeaters $inverters] "loop"]
 }
 
-# Where a register's clock comes from, through buffers and clock gates
-proc clock_root {inst} {
-  set net [[$inst findITerm CLK] getNet]
+# The root of a net through buffers and inverters (and clock gates, where asked),
+# with the number of inversions on the way
+proc net_root {net through_gates} {
+  set inversions 0
   set guard 0
   while {$net ne "NULL" && [incr guard] < 100} {
     lassign [net_driver $net] kind driver
     if {$kind eq "port"} {
-      return $driver
+      return [list $driver $inversions]
     }
     if {$kind eq "none"} {
-      return none
+      return [list none $inversions]
     }
     set source [$driver getInst]
-    set master [[$source getMaster] getName]
-    if {[string match ICG* $master]} {
+    set repeater [repeater_kind $source]
+    if {$through_gates && [string match ICG* [[$source getMaster] getName]]} {
       set net [[$source findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {$repeater ne ""} {
+      if {$repeater eq "inverter"} {
+        incr inversions
+      }
       set net [[lindex [single_input $source] 0] getNet]
     } else {
-      return "[$source getName]"
+      return [list [$source getName] $inversions]
     }
   }
-  return none
+  return [list none $inversions]
+}
+
+proc clock_root {inst} {
+  lassign [net_root [[$inst findITerm CLK] getNet] 1] root inversions
+  return [expr {$inversions % 2 ? "$root inverted" : $root}]
 }
 
 proc enable_root {inst} {
-  set net [[$inst findITerm SE] getNet]
-  set guard 0
-  while {$net ne "NULL" && [incr guard] < 100} {
-    lassign [net_driver $net] kind driver
-    if {$kind eq "port"} {
-      return $driver
-    }
-    if {$kind eq "none"} {
-      return none
-    }
-    set source [$driver getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} {
-      return [$source getName]
-    }
-    set net [[lindex [single_input $source] 0] getNet]
-  }
-  return none
+  lassign [net_root [[$inst findITerm SE] getNet] 0] root inversions
+  return [expr {$inversions % 2 ? "$root inverted" : $root}]
 }
 
 # chain_plan: scan output, expected scan input, the slices it must pass in order,
@@ -321,12 +358,13 @@ proc check_chains {chain_plan balance unscanned_patterns} {
   set seen [dict create]
   set lengths [dict create]
   foreach {scan_out scan_in slices group} $chain_plan {
-    lassign [trace_chain $scan_out] start flops passes problem
+    lassign [trace_chain $scan_out] start flops passes repeaters problem
+    lassign $repeaters repeaters inverters
     set roots [lsort -unique [lmap inst $flops {clock_root $inst}]]
     set last_name [expr {[llength $flops] ? [[lindex $flops end] getName] : ""}]
     set passed [expr {$start eq $scan_in && $passes eq $slices && [llength $roots] <= 1
-                      && ![string match "*first_stage*" $last_name]}]
-    set detail "$start -> $scan_out: [llength $flops] flops, clock [join $roots { }]"
+                      && $problem eq "" && ![string match "*first_stage*" $last_name]}]
+    set detail "$start -> $scan_out: [llength $flops] flops, $repeaters repeaters ($inverters inverting), clock [join $roots {, }]"
     if {[llength $slices]} {
       append detail ", through [join $passes { }]"
     }
@@ -350,8 +388,9 @@ proc check_chains {chain_plan balance unscanned_patterns} {
     if {![dict exists $seen [$inst getName]]} {
       lappend missing [$inst getName]
     }
-    if {[enable_root $inst] ne "scan_en"} {
-      lappend wrong_enable [$inst getName]
+    set root [enable_root $inst]
+    if {$root ne "scan_en"} {
+      lappend wrong_enable "[$inst getName] from $root"
     }
   }
   set twice [llength [dict filter $seen value {[2-9]*}]]

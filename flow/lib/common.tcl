@@ -48,10 +48,99 @@ proc run_hook {name} {
   }
 }
 
+# Shows the messages of a script and returns them
+proc capture_messages {script} {
+  utl::teeStringBegin
+  set failed [catch {uplevel 1 $script} result options]
+  set messages [utl::teeStringEnd]
+  if {$failed} {
+    return -options $options $result
+  }
+  return $messages
+}
+
+# A constraint that names a missing object is only a warning to the timer, so any
+# warning while the file is read stops the stage
+proc read_constraints {sdc} {
+  set messages [capture_messages [list read_sdc $sdc]]
+  set warnings [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $messages]
+  if {[llength $warnings]} {
+    error "[llength $warnings] warnings reading $sdc, first: [lindex $warnings 0]"
+  }
+}
+
+# Every endpoint timed, every register clocked, no loops. Port delays are not asked
+# for, because the top bounds its asynchronous reset inputs with set_max_delay instead.
+proc check_constraints {} {
+  set messages [capture_messages {
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  }]
+  set warnings [regexp -all -inline -line {^Warning: .*$} $messages]
+  if {[llength $warnings]} {
+    error "check_setup: [join $warnings {; }]"
+  }
+}
+
+# Every block placed, inside the core and clear of the others
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set macros {}
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {![$inst isPlaced]} {
+      lappend faults "[$inst getName] unplaced"
+    } elseif {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "[$inst getName] outside the core"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "[$inst getName] overlaps [$other getName]"
+      }
+    }
+    lappend macros $inst
+  }
+  if {[llength $faults]} {
+    error "[llength $faults] macro placement faults: [join [lrange $faults 0 4] {; }]"
+  }
+}
+
+# Every supply pin on a supply net after the global connections, every supply net whole
+proc check_supplies {} {
+  global_connect
+  set block [ord::get_db_block]
+  set open {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$net isSpecial]} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] supply pins on no supply net: [join [lrange $open 0 4] {, }]"
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      check_power_grid -net [$net getName]
+    }
+  }
+}
+
 proc load_stage {stage sdc {corner SS}} {
   read_timing_views $corner $::macro_libs
   read_db $::stage_dir/$stage.odb
-  read_sdc $sdc
+  read_constraints $sdc
   source $::kit/setRC.tcl
   run_hook after_load
 }
@@ -78,6 +167,23 @@ proc one_instance {master_pattern name_pattern} {
     error "expected one $master_pattern matching $name_pattern, found [llength $found]"
   }
   return [lindex $found 0]
+}
+
+# A placement region, a box in um, that holds the instances whose names match
+proc fence_instances {name box pattern} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set members [instances_of * $pattern]
+  if {[llength $members] == 0} {
+    error "no instance matches $pattern"
+  }
+  set region [odb::dbRegion_create $block $name]
+  lassign [lmap value $box {expr {round($value * $units)}}] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
 }
 
 proc report_stage {stage} {

@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/twe_slice/setup.tcl
 read_kit SS $macro_lefs $macro_libs
 read_verilog $::env(NETLIST)
 link_design $design
-read_sdc $::env(FLOW_SDC)
+read_constraints $::env(FLOW_SDC)
 source $kit/setRC.tcl
 run_hook after_load
 

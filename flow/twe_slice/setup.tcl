@@ -9,12 +9,13 @@ foreach name $macro_names {
   lappend macro_libs $kit/lib/NLDM/$name.lib
 }
 
-# Floorplan. The plan's first outline of 148 x 120 um held the estimate of 3,900 um2 of
-# cells. The first synthesized slice has about 8,100 um2 after the scan swap, which fills
-# that outline past 100%, so we scale it at the same aspect to about 52%. The outline
-# is fixed at RTL freeze from 52% utilization.
-set die_width 176.0
-set die_height 143.0
+# Floorplan. The slice outline is fixed at RTL freeze from 52% utilization (cells and
+# taps over the core outside the macros). With CONTEXTS at 4 the placed slice has about
+# 6,100 um2 of cells and taps, and the nine macros take 8,708 um2 of the core. So the
+# core needs 6,100 / 0.52 + 8,708 = 20,440 um2, which at the plan's aspect of 148 to 120
+# is 158.8 x 128.7 um. We round up to 160 x 130 um, about 51% after placement.
+set die_width 160.0
+set die_height 130.0
 if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
   lassign $::env(OUTLINE) die_width die_height
 }

@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/twe_top/setup.tcl
 read_kit SS $macro_lefs $macro_libs
 read_verilog $::env(NETLIST)
 link_design $design
-read_sdc $::env(FLOW_SDC)
+read_constraints $::env(FLOW_SDC)
 source $kit/setRC.tcl
 run_hook after_load
 
@@ -64,6 +64,17 @@ place_pin_row right $east_pin_layer [expr {$spine_centre - $east_pin_band / 2}] 
   $pin_pitch [ports_by_prefix $east_pin_groups] spread
 place_pin_row bottom $south_pin_layer $channel_left $channel_right $pin_pitch [ports_by_prefix $south_pin_groups] centre
 place_pin_row top $north_pin_layer $channel_left $channel_right $pin_pitch [ports_by_prefix $north_pin_groups] centre
+
+# Reset synchronizers beside their reset pins. Left free, the placer drew the core one
+# 190 um west along the spine toward its loads, and core_rst_n then crossed about 20
+# buffers and missed its recovery check. The synchronized reset has a whole cycle.
+set reset_box_size 10.0
+fence_instances core_reset_sync [list [expr {$channel_left + $macro_halo}] $core_margin \
+  [expr {$channel_right - $macro_halo}] [expr {$core_margin + $reset_box_size}]] u_core_reset_sync.*
+set cfg_reset_pin [[$block findBTerm cfg_rst_n] getBBox]
+set cfg_reset_y [expr {double([$cfg_reset_pin yMin] + [$cfg_reset_pin yMax]) / 2 / $units}]
+fence_instances cfg_reset_sync [list $core_margin [expr {$cfg_reset_y - $reset_box_size / 2}] \
+  [expr {$core_margin + $reset_box_size}] [expr {$cfg_reset_y + $reset_box_size / 2}]] u_cfg_reset_sync.*
 
 save_stage 1_floorplan
 report_stage 1_floorplan

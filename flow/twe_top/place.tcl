@@ -6,6 +6,8 @@ source $::env(FLOW_DIR)/twe_top/setup.tcl
 load_stage 2_scan $::env(FLOW_SDC)
 set_dont_use $dont_use
 set_routing_layers -signal $routing_layers -clock $clock_layers
+check_constraints
+check_macros
 
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
@@ -13,9 +15,12 @@ repair_design
 repair_timing -setup
 detailed_placement
 improve_placement
-check_placement -verbose
 
 estimate_parasitics -placement
 write_verilog -remove_cells [list $tap_master] $stage_dir/3_place.v
 save_stage 3_place
 report_stage 3_place
+
+# Legality and supplies, once the stage is saved for a look
+check_placement -verbose
+check_supplies

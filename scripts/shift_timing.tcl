@@ -1,0 +1,71 @@
+# Shift-mode timing of a placed or routed level at one corner, scan_en left free
+
+source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN)/setup.tcl
+
+set corner $::env(CORNER)
+set sdc $::env(SHIFT_SDC)
+set handle [open $sdc]
+set text [read $handle]
+close $handle
+if {[regexp -line {^\s*set_case_analysis.*scan_en} $text]} {
+  error "$sdc holds scan_en by case analysis, so the clock gates would pass no clock"
+}
+load_stage $::env(STAGE) $sdc $corner
+
+# Parasitics: extracted ones with the clock tree behind them, else the placement estimate
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+if {$spef ne ""} {
+  read_spef $spef
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
+
+set report [open $stage_dir/shift_$corner.rpt w]
+set failures {}
+
+# Setup and hold
+foreach {check flag} {setup -max hold -min} {
+  set slack [sta::worst_slack $flag]
+  puts $report [format "%-6s worst slack %.2f ps" $check $slack]
+  if {$slack < 0} {
+    lappend failures [format "%s %.2f ps" $check $slack]
+  }
+}
+
+# Every scan flop clocked, the gated ones too
+set unclocked {}
+set scan_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst findITerm SI] eq "NULL"} {
+    continue
+  }
+  incr scan_flops
+  set pin [get_pins -quiet "[$inst getName]/CLK"]
+  if {$pin eq "" || [llength [get_property $pin clocks]] == 0} {
+    lappend unclocked [$inst getName]
+  }
+}
+puts $report "$scan_flops scan flops, [llength $unclocked] without a clock [lrange $unclocked 0 4]"
+if {$scan_flops == 0} {
+  lappend failures "no scan flops"
+}
+if {[llength $unclocked]} {
+  lappend failures "[llength $unclocked] scan flops without a clock"
+}
+set messages [capture_messages {check_setup -verbose -no_clock}]
+if {[regexp -line {^Warning: .*$} $messages warning]} {
+  lappend failures $warning
+}
+
+puts $report ""
+close $report
+report_checks -path_delay max -group_path_count 5 >> $stage_dir/shift_$corner.rpt
+report_checks -path_delay min -group_path_count 5 >> $stage_dir/shift_$corner.rpt
+
+set verdict [expr {[llength $failures] ? "FAIL [join $failures {, }]" : "PASS"}]
+puts "shift timing $corner: $verdict"
+if {[llength $failures]} {
+  exit 1
+}
