@@ -86,45 +86,48 @@ module twe_coalescer
   logic [SLICE_BITS-1:0] request_slice;
   logic                  request_advance;
   logic                  request_load;
-  logic [SLICE_BITS-1:0] queue_pointer;
-  logic [SLICE_BITS-1:0] queue_pick;
+  logic [SLICES-1:0]     queue_grant;
   logic                  queue_any;
+  key_t                  queue_key;
+  logic [SLICE_BITS-1:0] queue_pick;
 
   assign request_advance = request_valid & ~full;
   assign request_load = ~request_valid | request_advance;
+  assign queue_any = ~(&queue_empty);
 
+  twe_round_robin #(.WIDTH(SLICES)) u_queue_arbiter (
+    .clock(clock),
+    .reset(!reset_n),
+    .request(~queue_empty),
+    .advance(request_load),
+    .grant(queue_grant)
+  );
+
+  assign queue_pop = request_load ? queue_grant : '0;
+
+  // One-hot selection of the granted queue head
   always_comb begin
-    queue_any = 1'b0;
+    queue_key = '0;
     queue_pick = '0;
-    for (int k = SLICES - 1; k >= 0; k--) begin
-      if (!queue_empty[SLICE_BITS'(k) + queue_pointer]) begin
-        queue_any = 1'b1;
-        queue_pick = SLICE_BITS'(k) + queue_pointer;
-      end
-    end
-  end
-
-  always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      queue_pop[s] = request_load & queue_any & (queue_pick == SLICE_BITS'(s));
+      if (queue_grant[s]) begin
+        queue_key = queue_key | queue_head[s];
+        queue_pick = queue_pick | SLICE_BITS'(s);
+      end
     end
   end
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       request_valid <= 1'b0;
-      queue_pointer <= '0;
     end else if (request_load) begin
       request_valid <= queue_any;
-      if (queue_any) begin
-        queue_pointer <= queue_pick + 1'b1;
-      end
     end
   end
 
   always_ff @(posedge clock) begin
     if (request_load && queue_any) begin
-      request_key <= queue_head[queue_pick];
+      request_key <= queue_key;
       request_slice <= queue_pick;
     end
   end
@@ -157,6 +160,8 @@ module twe_coalescer
   logic [ENTRY_BITS-1:0] send_pointer;
   logic [ENTRY_BITS-1:0] send_pick;
   logic                  send_load;
+  logic                  send_ready;
+  key_t                  request_out_key;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -176,25 +181,34 @@ module twe_coalescer
     end
   end
 
-  assign send_load = (~req_valid | req_ready) & (|to_send);
+  assign send_load = send_ready & (|to_send);
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      req_valid <= 1'b0;
       send_pointer <= '0;
     end else if (send_load) begin
-      req_valid <= 1'b1;
       send_pointer <= send_pick + 1'b1;
-    end else if (req_ready) begin
-      req_valid <= 1'b0;
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (send_load) begin
-      req_data <= {{(REQUEST_BITS - KEY_BITS){1'b0}}, entry_key[send_pick]};
-    end
-  end
+  // req_ready reaches only the port register pair, whose ready toward the
+  // entries is a flop, so the choice of the next entry never waits on the port
+  twe_skid_buffer #(
+    .WIDTH(KEY_BITS)
+  ) u_request_output (
+    .clock(clock),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .accept(1'b1),
+    .in_valid(send_load),
+    .in_ready(send_ready),
+    .in_data(entry_key[send_pick]),
+    .out_valid(req_valid),
+    .out_ready(req_ready),
+    .out_data(request_out_key)
+  );
+
+  assign req_data = {{(REQUEST_BITS - KEY_BITS){1'b0}}, request_out_key};
 
   // Response match, registered
   logic                 response_valid;

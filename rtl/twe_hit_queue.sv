@@ -54,7 +54,7 @@ module twe_hit_queue
     end
   end
 
-  assert property (@(posedge clock) disable iff (reset) allocation_failed == '0);
+  assert property (@(posedge clock) disable iff (reset !== 1'b0) allocation_failed == '0);
 
   always_comb begin
     entry_write = '0;
@@ -111,6 +111,12 @@ module twe_hit_queue
       valid <= (valid & ~drain_grant) | entry_write;
     end
   end
+
+  // One entry a cycle into the opening test, and no hit lost
+  assert property (@(posedge clock) disable iff (reset !== 1'b0) $onehot0(drain_grant));
+  assert property (@(posedge clock) disable iff (reset !== 1'b0) (drain_grant & ~valid) == '0);
+  assert property (@(posedge clock) disable iff (reset !== 1'b0) (write & ~allocate) == '0);
+  assert property (@(posedge clock) disable iff (reset !== 1'b0) (entry_write & valid & ~drain_grant) == '0);
 
   // Entries
   for (genvar slot = 0; slot < HIT_QUEUE_DEPTH; slot++) begin : g_entry

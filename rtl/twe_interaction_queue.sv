@@ -88,6 +88,6 @@ module twe_interaction_queue
   end
 
   // Every cell in the compare stage has a reserved slot
-  assert property (@(posedge clock) disable iff (reset) !(offer && stored == COUNT_BITS'(DEPTH)));
+  assert property (@(posedge clock) disable iff (reset !== 1'b0) !(offer && stored == COUNT_BITS'(DEPTH)));
 
 endmodule

@@ -166,6 +166,6 @@ module twe_park_match
   assign idle = fifo_empty && !buffer_valid && !fill_credit;
 
   // The top sends a fill only against a credit
-  assert property (@(posedge clock) disable iff (reset) !(fifo_push && fifo_full));
+  assert property (@(posedge clock) disable iff (reset !== 1'b0) !(fifo_push && fifo_full));
 
 endmodule

@@ -214,7 +214,6 @@ module twe_register_file
     if (!reset_n) begin
       enable <= 1'b0;
       errors <= '0;
-      dropped_count <= '0;
     end else begin
       if (write_now && access_address == ADDRESS_CONTROL) begin
         enable <= access_data[0];
@@ -226,7 +225,6 @@ module twe_register_file
       end
       if (dropped_q) begin
         errors[0] <= 1'b1;
-        dropped_count <= dropped_count + 1'b1;
       end
       if (error_end_q) begin
         errors[1] <= 1'b1;
@@ -244,20 +242,28 @@ module twe_register_file
     end
   end
 
-  always_ff @(posedge clock) begin
-    for (int s = 0; s < SLICES; s++) begin
-      if (!reset_n) begin
-        misses[s] <= '0;
-        interactions[s] <= '0;
-      end else begin
-        if (miss_q[s]) begin
-          misses[s] <= misses[s] + 1'b1;
-        end
-        if (counted_q[s]) begin
-          interactions[s] <= interactions[s] + 1'b1;
-        end
-      end
-    end
+  // Counters
+  twe_event_counter u_dropped (
+    .clock(clock),
+    .reset_n(reset_n),
+    .count(dropped_q),
+    .value(dropped_count)
+  );
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice_count
+    twe_event_counter u_misses (
+      .clock(clock),
+      .reset_n(reset_n),
+      .count(miss_q[s]),
+      .value(misses[s])
+    );
+
+    twe_event_counter u_interactions (
+      .clock(clock),
+      .reset_n(reset_n),
+      .count(counted_q[s]),
+      .value(interactions[s])
+    );
   end
 
   // Read

@@ -431,6 +431,14 @@ module twe_scheduler
 
     assign result_here = result_valid && result_context == CONTEXT_BITS'(index);
 
+    // Issue to issue of one context on a first-probe hit
+    logic issued_here;
+
+    assign issued_here = issue_go && issue_grant[index];
+
+    cover property (@(posedge clock) disable iff (reset !== 1'b0)
+      issued_here ##1 issued_here == 1'b0 ##1 issued_here == 1'b0 ##1 issued_here == 1'b0 ##1 issued_here == 1'b0 ##1 issued_here == 1'b0 ##1 issued_here == 1'b0 ##1 issued_here);
+
     twe_context u_context (
       .clock(clock),
       .reset(reset),
@@ -440,7 +448,7 @@ module twe_scheduler
       .intake_hash(start_hash),
       .intake_level(start_level),
       .intake_malformed(!start_valid),
-      .issue(issue_go && issue_grant[index]),
+      .issue(issued_here),
       .launch(token_go && token_grant[index]),
       .reach_load(reach_valid && reach_context == CONTEXT_BITS'(index)),
       .reach_value(reach_value),

@@ -1,4 +1,4 @@
-// Input register pair of a valid/ready port, with in_ready driven by a flop
+// Register pair of a valid/ready port, with in_ready driven by a flop
 module twe_skid_buffer #(
   parameter int WIDTH = 1
 ) (
