@@ -48,6 +48,7 @@
       "rtl/twe_merge_station.sv",
       "rtl/twe_lane_output.sv",
       "rtl/twe_register_port.sv",
+      "rtl/twe_event_counter.sv",
       "rtl/twe_register_file.sv",
       "rtl/twe_reset_distribution.sv",
       "rtl/twe_top.sv",
