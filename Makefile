@@ -28,7 +28,7 @@ signoff-function:
 	signoff run signoff/twe_slice.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function_slice -j $(THREADS)
 	signoff run signoff/twe_top.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function_top -j $(THREADS)
 
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Constraints and taps before routing, at both levels
 early: $(BUILD)/layout/twe_slice/3_place.def $(BUILD)/synth/twe_top/twe_top.v
