@@ -137,9 +137,12 @@ milestone.
      - Our slice and flat timing scripts add a shift session with ``scan_en``
        free on the final parasitics at SS and FF. It fails on any scan flop
        without a clock.
-     - The slice's shift-mode timing check (as in case 9) is being written.
-       flat_timing with its shift session needs both levels routed with
-       extracted parasitics. Next milestone.
+     - The slice's shift-mode timing check (``make shift-timing-slice``)
+       runs on the placed slice. Before the clock tree it fails on hold into
+       the input ports, by 6.8 ps at SS and 9.6 ps at FF, with every scan flop
+       clocked. It takes the extracted parasitics once the slice is routed.
+       Flat timing's shift session comes with the routed top.
+
    * - 12
      - The 34-bit sum s_L + r wraps, because s_L reaches 4 - 2^-30 and r
        almost 1. With s_L = 0xFFFFFFFF and r = 0.01 the sum wraps to about
