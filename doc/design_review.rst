@@ -115,8 +115,8 @@ milestone.
        sign-off modes hold it by case analysis.
      - The slice's shift-mode timing check (``scripts/shift_timing.tcl``,
        ``make shift-timing-slice``) at SS and FF, which fails on a gated
-       register without a clock. It is being written and runs on the placed
-       slice. Sign-off hold in shift comes with the routed levels.
+       register without a clock. It runs on the placed slice and finds every
+       scan flop clocked. Sign-off hold in shift comes with the routed levels.
    * - 10
      - The slice's logic is crowded into the strip at the spine edge (about
        63% before repair, 68 to 78% after), and 148 x 120 um is about 43%, not
