@@ -5,6 +5,7 @@ module twe_lane_sink (
   input  logic         core_rst_n,
   input  logic         checks_on,
   input  logic         stalls,
+  input  logic         hold,
   input  logic [31:0]  seed,
   input  logic         valid,
   input  logic [159:0] data,
@@ -28,7 +29,9 @@ module twe_lane_sink (
   always @(posedge core_clk) begin
     if (random_state == '0)
       random_state = seed | 32'd1;
-    if (!stalls) begin
+    if (hold) begin
+      ready <= 1'b0;
+    end else if (!stalls) begin
       ready <= 1'b1;
       stall_left = 0;
     end else if (stall_left == 0) begin

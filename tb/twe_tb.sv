@@ -61,6 +61,7 @@ module twe_tb;
   // Port checks start once the reset has acted
   logic checks_on = 1'b0;
   logic lane_stalls = 1'b0;
+  logic lane_hold = 1'b0;
 
   twe_top dut (
     .core_clk    (core_clk),
@@ -117,6 +118,7 @@ module twe_tb;
     .core_rst_n (core_rst_n),
     .checks_on  (checks_on),
     .stalls     (lane_stalls),
+    .hold       (lane_hold),
     .seed       (32'h1f2e3d4c),
     .valid      (lane_valid[0]),
     .data       (lane_data[0]),
@@ -128,6 +130,7 @@ module twe_tb;
     .core_rst_n (core_rst_n),
     .checks_on  (checks_on),
     .stalls     (lane_stalls),
+    .hold       (lane_hold),
     .seed       (32'h5a6b7c8d),
     .valid      (lane_valid[1]),
     .data       (lane_data[1]),
@@ -139,6 +142,7 @@ module twe_tb;
     .core_rst_n (core_rst_n),
     .checks_on  (checks_on),
     .stalls     (lane_stalls),
+    .hold       (lane_hold),
     .seed       (32'h0badf00d),
     .valid      (lane_valid[2]),
     .data       (lane_data[2]),
@@ -150,11 +154,30 @@ module twe_tb;
     .core_rst_n (core_rst_n),
     .checks_on  (checks_on),
     .stalls     (lane_stalls),
+    .hold       (lane_hold),
     .seed       (32'h600dcafe),
     .valid      (lane_valid[3]),
     .data       (lane_data[3]),
     .ready      (lane_ready[3])
   );
+
+  // Long lane holds, each followed by a short gap
+  bit long_holds = 1'b0;
+  int hold_left = 0;
+  int hold_round = 0;
+
+  always @(posedge core_clk) begin
+    if (!long_holds) begin
+      lane_hold <= 1'b0;
+      hold_left = 0;
+    end else if (hold_left == 0) begin
+      lane_hold <= !lane_hold;
+      hold_round++;
+      hold_left = lane_hold ? 2 + hold_round % 7 : 120 + (hold_round * 37) % 160;
+    end else begin
+      hold_left--;
+    end
+  end
 
   // Scoreboard state
   string test_name;
@@ -763,6 +786,8 @@ module twe_tb;
     logic [11:0] unlisted [$];
     logic [31:0] pattern;
     int unsigned counts [8];
+    int unsigned misses_after [8];
+    logic [191:0] deep_cell;
 
     startup();
 
@@ -872,6 +897,41 @@ module twe_tb;
     walk_queue.push_back(walk);
     wait_walks("registers, bad start keys");
     register_check(ERRORS, 32'h2, "ERRORS after kind 3 ends");
+
+    // An absent start key, one walk at a time, so that the round robin gives every slice two of
+    // them. A slice that kept the absent answer would not request the key for the second one.
+    sum_counters(MISSES, counts);
+    if (counts.sum() != 3)
+      fail($sformatf("%0d requests after the bad start keys, expected the 3 of the good walks", counts.sum()));
+    walk[186:144] = 43'd8;
+    for (int group = 32'h120; group < 32'h130; group++) begin
+      expect_all[group].push_back({14'd0, KIND_ERROR, 16'(group), 128'd0});
+      walk[143:128] = 16'(group);
+      walk_queue.push_back(walk);
+      wait_walks("registers, absent start key");
+    end
+    sum_counters(MISSES, misses_after);
+    for (int slice = 0; slice < 8; slice++)
+      if (misses_after[slice] - counts[slice] != 2)
+        fail($sformatf("slice %0d sent %0d requests for the absent start key, expected 2", slice,
+                       misses_after[slice] - counts[slice]));
+
+    // A start cell at level 8, one walk per slice. With s_8 = 0 the cell is accepted, where the
+    // level-0 distance would open it, so the start level must reach the opening test intact.
+    register_write(OPENING + 12'd8, 32'h0);
+    deep_cell = '0;
+    deep_cell[42:0] = 43'h100_0000;
+    deep_cell[191:64] = 128'h0100_0000_8000_0000_8000_0000_8000_0000;
+    u_memory.tree[43'h100_0000] = deep_cell;
+    walk[95:0] = 96'h8000_0000_8000_0000_b333_3333;
+    walk[186:144] = 43'h100_0000;
+    for (int group = 32'h130; group < 32'h138; group++) begin
+      expect_all[group].push_back({14'd0, KIND_CELL, 16'(group), deep_cell[191:64]});
+      expect_all[group].push_back({14'd0, KIND_END, 16'(group), 96'd0, 32'd1});
+      walk[143:128] = 16'(group);
+      walk_queue.push_back(walk);
+      wait_walks("registers, level 8 start key");
+    end
     u_memory.inject(43'h4000_0000_123);
     repeat (20)
       @(posedge core_clk);
@@ -886,6 +946,7 @@ module twe_tb;
     register_check(DROPPED, 32'h1, "DROPPED after clearing ERRORS");
 
     // Unlisted addresses read 0 and ignore writes
+    sum_counters(MISSES, counts);
     unlisted = '{12'h005, 12'h00f, 12'h01f, 12'h030, 12'h03f, 12'h040, 12'h100, 12'h410, 12'h420,
                  12'h428, 12'h7ff, 12'h800, 12'h810, 12'hfff};
     register_write(OPENING + 12'd3, 32'h1234_5678);
@@ -898,8 +959,8 @@ module twe_tb;
     register_check(OPENING + 12'd0, 32'ha5c3_0f96 ^ 32'h8000_0000, "OPENING_0 after writes to unlisted addresses");
     register_check(ERRORS, 32'h0, "ERRORS after writes to unlisted addresses");
     register_check(DROPPED, 32'h1, "DROPPED after writes to unlisted addresses");
-    sum_counters(MISSES, counts);
-    if (counts[0] != 1 || counts[4] != 0)
+    sum_counters(MISSES, misses_after);
+    if (misses_after != counts)
       fail("MISSES changed after writes to unlisted addresses");
     wait_idle("registers");
   endtask
@@ -957,6 +1018,16 @@ module twe_tb;
     wait_walks("backpressure, warm tables");
     lane_stalls = 1'b0;
     u_memory.request_stalls = 1'b0;
+
+    // Long holds on every lane, so that every context's cell waits in the hit queue behind the
+    // opening test. Warm tables first, then empty ones, so that answers wake walks into full queues.
+    long_holds = 1'b1;
+    offer_walks(1'b0, 32'h4000);
+    wait_walks("backpressure, long holds");
+    flush_tables();
+    offer_walks(1'b0, 32'hc000);
+    wait_walks("backpressure, long holds after a flush");
+    long_holds = 1'b0;
     wait_idle("backpressure");
   endtask
 
