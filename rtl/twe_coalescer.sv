@@ -306,6 +306,6 @@ module twe_coalescer
     end
   end
 
-  assign empty = ~(|entry_valid) & ~request_valid & (&queue_empty) & ~response_valid & ~resp_valid;
+  assign empty = ~(|miss_valid) & (&queue_empty) & ~request_valid & ~(|entry_valid) & ~resp_valid & ~response_valid;
 
 endmodule

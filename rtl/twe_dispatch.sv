@@ -8,7 +8,6 @@ module twe_dispatch
   input  logic                 clock,
   input  logic                 reset_n,
   input  logic                 scan_en,
-  input  logic                 enable,
   input  logic                 in_valid,
   output logic                 in_ready,
   input  logic [WALK_BITS-1:0] in_data,
@@ -76,7 +75,9 @@ module twe_dispatch
   end
 
   // Take a walk
-  assign take = in_valid & enable & best_available & ~dispatched;
+  // CONTROL.enable and a pending flush gate only the port, so a walk already
+  // taken is sent as soon as a context is free and never waits out a flush.
+  assign take = in_valid & best_available & ~dispatched;
   assign in_ready = take;
 
   always_ff @(posedge clock) begin
@@ -130,6 +131,6 @@ module twe_dispatch
     end
   end
 
-  assign idle = (&all_free) & ~(|bus_valid);
+  assign idle = (&all_free) & ~(|bus_valid) & ~in_valid;
 
 endmodule

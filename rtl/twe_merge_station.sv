@@ -17,7 +17,8 @@ module twe_merge_station
   output logic [INTERACTION_BITS-1:0] lane_data,
   input  logic                        lane_credit,
   output logic [1:0]                  counted,
-  output logic [1:0]                  error_end
+  output logic [1:0]                  error_end,
+  output logic                        idle
 );
 
   localparam int CREDIT_BITS = $clog2(LANE_CREDITS + 1);
@@ -86,5 +87,8 @@ module twe_merge_station
       end
     end
   end
+
+  // Full lane credits mean every record sent has left at the lane port
+  assign idle = (&queue_empty) & (credit == CREDIT_BITS'(LANE_CREDITS));
 
 endmodule

@@ -23,6 +23,7 @@ module twe_register_file
   input  logic              dispatch_idle,
   input  logic              coalescer_empty,
   input  logic              broadcast_idle,
+  input  logic [LANES-1:0]  lane_idle,
   input  logic [SLICES-1:0] miss_arrived,
   input  logic [SLICES-1:0] interaction_counted,
   input  logic [SLICES-1:0] error_end,
@@ -50,6 +51,7 @@ module twe_register_file
   logic              dispatch_idle_q;
   logic              coalescer_empty_q;
   logic              broadcast_idle_q;
+  logic [LANES-1:0]  lane_idle_q;
   logic [SLICES-1:0] miss_q;
   logic [SLICES-1:0] counted_q;
   logic              error_end_q;
@@ -62,6 +64,7 @@ module twe_register_file
       dispatch_idle_q <= 1'b0;
       coalescer_empty_q <= 1'b0;
       broadcast_idle_q <= 1'b0;
+      lane_idle_q <= '0;
       miss_q <= '0;
       counted_q <= '0;
       error_end_q <= 1'b0;
@@ -72,6 +75,7 @@ module twe_register_file
       dispatch_idle_q <= dispatch_idle;
       coalescer_empty_q <= coalescer_empty;
       broadcast_idle_q <= broadcast_idle;
+      lane_idle_q <= lane_idle;
       miss_q <= miss_arrived;
       counted_q <= interaction_counted;
       error_end_q <= |error_end;
@@ -81,9 +85,11 @@ module twe_register_file
 
   logic all_ready;
   logic all_idle;
+  logic design_idle;
 
   assign all_ready = &ready_q;
   assign all_idle = &idle_q;
+  assign design_idle = dispatch_idle_q & coalescer_empty_q & broadcast_idle_q & all_idle & (&lane_idle_q);
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -273,7 +279,7 @@ module twe_register_file
     read_value = '0;
     case (access_address)
       ADDRESS_CONTROL: read_value = {30'd0, flush_pending, enable};
-      ADDRESS_STATUS: read_value = {30'd0, dispatch_idle_q & coalescer_empty_q & all_idle, all_ready};
+      ADDRESS_STATUS: read_value = {30'd0, design_idle, all_ready};
       ADDRESS_CONTEXTS: read_value = 32'(CONTEXTS);
       ADDRESS_ERRORS: read_value = {30'd0, errors};
       ADDRESS_DROPPED: read_value = dropped_count;

@@ -138,7 +138,6 @@ module twe_top
     .clock(core_clk),
     .reset_n(west_reset_n),
     .scan_en(scan_en),
-    .enable(walk_enable),
     .in_valid(walk_in_valid),
     .in_ready(walk_in_ready),
     .in_data(walk_in_data),
@@ -372,20 +371,24 @@ module twe_top
   logic [NEAR-1:0]   error_end_far;
   logic [1:0]        column_counted [LANES];
   logic [1:0]        column_error_end [LANES];
+  logic [LANES-1:0]  merge_idle;
+  logic [1:0]        merge_idle_far;
+  logic [LANES-1:0]  lane_idle;
 
   twe_pulse_station #(
-    .WIDTH(4 * NEAR)
+    .WIDTH(4 * NEAR + 2)
   ) u_status_station (
     .clock(core_clk),
     .reset_n(spine_reset_n),
-    .in_bits({column_error_end[3], column_error_end[2], column_counted[3], column_counted[2], slice_status_idle[SLICES-1:NEAR], slice_status_ready[SLICES-1:NEAR]}),
-    .out_bits({error_end_far, counted_far, status_idle_far, status_ready_far})
+    .in_bits({merge_idle[3:2], column_error_end[3], column_error_end[2], column_counted[3], column_counted[2], slice_status_idle[SLICES-1:NEAR], slice_status_ready[SLICES-1:NEAR]}),
+    .out_bits({merge_idle_far, error_end_far, counted_far, status_idle_far, status_ready_far})
   );
 
   assign status_ready = {status_ready_far, slice_status_ready[NEAR-1:0]};
   assign status_idle = {status_idle_far, slice_status_idle[NEAR-1:0]};
   assign interaction_counted = {counted_far, column_counted[1], column_counted[0]};
   assign error_end = {error_end_far, column_error_end[1], column_error_end[0]};
+  assign lane_idle = {merge_idle_far, merge_idle[1:0]};
 
   twe_register_file u_register_file (
     .clock(core_clk),
@@ -401,6 +404,7 @@ module twe_top
     .dispatch_idle(dispatch_idle),
     .coalescer_empty(coalescer_empty),
     .broadcast_idle(broadcast_idle),
+    .lane_idle(lane_idle),
     .miss_arrived(miss_arrived),
     .interaction_counted(interaction_counted),
     .error_end(error_end),
@@ -476,7 +480,8 @@ module twe_top
     .lane_data(lane_data[0]),
     .lane_credit(lane_credit[0]),
     .counted(column_counted[0]),
-    .error_end(column_error_end[0])
+    .error_end(column_error_end[0]),
+    .idle(merge_idle[0])
   );
 
   twe_merge_station #(
@@ -492,7 +497,8 @@ module twe_top
     .lane_data(lane_data[1]),
     .lane_credit(lane_credit[1]),
     .counted(column_counted[1]),
-    .error_end(column_error_end[1])
+    .error_end(column_error_end[1]),
+    .idle(merge_idle[1])
   );
 
   twe_merge_station #(
@@ -508,7 +514,8 @@ module twe_top
     .lane_data(lane_data[2]),
     .lane_credit(lane_credit[2]),
     .counted(column_counted[2]),
-    .error_end(column_error_end[2])
+    .error_end(column_error_end[2]),
+    .idle(merge_idle[2])
   );
 
   twe_merge_station #(
@@ -524,7 +531,8 @@ module twe_top
     .lane_data(lane_data[3]),
     .lane_credit(lane_credit[3]),
     .counted(column_counted[3]),
-    .error_end(column_error_end[3])
+    .error_end(column_error_end[3]),
+    .idle(merge_idle[3])
   );
 
   // Lanes 0 and 1 cross mid-die, and lanes 2 and 3 reach the east edge directly
