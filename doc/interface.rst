@@ -398,7 +398,8 @@ the same cycle, the bit stays set.
 ``STATUS.idle`` is 1 when no walk is held or in progress, no request is
 waiting or outstanding, no cell is on its way to a slice, all slices are idle
 and all records have left at the lanes. Walks that are still offered at
-``walk`` do not count.
+``walk`` do not count. The bit shows the design as it was up to four core_clk
+cycles before the access samples it.
 
 Flush
 -----
@@ -583,8 +584,9 @@ the same.
    * - Register access during a reset, or in the first cycle after it
      - See `Resets`_.
    * - Two walks offered while only one slice has free contexts
-     - The first goes to that slice. The second waits in the input register,
-       with ``walk_ready`` low, until a context is freed anywhere.
+     - The first goes to that slice. The second waits in the input register
+       until a context is freed anywhere. The input register holds two walks,
+       so ``walk_ready`` falls only when a second walk waits behind it.
    * - ``OPENING_L`` written while walks run
      - Each test uses the old or the new value, and which one is free.
    * - Error and clear of the same ``ERRORS`` bit in one cycle
