@@ -8,3 +8,19 @@ tools-check:
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	  echo "$$tool: $$($$tool --version 2>&1 | head -n 1)"; \
 	done
+
+# Four-state check after reset: the testbench's registers run in the simulator
+# from an unknown power-up state. The bench fails on any unknown control
+# output once reset has acted, and every assertion counts.
+X_CHECK_RTL ?= rtl
+X_CHECK_FILES = $(X_CHECK_RTL)/twe_pkg.sv $(X_CHECK_RTL)/twe_slice_pkg.sv \
+  $(filter-out %_pkg.sv,$(sort $(wildcard $(X_CHECK_RTL)/*.sv))) \
+  $(sort $(wildcard macros/model/*.v)) tb/twe_lane_sink.sv tb/twe_tree_memory.sv tb/twe_tb.sv
+
+.PHONY: x-after-reset
+x-after-reset:
+	@mkdir -p $(BUILD)/x_after_reset
+	cd $(BUILD)/x_after_reset && poppy sim --threads 2 $(abspath $(X_CHECK_FILES)) --top twe_tb \
+	  +test=registers +period_ns=1.176 > run.log 2>&1 || { tail -n 20 run.log; exit 1; }
+	@tail -n 1 $(BUILD)/x_after_reset/run.log | grep -qx 'BENCH PASS' || { tail -n 20 $(BUILD)/x_after_reset/run.log; exit 1; }
+	@echo "x_after_reset: no control output unknown after reset"
