@@ -52,3 +52,10 @@ pictures: $(BUILD)/layout/twe_slice/3_place.def $(BUILD)/layout/twe_top/3_place.
 # Timing views and abstract of the placed slice, one corner a session, for the top
 SLICE_VIEWS = $(foreach corner,SS TT FF,$(BUILD)/layout/twe_slice/twe_slice_$(corner).lib)
 slice-views: $(SLICE_VIEWS)
+
+# The project's own checks of targets that the sign-off command does not measure
+SLVT_SLICE_DEF ?= $(lastword $(wildcard $(BUILD)/layout/twe_slice/3_place.def $(BUILD)/layout/twe_slice/6_final.def))
+SLVT_TOP_DEF ?= $(lastword $(wildcard $(BUILD)/layout/twe_top/3_place.def $(BUILD)/layout/twe_top/6_final.def))
+.PHONY: slvt-share
+slvt-share:
+	python3 scripts/slvt_share.py --slice $(or $(SLVT_SLICE_DEF),missing-slice-def) --top $(or $(SLVT_TOP_DEF),missing-top-def)
