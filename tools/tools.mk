@@ -24,3 +24,22 @@ x-after-reset:
 	  +test=registers +period_ns=1.176 > run.log 2>&1 || { tail -n 20 run.log; exit 1; }
 	@tail -n 1 $(BUILD)/x_after_reset/run.log | grep -qx 'BENCH PASS' || { tail -n 20 $(BUILD)/x_after_reset/run.log; exit 1; }
 	@echo "x_after_reset: no control output unknown after reset"
+
+# Fixed latencies of the top without contention, from the directed latency
+# bench in the simulator: the returned cell to the wake in the farthest slice,
+# and an interaction from the westmost slice to the east output register
+LATENCY_RTL ?= rtl
+LATENCY_LIMIT_wake ?= 8
+LATENCY_LIMIT_interaction ?= 6
+LATENCY_FILES = $(LATENCY_RTL)/twe_pkg.sv $(LATENCY_RTL)/twe_slice_pkg.sv \
+  $(filter-out %_pkg.sv,$(sort $(wildcard $(LATENCY_RTL)/*.sv))) \
+  $(sort $(wildcard macros/model/*.v)) tb/latency/twe_latency_tb.sv
+
+.PHONY: wake-latency interaction-latency
+wake-latency interaction-latency: %-latency:
+	@mkdir -p $(BUILD)/latency_$*
+	cd $(BUILD)/latency_$* && poppy sim --threads 2 $(abspath $(LATENCY_FILES)) --top twe_latency_tb \
+	  +path=$* +limit=$(LATENCY_LIMIT_$*) > run.log 2>&1 || { tail -n 30 run.log; exit 1; }
+	@grep -E '^(step|FIGURE)' $(BUILD)/latency_$*/run.log
+	@grep -qx 'BENCH PASS' $(BUILD)/latency_$*/run.log && ! grep -q 'BENCH FAIL' $(BUILD)/latency_$*/run.log \
+	  || { tail -n 30 $(BUILD)/latency_$*/run.log; exit 1; }
