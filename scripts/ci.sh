@@ -38,6 +38,8 @@ step cases_current python3 model/gen_cases.py --check
 signoff_step function_slice signoff/twe_slice.toml --only "${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out "$BUILD/signoff/ci_function_slice"
 signoff_step function_top signoff/twe_top.toml --only "${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out "$BUILD/signoff/ci_function_top"
 step x_after_reset make --no-print-directory BUILD="$BUILD" x-after-reset
+step wake_latency make --no-print-directory BUILD="$BUILD" wake-latency
+step interaction_latency make --no-print-directory BUILD="$BUILD" interaction-latency
 step synth_slice make --no-print-directory THREADS="$THREADS" BUILD="$BUILD" synth-slice
 step place_slice make --no-print-directory THREADS="$THREADS" BUILD="$BUILD" place-slice
 step equiv_slice make --no-print-directory THREADS="$THREADS" BUILD="$BUILD" equiv-slice
