@@ -194,6 +194,7 @@ module twe_tb;
   int records = 0;
   int error_ends = 0;
   longint unsigned last_end_cycle = 0;
+  longint unsigned last_take_cycle = 0;
 
   // Walk source
   logic [191:0] walk_queue [$];
@@ -255,6 +256,7 @@ module twe_tb;
     group = int'(walk[143:128]);
     source = group_source.exists(group) ? group_source[group] : group;
     walks_taken++;
+    last_take_cycle = cycle;
     if (measuring && !measure_started) begin
       measure_started = 1'b1;
       measure_start = cycle;
@@ -788,6 +790,12 @@ module twe_tb;
     int unsigned counts [8];
     int unsigned misses_after [8];
     logic [191:0] deep_cell;
+    logic [191:0] tree_cell;
+    logic [42:0] spread_keys [16];
+    int requests_before;
+    int walk_group;
+    longint unsigned latency;
+    longint unsigned miss_latency [int];
 
     startup();
 
@@ -962,7 +970,162 @@ module twe_tb;
     sum_counters(MISSES, misses_after);
     if (misses_after != counts)
       fail("MISSES changed after writes to unlisted addresses");
+
+    // A leaf at level 14 is an ordinary kind 1 record, on every slice
+    leaf_cell = '0;
+    leaf_cell[42:0] = 43'h400_0000_0123;
+    leaf_cell[51] = 1'b1;
+    leaf_cell[191:64] = 128'h2000_0000_7000_0000_1000_0000_3000_0000;
+    u_memory.tree[leaf_cell[42:0]] = leaf_cell;
+    walk[95:0] = 96'h1000_0000_2000_0000_3000_0000;
+    walk[186:144] = leaf_cell[42:0];
+    for (int group = 32'h138; group < 32'h140; group++) begin
+      expect_all[group].push_back({14'd0, KIND_LEAF, 16'(group), leaf_cell[191:64]});
+      expect_all[group].push_back({14'd0, KIND_END, 16'(group), 96'd0, 32'd1});
+      walk[143:128] = 16'(group);
+      walk_queue.push_back(walk);
+      wait_walks("registers, level 14 leaf");
+    end
+
+    // Sixteen leaf start keys in flight at once take every coalescer entry, two walks per slice.
+    // A returned cell must reach only the slices that asked for it, so when each key is then
+    // walked once on every slice, each slice misses on the 14 keys that it did not ask for.
+    // Those walks run alone, each after a short varied wait, and a lone miss must reach req at
+    // one fixed latency per lane, so a slice whose miss credits have gone wrong shows up late.
+    u_memory.latency = 200;
+    for (int index = 0; index < 16; index++) begin
+      spread_keys[index] = 43'h1000 | 43'(index * 32'h105);
+      tree_cell = '0;
+      tree_cell[42:0] = spread_keys[index];
+      tree_cell[51] = 1'b1;
+      tree_cell[191:64] = {32'h0100_0000 + 32'(index), 32'h4000_0000 ^ 32'(index << 20), 32'h2222_2222, 32'h5555_0000};
+      u_memory.tree[spread_keys[index]] = tree_cell;
+      for (int copy = 0; copy < 9; copy++) begin
+        walk_group = 32'h200 + 16 * index + copy;
+        expect_all[walk_group].push_back({14'd0, KIND_LEAF, 16'(walk_group), tree_cell[191:64]});
+        expect_all[walk_group].push_back({14'd0, KIND_END, 16'(walk_group), 96'd0, 32'd1});
+      end
+      walk[143:128] = 16'(32'h200 + 16 * index);
+      walk[186:144] = spread_keys[index];
+      walk_queue.push_back(walk);
+    end
+    wait_walks("registers, sixteen keys in flight");
+    u_memory.latency = 6;
+    sum_counters(MISSES, counts);
+    for (int index = 0; index < 16; index++)
+      for (int copy = 1; copy < 9; copy++) begin
+        walk_group = 32'h200 + 16 * index + copy;
+        walk[143:128] = 16'(walk_group);
+        walk[186:144] = spread_keys[index];
+        requests_before = u_memory.requests;
+        repeat ((index * 3 + copy) % 8)
+          @(posedge core_clk);
+        walk_queue.push_back(walk);
+        wait_walks("registers, each key on every slice");
+        if (u_memory.requests == requests_before + 1) begin
+          latency = u_memory.last_request_cycle - last_take_cycle;
+          if (!miss_latency.exists(group_lane[walk_group]))
+            miss_latency[group_lane[walk_group]] = latency;
+          else if (latency != miss_latency[group_lane[walk_group]])
+            fail($sformatf("walk %h on lane %0d made its request %0d cycles after it was taken, other lone walks on that lane %0d",
+                           walk_group, group_lane[walk_group], latency, miss_latency[group_lane[walk_group]]));
+        end
+      end
+    if (miss_latency.size() != 4)
+      fail($sformatf("lone misses seen on %0d lanes, expected 4", miss_latency.size()));
+    sum_counters(MISSES, misses_after);
+    for (int slice = 0; slice < 8; slice++)
+      if (misses_after[slice] - counts[slice] != 14)
+        fail($sformatf("slice %0d missed on %0d of the keys that it did not ask for, expected 14", slice,
+                       misses_after[slice] - counts[slice]));
+
+    // Walks that end on an absent cell with a level on the key stack, on every context of every
+    // slice. The next walk on each context must not pop that level.
+    for (int level = 0; level < 15; level++)
+      register_write(OPENING + 12'(level), 32'hffff_ffff);
+    u_memory.latency = 120;
+    tree_cell = '0;
+    tree_cell[42:0] = 43'o10;
+    tree_cell[50:43] = 8'b0000_0011;
+    tree_cell[191:64] = 128'h0100_0000_1000_0000_1000_0000_1000_0000;
+    u_memory.tree[43'o10] = tree_cell;
+    tree_cell[42:0] = 43'o100;
+    tree_cell[50:43] = 8'b0000_0001;
+    u_memory.tree[43'o100] = tree_cell;
+    tree_cell[42:0] = 43'o101;
+    tree_cell[50:43] = 8'd0;
+    tree_cell[51] = 1'b1;
+    u_memory.tree[43'o101] = tree_cell;
+    tree_cell[42:0] = 43'o11;
+    tree_cell[50:43] = 8'b0000_0011;
+    tree_cell[51] = 1'b0;
+    u_memory.tree[43'o11] = tree_cell;
+    tree_cell[50:43] = 8'd0;
+    tree_cell[51] = 1'b1;
+    for (int octant = 0; octant < 2; octant++) begin
+      tree_cell[42:0] = 43'o110 + 43'(octant);
+      tree_cell[191:64] = {32'h0080_0000 + 32'(octant), 32'h6000_0000, 32'h6100_0000, 32'h6200_0000};
+      u_memory.tree[tree_cell[42:0]] = tree_cell;
+    end
+    walk[186:144] = 43'o10;
+    for (int group = 32'h300; group < 32'h320; group++) begin
+      expect_all[group].push_back({14'd0, KIND_ERROR, 16'(group), 128'd0});
+      walk[143:128] = 16'(group);
+      walk_queue.push_back(walk);
+    end
+    wait_walks("registers, absent cell below a pushed level");
+    walk[186:144] = 43'o11;
+    for (int group = 32'h320; group < 32'h340; group++) begin
+      for (int octant = 0; octant < 2; octant++)
+        expect_all[group].push_back({14'd0, KIND_LEAF, 16'(group), u_memory.tree[43'o110 + 43'(octant)][191:64]});
+      expect_all[group].push_back({14'd0, KIND_END, 16'(group), 96'd0, 32'd2});
+      walk[143:128] = 16'(group);
+      walk_queue.push_back(walk);
+    end
+    wait_walks("registers, walks after error ends");
+    register_check(ERRORS, 32'h2, "ERRORS after absent cells below a pushed level");
+    register_write(ERRORS, 32'h2);
+
+    // Each slice keeps every opening distance apart. All are written 0 and OPENING_14 last at its
+    // maximum, so a start cell at level L (0 to 13) is accepted on every slice. A slice that took
+    // s_L from the last write on the configuration bus would open it.
+    flush_tables();
+    u_memory.latency = 6;
+    for (int level = 0; level < 14; level++)
+      register_write(OPENING + 12'(level), 32'h0);
+    register_write(OPENING + 12'd14, 32'hffff_ffff);
+    for (int level = 0; level < 14; level++) begin
+      deep_cell[42:0] = (43'd1 << (3 * level)) | (43'o52525252525252 & ((43'd1 << (3 * level)) - 43'd1));
+      deep_cell[191:64] = {32'h0100_0000 + 32'(level), 32'h8000_0000, 32'h8000_0000, 32'h8000_0000};
+      u_memory.tree[deep_cell[42:0]] = deep_cell;
+      walk[186:144] = deep_cell[42:0];
+      for (int copy = 0; copy < 8; copy++) begin
+        walk_group = 32'h400 + 8 * level + copy;
+        expect_all[walk_group].push_back({14'd0, KIND_CELL, 16'(walk_group), deep_cell[191:64]});
+        expect_all[walk_group].push_back({14'd0, KIND_END, 16'(walk_group), 96'd0, 32'd1});
+        walk[143:128] = 16'(walk_group);
+        walk_queue.push_back(walk);
+        wait_walks("registers, opening distances apart");
+      end
+    end
     wait_idle("registers");
+  endtask
+
+  // The corner walks of a theta case (ids below 0x10 in their low byte) once on every slice.
+  // Offered one at a time, eight copies in a row go to eight different slices.
+  task automatic corner_walks_on_every_slice(input string name);
+    int corners;
+    corners = 0;
+    foreach (walks[i])
+      if (walks[i][135:132] == 4'h0) begin
+        corners++;
+        for (int copy = 1; copy < 9; copy++) begin
+          walk_queue.push_back(relabel(walks[i], copy << 12));
+          wait_walks({name, ", corner walks on every slice"});
+        end
+      end
+    if (corners == 0)
+      fail({name, " has no corner walks"});
   endtask
 
   // Opening-distance corners, one case per theta
@@ -972,12 +1135,14 @@ module twe_tb;
     u_memory.latency = 10;
     register_write(CONTROL, 32'h1);
     play_case("theta", 0);
+    corner_walks_on_every_slice("theta");
     for (int part = 2; part < 10; part++) begin
       name = $sformatf("theta_%0d", part);
       if (!case_exists(name))
         break;
       flush_tables();
       play_case(name, 0);
+      corner_walks_on_every_slice(name);
     end
     wait_idle("theta");
   endtask

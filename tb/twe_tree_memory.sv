@@ -42,6 +42,7 @@ module twe_tree_memory (
   int outstanding_count = 0;
   longint unsigned cycle = 0;
   int requests = 0;
+  longint unsigned last_request_cycle = 0;
   int responses = 0;
   int stale_taken = 0;
   int injected_taken = 0;
@@ -194,6 +195,7 @@ module twe_tree_memory (
     if (active && req_valid && req_ready) begin
       key = req_data[42:0];
       requests++;
+      last_request_cycle = cycle;
       if (req_data[63:43] != '0)
         report($sformatf("request %h has nonzero bits [63:43]", req_data));
       if (key == '0)
