@@ -3,3 +3,10 @@
 proc hook_after_load {} {
   set_effort $::env(PNR_EFFORT)
 }
+
+# Repair on extracted wires, routing again after each round, at every corner loaded
+proc hook_routed_repair {} {
+  repair_routed_timing -setup_margin $::setup_margin -hold_margin $::hold_margin \
+    -extract_args [list -ext_model_file $::kit/rcx_patterns.rules] \
+    -route_args [list -bottom_routing_layer [lindex $::detail_layers 0] -top_routing_layer [lindex $::detail_layers 1]]
+}
