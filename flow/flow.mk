@@ -17,7 +17,7 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl)
 SCAN_SCRIPTS := scripts/scan_swap.tcl scripts/scan_stitch.tcl
 STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow SCRIPTS_DIR=scripts
 
-.PHONY: place-slice place-top shift-timing-slice floorplan-check floorplan-check-slice floorplan-check-top FORCE
+.PHONY: place-slice route-slice place-top route-top shift-timing-slice floorplan-check floorplan-check-slice floorplan-check-top FORCE
 .DELETE_ON_ERROR:
 
 # A stage reruns only when the content of its inputs or settings changes.
@@ -45,17 +45,35 @@ $(eval $(call layout_stage,twe_slice,2_scan,flow/twe_slice/scan.tcl,\
 $(eval $(call layout_stage,twe_slice,3_place,flow/twe_slice/place.tcl,\
   $(SLICE_COMMON) $(SLICE_DIR)/2_scan.odb flow/twe_slice/place.tcl $(SLICE_FUNC_SDC),$(SLICE_SETTINGS)))
 
+$(eval $(call layout_stage,twe_slice,4_cts,flow/twe_slice/cts.tcl,\
+  $(SLICE_COMMON) $(SLICE_DIR)/3_place.odb flow/twe_slice/cts.tcl,$(SLICE_SETTINGS)))
+$(eval $(call layout_stage,twe_slice,5_route,flow/twe_slice/route.tcl,\
+  $(SLICE_COMMON) $(SLICE_DIR)/4_cts.odb flow/twe_slice/route.tcl,$(SLICE_SETTINGS)))
+$(eval $(call layout_stage,twe_slice,6_final,flow/twe_slice/final.tcl,\
+  $(SLICE_COMMON) $(SLICE_DIR)/5_route.odb flow/twe_slice/final.tcl,$(SLICE_SETTINGS)))
+
+# GDS of the routed slice with the kit's cells. The SRAMs have no layout and stay black boxes.
+KLAYOUT ?= klayout
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SLICE_MACRO_LEFS := $(foreach name,fakeram_256x64 fakeram_256x128 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(name).lef)
+$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.def scripts/merge_gds.py
+	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd in_def=$< -rd top=twe_slice \
+	  -rd lefs="$(KIT_LEFS) $(SLICE_MACRO_LEFS)" -rd gds="$(KIT_GDS)" -rd allow_empty='fake.*' -rd out=$@ \
+	  > $@.log 2>&1 || { cat $@.log; exit 1; }
+
 # Timing at placement under the functional constraints
 $(SLICE_DIR)/3_place.func.rpt: $(SLICE_DIR)/3_place.odb $(SLICE_FUNC_SDC) flow/lib/report_func.tcl
 	$(STAGE_ENV) STAGE_DIR=$(SLICE_DIR) $(SLICE_SETTINGS) DESIGN=twe_slice $(PNR_RUN) -log $(SLICE_DIR)/3_place.func.log flow/lib/report_func.tcl
 
-# Slice views for the top: one session per corner, from constraints without driving cells
+# Slice views for the top from the routed slice: one session per corner, from constraints
+# without driving cells
 SLICE_VIEWS_SDC := $(SLICE_DIR)/views/$(notdir $(SLICE_FUNC_SDC))
 $(SLICE_VIEWS_SDC): $(wildcard $(dir $(SLICE_FUNC_SDC))twe_slice_*.sdc)
 	@mkdir -p $(@D)
 	for file in $^; do grep -v '^[[:space:]]*set_driving_cell' $$file > $(@D)/$$(basename $$file); done
 
-$(SLICE_DIR)/twe_slice_%.lib: $(SLICE_DIR)/3_place.odb $(SLICE_VIEWS_SDC) flow/twe_slice/abstract.tcl
+$(SLICE_DIR)/twe_slice_%.lib: $(SLICE_DIR)/6_final.odb $(SLICE_VIEWS_SDC) flow/twe_slice/abstract.tcl $(FLOW_LIB)
 	$(STAGE_ENV) STAGE_DIR=$(SLICE_DIR) CORNER=$* VIEWS_SDC=$(SLICE_VIEWS_SDC) $(PNR_RUN) \
 	  -log $(SLICE_DIR)/abstract_$*.log flow/twe_slice/abstract.tcl
 
@@ -91,6 +109,7 @@ shift-timing-slice: $(SLICE_DIR)/$(SHIFT_STAGE).odb $(SLICE_SHIFT_SDC) scripts/s
 	done; exit $$failed
 
 place-slice: $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/3_place.func.rpt $(SLICE_DIR)/1_floorplan.png $(SLICE_DIR)/3_place.png
+route-slice: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds
 
 TOP_SETTINGS := NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_FLOW_SDC) FUNC_SDC=$(TOP_FUNC_SDC) \
   SLICE_VIEWS=$(SLICE_DIR)
@@ -113,6 +132,21 @@ $(TOP_DIR)/3_place.func.rpt: $(TOP_DIR)/3_place.odb $(TOP_FUNC_SDC) flow/lib/rep
 	$(STAGE_ENV) STAGE_DIR=$(TOP_DIR) $(TOP_SETTINGS) DESIGN=twe_top $(PNR_RUN) -log $(TOP_DIR)/3_place.func.log flow/lib/report_func.tcl
 
 place-top: $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.func.rpt $(TOP_DIR)/1_floorplan.png $(TOP_DIR)/3_place.png
+
+$(eval $(call layout_stage,twe_top,4_cts,flow/twe_top/cts.tcl,\
+  $(TOP_COMMON) $(TOP_DIR)/3_place.odb flow/twe_top/cts.tcl,$(TOP_SETTINGS)))
+$(eval $(call layout_stage,twe_top,5_route,flow/twe_top/route.tcl,\
+  $(TOP_COMMON) $(TOP_DIR)/4_cts.odb flow/twe_top/route.tcl,$(TOP_SETTINGS)))
+$(eval $(call layout_stage,twe_top,6_final,flow/twe_top/final.tcl,\
+  $(TOP_COMMON) $(TOP_DIR)/5_route.odb flow/twe_top/final.tcl,$(TOP_SETTINGS)))
+
+# GDS of the top: the kit's cells and the routed slice, whose SRAMs stay black boxes
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(SLICE_DIR)/6_final.gds scripts/merge_gds.py
+	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd in_def=$< -rd top=twe_top \
+	  -rd lefs="$(KIT_LEFS) $(abspath $(SLICE_DIR)/twe_slice.lef)" -rd gds="$(KIT_GDS) $(abspath $(SLICE_DIR)/6_final.gds)" \
+	  -rd allow_empty='fake.*' -rd out=$@ > $@.log 2>&1 || { cat $@.log; exit 1; }
+
+route-top: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 
 # Floorplan and scan targets, held against the placed designs
 floorplan-check: floorplan-check-slice floorplan-check-top

@@ -11,14 +11,23 @@ close $handle
 if {[regexp -line {^\s*set_case_analysis.*scan_en} $text]} {
   error "$sdc holds scan_en by case analysis, so the clock gates would pass no clock"
 }
-load_stage $::env(STAGE) $sdc $corner
-
-# Parasitics: extracted ones with the clock tree behind them, else the placement estimate
+# Behind the clock tree the port delays count from its mean arrival, so the constraints
+# are read again once the parasitics are in. A load set after a SPEF is timed wrongly
+# until the SPEF is read again.
+set stage $::env(STAGE)
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
-if {$spef ne ""} {
-  read_spef $spef
-  set_propagated_clock [all_clocks]
+if {[scan $stage %d] >= 4} {
+  load_clocked_stage $stage $sdc [list $corner]
+  if {$spef ne ""} {
+    read_spef $spef
+    read_constraints $sdc
+    read_spef $spef
+  } else {
+    estimate_parasitics -placement
+    read_constraints $sdc
+  }
 } else {
+  load_stage $stage $sdc $corner
   estimate_parasitics -placement
 }
 

@@ -145,6 +145,32 @@ proc load_stage {stage sdc {corner SS}} {
   run_hook after_load
 }
 
+# Several corners in one session, for repair at SS and FF together. The SRAM views
+# are typical only, so every corner gets the same ones.
+proc read_corner_views {corners macro_libs} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [kit_libraries $corner] $macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# A stage behind the clock tree. The port budgets count from the tree's mean arrival,
+# so the caller reads the constraints again once the stage has parasitics.
+proc load_clocked_stage {stage sdc corners} {
+  read_corner_views $corners $::macro_libs
+  read_db $::stage_dir/$stage.odb
+  source $::kit/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
+  run_hook after_load
+  # The FF views lack a few arcs (STA-1122), which the timer reports when it first
+  # builds its graph. Building it here keeps those out of the constraints' check.
+  sta::worst_slack -max
+  set ::clock_tree_built 1
+  read_constraints $sdc
+}
+
 proc save_stage {stage} {
   write_def $::stage_dir/$stage.def
   write_db $::stage_dir/$stage.odb.new
@@ -202,7 +228,7 @@ proc report_vt_share {path} {
   set total 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
       continue
     }
     if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {

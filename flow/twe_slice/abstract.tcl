@@ -4,8 +4,12 @@ source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/twe_slice/setup.tcl
 
 set corner $::env(CORNER)
-load_stage 3_place $::env(VIEWS_SDC) $corner
-estimate_parasitics -placement
+load_clocked_stage 6_final $::env(VIEWS_SDC) [list $corner]
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+set spef $stage_dir/views/6_final_$corner.spef
+write_spef $spef
+read_constraints $::env(VIEWS_SDC)
+read_spef $spef
 
 write_timing_model -library_name twe_slice_$corner $stage_dir/twe_slice_$corner.lib
 if {$corner eq "SS"} {

@@ -37,8 +37,11 @@ set x_k01 [expr {$x_b1 + $body_width}]
 set x_k23 [expr {$x_k01 + $body_width + $centre_gap}]
 set x_b2 [expr {$x_k23 + $body_width}]
 set x_b3 [expr {$x_b2 + $body_width + $body_gap}]
+# Stacked key SRAMs stand apart, because abutted, the lowest pin of the upper one
+# lies 48 nm above the M4 blockage of the lower one and its wire breaks M4 spacing
+set key_stack_gap 0.96
 set y_low $core_bottom
-set y_high [expr {$core_bottom + $key_height}]
+set y_high [expr {$core_bottom + $key_height + $key_stack_gap}]
 
 foreach {bank kind column row orientation} $band {
   set master [expr {$kind eq "body" ? "fakeram_256x128" : "fakeram_256x64"}]

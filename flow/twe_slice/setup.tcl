@@ -58,3 +58,32 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Scan
 set scan_chains 4
+
+# Clock tree. The platform estimates clock wires at 51 ohm/um, while the tree runs
+# on M5 at 19, so the estimate takes M5's values.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+
+# Repair after the tree and after routing, at both corners. Hold inside the slice
+# reads 4 to 6 ps worse in flat timing than alone, so 10 ps is kept in hand.
+set repair_corners {SS FF}
+set setup_margin 10
+set hold_margin 10
+set port_buffer BUFx2_ASAP7_75t_R
+
+# Routing. At a flat 0.25 the global route overflowed on 66 edges, 62 of them on M6
+# over the central gap, while M2 stood at 25% use. M6 already loses a strap every
+# 4.32 um to the grid, so it keeps almost all of its tracks. M4 carries the escapes
+# from the key SRAMs' pins, where the route after hold repair still overflowed at
+# 0.2. M2, where the cells' pins are reached, keeps some in hand.
+set layer_adjustments {M2 0.3 M3 0.25 M4 0.15 M5 0.2 M6 0.05}
+set detail_layers {M2 M6}
+set setup_floor_at_global_route -25
+
+# Each threshold needs fillers of its own implant beside it
+set filler_masters {}
+foreach vt {R L SL} {
+  lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

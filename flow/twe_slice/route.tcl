@@ -1,0 +1,65 @@
+# Slice routing: global route, repair on its wires, antennas, detailed route
+
+source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(FLOW_DIR)/twe_slice/setup.tcl
+
+# The router accepts edges over their adjusted capacity while they still have free
+# tracks (GRT-9010), so the stage stops on that message itself
+proc global_route_without_overflow {args} {
+  set messages [capture_messages [list global_route {*}$args]]
+  if {[regexp -line {GRT-9010\] (\d+) gcell edges exceed} $messages -> edges]} {
+    error "global route overflows on $edges gcell edges"
+  }
+}
+
+load_clocked_stage 4_cts $::env(FLOW_SDC) $repair_corners
+set_dont_use $dont_use
+set_routing_layers -signal $routing_layers -clock $clock_layers
+
+# Global route, stopping on overflow so that no congested design reaches the router
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+set congestion_report $stage_dir/5_route.congestion.rpt
+global_route_without_overflow -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+read_constraints $::env(FLOW_SDC)
+estimate_parasitics -global_routing
+report_worst_slack -max > $stage_dir/5_route.global.rpt
+report_tns >> $stage_dir/5_route.global.rpt
+report_worst_slack -min >> $stage_dir/5_route.global.rpt
+
+# Repair on the global routes, then a full global route again, since an incremental
+# one left a few edges over capacity where the hold buffers gather
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route_without_overflow -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+report_worst_slack -max >> $stage_dir/5_route.global.rpt
+report_tns >> $stage_dir/5_route.global.rpt
+report_worst_slack -min >> $stage_dir/5_route.global.rpt
+
+# Detailed routing takes most of the run, so it starts only where setup is nearly met
+set setup_slack [sta::worst_slack -max]
+if {$setup_slack < $setup_floor_at_global_route} {
+  error [format "setup slack %.1f ps at global route, below %.1f ps: not worth a detailed route" \
+    $setup_slack $setup_floor_at_global_route]
+}
+
+# ASAP7's LEF has no antenna rules and the kit no diode, so this only confirms a clean state
+set antenna_violations [check_antennas -report_file $stage_dir/5_route.antenna.rpt]
+if {$antenna_violations > 0} {
+  repair_antennas -jumper_only
+}
+
+lassign $detail_layers bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $stage_dir/5_route.drc.rpt -verbose 1
+
+run_hook routed_repair
+
+save_stage 5_route
+report_stage 5_route
+report_worst_slack -min >> $stage_dir/5_route.timing.rpt
