@@ -99,7 +99,47 @@ otherwise. The records beside this file give the cause and the fix.
      - not run
      - not run
      - 41,703 cells and 8 slices
+   * - pl-5
+     - 72a1028
+     - slice, 160 x 130 um
+     - placement
+     - +67
+     - 0
+     - -7
+     - not run
+     - not run
+     - 37,840 cells, 51% utilization
+   * - rt-1
+     - 72a1028
+     - slice
+     - detailed route (finish stopped, DPL-0050)
+     - +60
+     - 0
+     - +12
+     - 0
+     - 2 router markers
+     - 75% with macros
+   * - rt-2
+     - 72a1028
+     - slice
+     - GDS and whole sign-off
+     - +70
+     - 0
+     - +10
+     - 0
+     - 0
+     - 6,592 um2 of cells
+   * - rt-3
+     - 312ab14
+     - slice
+     - GDS and whole sign-off (SIGNOFF FAIL: gatesim, structure, record)
+     - +60
+     - 0
+     - +13 (FF), +41 (SS)
+     - 0
+     - 0
+     - 6,574 um2 of cells, 41,250 placed cells
 
-The hold column at placement is with ideal clocks and says little. Overflow
-and DRC come with global and detailed routing, which this milestone does not
-reach.
+The hold column at placement is with ideal clocks and says little. The routed
+runs are timed by the sign-off command on extracted parasitics, with hold at SS
+and FF. The slice's route is recorded in slice_route.rst.

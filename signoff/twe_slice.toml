@@ -36,6 +36,14 @@ modes = ["shift"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
+# Record bits that the formats keep at zero: [63:53] of the cell record and
+# [191:187] of the walk assignment. The ports carry whole records, so that the
+# top and the slice share one layout of each.
+[[allow]]
+what = "unread_input"
+names = ["fill_data[53]", "fill_data[54]", "fill_data[55]", "fill_data[56]", "fill_data[57]", "fill_data[58]", "fill_data[59]", "fill_data[60]", "fill_data[61]", "fill_data[62]", "fill_data[63]", "walk_data[187]", "walk_data[188]", "walk_data[189]", "walk_data[190]", "walk_data[191]"]
+reason = "bits that the cell and walk record formats keep at zero"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["macros/model/fakeram_256x64.v"]
