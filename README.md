@@ -8,24 +8,31 @@ The picture is the top after placement (run pl-4), drawn by `make pictures`, wit
 
 ## Status
 
-This is the trial netlist: the whole design at full size, tested against a reference model, constrained in both modes and placed at both levels on a designed floorplan. Neither level has been routed, so the design is **not signed off**, and no level has a whole sign-off run yet. Open items stand in `signoff/pending`.
+The whole design exists at full size, is tested against a reference model, is constrained in both modes, and is placed at both levels on a designed floorplan. The slice is also routed to GDS and has had one whole sign-off run (rt-3), which passed every layout, timing and deck check but ended SIGNOFF FAIL on gatesim and record. The top is not routed. The design is therefore **not signed off**. Every open item stands in `signoff/pending`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Tests per cycle on the all-local workload | at least 4 (4000 per 1000 cycles) | 4046 per 1000 cycles | bench workload, f8fa7a9 |
-| Core clock at SS, slice, placed | 1.176 ns (WNS no worse than -59 ps at this stage) | WNS +98 ps, TNS 0 | pl-3, f8fa7a9 |
-| Core clock at SS, top, placed | 1.176 ns (WNS no worse than -59 ps at this stage) | WNS -27 ps, TNS -40 ps | pl-4, f8fa7a9 |
-| Slice size | about 24,000 cells (ceiling 48,000) | 31,517 cells at synthesis | syn-3, f8fa7a9 |
-| Top's own logic | about 18,000 cells (ceiling 36,000) | 32,779 cells at synthesis | syn-4, f8fa7a9 |
+| Tests per cycle on the all-local workload | at least 4 (4000 per 1000 cycles) | 4046 per 1000 cycles | bench workload, 3404b62 |
+| Slice setup at SS, extracted | no violation at 1.176 ns | +60 ps, TNS 0 | rt-3, 312ab14 |
+| Slice hold, extracted | no violation | +41 ps at SS, +12.6 ps at FF | rt-3, 312ab14 |
+| Slice shift mode, scan_en free, extracted | no violation, every scan flop clocked | hold +41 ps (SS), +12.7 ps (FF), 8,529 of 8,529 clocked | shift timing on rt-3 |
+| Slice static IR drop | 0.5% | 0.28% | rt-3 |
+| Slice DRC and LVS | clean | 0 markers, LVS clean | rt-3 |
+| Top setup at SS, placed | 1.176 ns (WNS no worse than -59 ps at placement) | -27 ps, TNS -40 ps | pl-4, f8fa7a9 |
+| Setup and hold flat across both levels | no violation | not run | next milestone |
+| Top static IR drop | 2.5% | not run | next milestone |
+| Returned cell to the wake of a parked walk in the farthest slice | at most 8 cycles | 6 cycles | make wake-latency, ee38ff5 |
+| Westmost slice's output register to the east output register | at most 6 cycles | 3 cycles | make interaction-latency, ee38ff5 |
+| SLVT share | at most 35% of cells | 5.2% slice, 3.6% top, 5.0% in all | make slvt-share on rt-3 and pl-4 |
+| No control output unknown after reset | none | none | make x-after-reset, 5999b5d |
+| Slice utilization | 52% at RTL freeze | 51% placed, 56% routed (160 x 130 um) | pl-5, rt-3 |
+| Slice size | about 24,000 cells (ceiling 48,000) | 31,517 at synthesis, 41,250 placed after routing | syn-3, rt-3 |
+| Top's own logic | about 18,000 cells (ceiling 36,000) | 32,551 at synthesis | 1097910 |
 | Walk contexts per slice | 4 to 8 | 4 | runs/contexts.rst |
-| Returned cell to the wake of a parked walk in the farthest slice | at most 8 cycles | cycle 6 (slice 7's fill register in cycle 4, wake two cycles later) | seen in the RTL's own harnesses at 7998b68, not yet an own check |
-| Westmost slice's output register to the east output register | at most 6 cycles | cycle 3 | seen in the top RTL's own harness at 7998b68, not yet an own check |
-| SLVT share | at most 35% of cells | 7.6% slice, 4.3% top | pl-3, pl-4 (after placement only) |
-| Slice utilization at RTL freeze | 52% | 37% on the trial outline of 176 x 143 um | pl-3 |
-| Setup and hold in every mode, per level and flat | no violation | not run | next milestone |
-| Static IR drop | 0.5% slice plus 2.5% top | not run | next milestone |
+| Coverage (lines, branches) | 90% each | slice 100%, 100%; top 99.0%, 97.9% | sign-off coverage, d1c908b |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice passes; top 28 of 30, 20 of 20 | sign-off mutants, 3404b62 |
 
-Timing figures are at SS with 5% derates and 10% on the SRAMs, whose views are typical only, so every figure that rests on them is an estimate. The runs are listed in `runs/README.rst`.
+The slice is larger than the plan's estimate: eight slices and the top come to about 370,000 cells against the requirements' estimate of about 210,000 (runs/contexts.rst). Timing figures are at SS with 5% derates and 10% on the SRAMs, whose views are typical only, so every figure that rests on them, power and IR drop included, is an estimate. The runs are listed in `runs/README.rst`.
 
 ## Layout of the repository
 
@@ -49,9 +56,11 @@ The project needs the tools listed in `tools/README.rst`, Verilator, OpenROAD an
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks run on every landing: model self-test, cases check, lock, design and bench (and mutants) at both levels, the slice flow through placement with its equivalence and floorplan checks, and the early sign-off of both levels |
+| `make test` | the checks run on every landing: model self-test, cases check, lock, design, bench, coverage and mutants at both levels, the four-state and latency checks, the slice flow through placement with its equivalence and floorplan checks, the slice views, and the early sign-off of both levels |
 | `make synth-slice synth-top` | synthesis of both levels |
 | `make place-slice place-top` | floorplan, scan and placement of both levels |
+| `make route-slice slice-views` | the slice's clock tree, routing, GDS and its views for the top |
+| `make x-after-reset wake-latency interaction-latency slvt-share shift-timing-slice` | the project's own checks of targets that the sign-off command does not measure |
 | `make model` | the Murphi models of the miss, fill and wake protocol (outside CI) |
 | `make cases` | regenerate `tests/cases/` from the reference model |
 | `make pictures` | the layout pictures in `doc/images/` from the placed levels |
