@@ -39,17 +39,19 @@ early: $(BUILD)/layout/twe_slice/3_place.def $(BUILD)/synth/twe_top/twe_top.v
 test ci:
 	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/ci.sh
 
-# Layout pictures for the documents, drawn from the placed levels
-pictures: $(BUILD)/layout/twe_slice/3_place.def $(BUILD)/layout/twe_top/3_place.def
+# Layout pictures for the documents, drawn from the latest stage of each level
+PICTURE_SLICE_DEF ?= $(lastword $(wildcard $(BUILD)/layout/twe_slice/3_place.def $(BUILD)/layout/twe_slice/6_final.def))
+PICTURE_TOP_DEF ?= $(lastword $(wildcard $(BUILD)/layout/twe_top/3_place.def $(BUILD)/layout/twe_top/6_final.def))
+pictures:
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/layout/twe_slice/3_place.def \
-	  IMAGE=doc/images/twe_slice_placed.png EXTRA_LEFS="" DENSITY_MAP=0 WIDTH=700 \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(or $(PICTURE_SLICE_DEF),missing-slice-def) \
+	  IMAGE=doc/images/twe_slice.png EXTRA_LEFS="" DENSITY_MAP=0 WIDTH=700 \
 	  $(OPENROAD) -no_splash -no_init -exit scripts/layout_picture.tcl > $(BUILD)/pictures_slice.log 2>&1
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/layout/twe_top/3_place.def \
-	  IMAGE=doc/images/twe_top_placed.png EXTRA_LEFS="$(abspath $(BUILD)/layout/twe_slice/twe_slice.lef)" DENSITY_MAP=1 WIDTH=900 \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(or $(PICTURE_TOP_DEF),missing-top-def) \
+	  IMAGE=doc/images/twe_top.png EXTRA_LEFS="$(abspath $(BUILD)/layout/twe_slice/twe_slice.lef)" DENSITY_MAP=1 WIDTH=900 \
 	  $(OPENROAD) -no_splash -no_init -exit scripts/layout_picture.tcl > $(BUILD)/pictures_top.log 2>&1
 
-# Timing views and abstract of the placed slice, one corner a session, for the top
+# Timing views and abstract of the routed slice, one corner a session, for the top
 SLICE_VIEWS = $(foreach corner,SS TT FF,$(BUILD)/layout/twe_slice/twe_slice_$(corner).lib)
 slice-views: $(SLICE_VIEWS)
 
