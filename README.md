@@ -4,7 +4,7 @@ Crossbill-TWE is the hashed oct-tree walk engine of an N-body tree-code accelera
 
 ![The top after placement: eight slices in two rows about the spine, the upper row mirrored](doc/images/twe_top_placed.png)
 
-The picture is the top after placement (run pl-4), drawn by `make pictures`, with placement density shown, since a cell is under a pixel at this scale. The slice alone is in `doc/images/twe_slice_placed.png`.
+The picture is the top after placement (run pl-4), drawn by `make pictures`, with placement density shown, since a cell is under a pixel at this scale. The routed slice (run rt-3) is in `doc/images/twe_slice.png`.
 
 ## Status
 
