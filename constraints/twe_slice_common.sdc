@@ -25,7 +25,7 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # Every slice port is registered on both sides. The top drives each input from a
 # spine station beside the slice and captures each output in one, so we give the
 # outside 45% of the period in both directions. That covers the station's
-# clock-to-output and the spine wire to the farthest pin of the 148 um edge, and
+# clock-to-output and the spine wire to the farthest pin of the spine edge, and
 # leaves the slice 55% less uncertainty for its port buffers and the route to a
 # port register in the strip. The pins stay on the spine edge in both rows (R0
 # and MX), so one set of budgets holds for every instance.

@@ -585,6 +585,13 @@ example, 4,700 um^2 of cells at freeze gives 9,040 um^2, which is still 148 by
 120. The die is then derived again as 60 + 4w + 36 + 24 by 2h + 50 and kept
 near 2.5 to 1.
 
+The first synthesized slice is larger than the estimate. At 4 contexts it has
+about 6,100 um^2 of cells and taps after placement, which would fill 148 by 120
+to 67%. The trial outline is therefore 160 by 130 um, at the plan's aspect,
+which places at 51% and reaches 56% after routing with the hold buffers
+(runs pl-5 and rt-3 in the runs table). The top's die follows at 761 by 312 um.
+The outline is still fixed at RTL freeze from 52%.
+
 Spine
 ~~~~~
 
