@@ -52,3 +52,45 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set core_chains {16 17 18 19}
 set cfg_chains {20}
 set unscanned {*reset_sync*}
+
+# Clock tree. The slices' views give the insertion delay from core_clk to their
+# registers (about 220 ps at SS), so the tree reaches their pins that much earlier
+# than the top's own registers.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set slice_balance_limit 30
+
+# Repair after the tree and after routing, at both corners, each against the slices' own view
+set repair_corners {SS FF}
+set setup_margin 10
+set hold_margin 10
+set port_buffer BUFx2_ASAP7_75t_R
+
+# Fillers of each threshold beside its own implant
+set filler_masters {}
+foreach vt {R L SL} {
+  lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# Each corner reads the kit's cells and the slice view written at that corner
+proc read_top_corners {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [kit_libraries $corner] [list $::env(SLICE_VIEWS)/twe_slice_$corner.lib]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc load_top_stage {stage corners} {
+  read_top_corners $corners
+  read_db $::stage_dir/$stage.odb
+  source $::kit/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
+  run_hook after_load
+  sta::worst_slack -max
+  set ::clock_tree_built 1
+  read_constraints $::env(FLOW_SDC)
+}

@@ -1,0 +1,82 @@
+# Top routing: global route without overflow, repair on its wires, antennas, detailed route
+
+source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(FLOW_DIR)/twe_top/setup.tcl
+
+# Global routing sees the full tracks. The top uses only about 11% of them, but the
+# slices' pins on the spine edges crowd every layer up to M5 in small spots. With
+# the slice's adjustments (0.15 on M4) the route overflowed on 228 edges there, and
+# still on 3 with only 0.1 on M2, each by a track, while the detailed router has
+# room around each spot.
+set layer_adjustments {M2 0.0 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
+set detail_layers {M2 M7}
+set setup_floor_at_global_route -25
+
+# The router accepts edges over their adjusted capacity while they still have free
+# tracks (GRT-9010), so the stage stops on that message itself
+proc global_route_without_overflow {args} {
+  set messages [capture_messages [list global_route {*}$args]]
+  if {[regexp -line {GRT-9010\] (\d+) gcell edges exceed} $messages -> edges]} {
+    error "global route overflows on $edges gcell edges"
+  }
+}
+
+proc report_global {path} {
+  report_worst_slack -max >> $path
+  report_tns >> $path
+  report_worst_slack -min >> $path
+}
+
+load_top_stage 4_cts $repair_corners
+set_dont_use $dont_use
+set_routing_layers -signal $routing_layers -clock $clock_layers
+
+# Global route
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set congestion_report $stage_dir/5_route.congestion.rpt
+file delete $stage_dir/5_route.global.rpt
+global_route_without_overflow -congestion_iterations 150 -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+read_constraints $::env(FLOW_SDC)
+estimate_parasitics -global_routing
+report_global $stage_dir/5_route.global.rpt
+
+# Repair on the global routes, then route globally again
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route_without_overflow -congestion_iterations 150 -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+report_global $stage_dir/5_route.global.rpt
+
+# Detailed routing starts only where the clocks' own paths nearly meet setup. The
+# flow leaves scan_en and test_mode free, and their paths into the cfg_clk domain
+# fall under the crossing bound with a clock latency in their input delay. The
+# sign-off modes hold both inputs constant, so those paths are not judged here.
+set setup_slack Inf
+foreach path [find_timing_paths -path_delay max -path_group {core_clk cfg_clk} -group_path_count 1] {
+  set setup_slack [expr {min($setup_slack, [get_property $path slack])}]
+}
+if {$setup_slack < $setup_floor_at_global_route} {
+  error [format "setup slack %.1f ps at global route, below %.1f ps: not worth a detailed route" \
+    $setup_slack $setup_floor_at_global_route]
+}
+
+# ASAP7's LEF has no antenna rules, so this only confirms a clean state
+set antenna_violations [check_antennas -report_file $stage_dir/5_route.antenna.rpt]
+if {$antenna_violations > 0} {
+  repair_antennas -jumper_only
+}
+
+lassign $detail_layers bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $stage_dir/5_route.drc.rpt -verbose 1
+
+run_hook routed_repair
+
+save_stage 5_route
+report_stage 5_route
+report_worst_slack -min >> $stage_dir/5_route.timing.rpt
