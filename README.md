@@ -8,7 +8,7 @@ The picture is the top after placement (run pl-4), drawn by `make pictures`, wit
 
 ## Status
 
-The whole design exists at full size, is tested against a reference model, is constrained in both modes, and is placed at both levels on a designed floorplan. The slice is also routed to GDS and has had one whole sign-off run (rt-3), which passed every layout, timing and deck check but ended SIGNOFF FAIL on gatesim and record. The top is not routed. The design is therefore **not signed off**. Every open item stands in `signoff/pending`.
+The whole design exists at full size, is tested against a reference model, is constrained in both modes, and is placed at both levels on a designed floorplan. The slice is also routed to GDS and has had one whole sign-off run (rt-3), which passed every layout, timing and deck check but ended SIGNOFF FAIL on gatesim and record. The top is routed to GDS too, but has had only a run of the timing and layout checks, which fails on setup. The design is therefore **not signed off**. Every open item stands in `signoff/pending`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -18,9 +18,10 @@ The whole design exists at full size, is tested against a reference model, is co
 | Slice shift mode, scan_en free, extracted | no violation, every scan flop clocked | hold +41 ps (SS), +12.7 ps (FF), 8,529 of 8,529 clocked | shift timing on rt-3 |
 | Slice static IR drop | 0.5% | 0.28% | rt-3 |
 | Slice DRC and LVS | clean | 0 markers, LVS clean | rt-3 |
-| Top setup at SS, placed | 1.176 ns (WNS no worse than -59 ps at placement) | -27 ps, TNS -40 ps | pl-4, f8fa7a9 |
+| Top setup at SS, placed | 1.176 ns (WNS no worse than -59 ps at placement) | +79 ps, TNS 0 | top_route.rst, 59b04b4 |
+| Top setup and hold, routed and extracted | no violation in any mode | func -35 ps at SS; shift -4.0 ns (free test inputs); hold +12 ps at FF | sign-off timing and layout run, 59b04b4 |
+| Top static IR drop | 2.5% | 0.15% (bump sources not yet in the configuration) | same run |
 | Setup and hold flat across both levels | no violation | not run | next milestone |
-| Top static IR drop | 2.5% | not run | next milestone |
 | Returned cell to the wake of a parked walk in the farthest slice | at most 8 cycles | 6 cycles | make wake-latency, ee38ff5 |
 | Westmost slice's output register to the east output register | at most 6 cycles | 3 cycles | make interaction-latency, ee38ff5 |
 | SLVT share | at most 35% of cells | 5.2% slice, 3.6% top, 5.0% in all | make slvt-share on rt-3 and pl-4 |
