@@ -19,7 +19,7 @@ The whole design exists at full size, is tested against a reference model, is co
 | Slice static IR drop | 0.5% | 0.28% | rt-3 |
 | Slice DRC and LVS | clean | 0 markers, LVS clean | rt-3 |
 | Top setup at SS, placed | 1.176 ns (WNS no worse than -59 ps at placement) | +79 ps, TNS 0 | top_route.rst, 59b04b4 |
-| Top setup and hold, routed and extracted | no violation in any mode | func -35 ps at SS; shift -4.0 ns (free test inputs); hold +12 ps at FF | sign-off timing and layout run, 59b04b4 |
+| Top setup and hold, routed and extracted | no violation in any mode | core_clk setup +49.5 ps at SS, hold +12 ps at FF; scan chain 20 (cfg_clk) misses by 35 ps in func and 4.0 ns in shift, because the constraints time it on core_clk | sign-off timing and layout run, 59b04b4 |
 | Top static IR drop | 2.5% | 0.15% (bump sources not yet in the configuration) | same run |
 | Setup and hold flat across both levels | no violation | not run | next milestone |
 | Returned cell to the wake of a parked walk in the farthest slice | at most 8 cycles | 6 cycles | make wake-latency, ee38ff5 |
