@@ -134,13 +134,29 @@ extracted wires another 3,622 hold buffers. The top's grid passes
 check_power_grid on VDD and VSS, and the floorplan writes 720 bump source
 points for each rail on the M9 straps.
 
-Sign-off at the top
--------------------
+Sign-off on the routed top
+--------------------------
 
-A run of the sign-off command's timing and layout checks on 6_final (its own
-output folder) ended in FAIL. Its main figures: setup -35 ps at SS in func,
-hold +41 ps at SS and +12 ps at FF, setup -4.0 ns in shift at SS, zero router
-violations, 75% utilization with the slices, and 0.15% static IR drop on the
-top grid. The shift miss comes from the free test inputs described above and
-the func miss is 35 ps on the extracted top. Both are open, and no whole run
-of the top has been made.
+The slice's whole run was not yet written on the current slice GDS, so the
+sign-off command ran on the top with ``--only timing,layout``. Every layout
+check passed on its own items (router_violations=0, utilisation 74.8%), and
+the failures listed under placement, macros, grid, routing, antenna, power,
+ir, corners, parasitics, clocks and electrical are only pending rows from
+before routing, under which nothing fails now. Slack stays open on the
+cfg_clk scan chain alone:
+
+::
+
+    fail setup/func/SS: -0.035084 ns (at least 0), scan_in[20] to u_register_port.core_address[5]$_DFFE_PP_/SI
+    fail setup/shift/SS: -4.0059 ns (at least 0), scan_in[20] to u_register_port.core_address[5]$_DFFE_PP_/SI
+    fail output_setup/shift/SS: -3.8896 ns (at least 0), u_register_port.reg_rdata[9]$_DFFE_PP_/QN to scan_out[20]
+    note: timed by set_max_delay alone, with no port budget: cfg_rst_n, core_rst_n, scan_in[20], scan_out[20]
+
+The constraints time scan_in[20] and scan_out[20] on core_clk, but chain 20
+runs on cfg_clk, so those ports fall under the crossing bound of 1.176 ns
+while their port delay is 0.529 ns in func and 4.5 ns in shift. Both ports
+must be timed on cfg_clk. Outside those two ports, core_clk setup at
+func/SS is +49.5 ps, and hold is +41 ps at func/SS and +12 ps at shift/FF.
+The IR figure (0.15%) is fed over every M9 pin shape, because the
+configuration does not give the bump sources yet. DRC, LVS, the levels check
+and flat timing across both levels were not run.
