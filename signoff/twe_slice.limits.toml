@@ -30,3 +30,11 @@ top_supply_layer = "M6"
 macro_mw.fakeram_256x64 = 4.0
 macro_mw.fakeram_256x128 = 7.0
 macro_mw.fakeregfile_128x64 = 3.0
+
+# The outline fixed at RTL freeze from 52% utilization: 160 x 130 um, where the
+# frozen netlist's cells and taps, placed with scan and before the clock tree and
+# hold repair, fill 51.7% of the core outside the SRAMs
+[[goal]]
+figure = "die_area_um2"
+min = 20590
+max = 21010

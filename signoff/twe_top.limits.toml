@@ -61,3 +61,10 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_tests_per_kcycle"   # FIGURE tests_per_kcycle from the workload run
 min = 4000                          # at least 4 tests per cycle over the slices
+
+# The die derived at RTL freeze from the 160 x 130 um slice: about 761 x 312 um,
+# 2.44 to 1
+[[goal]]
+figure = "die_area_um2"
+min = 234800
+max = 239700
