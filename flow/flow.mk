@@ -15,6 +15,7 @@ TOP_FUNC_SDC ?= constraints/twe_top_func.sdc
 
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 SCAN_SCRIPTS := scripts/scan_swap.tcl scripts/scan_stitch.tcl
+HOLD_SCRIPTS := scripts/hold_report.tcl scripts/scan_stitch.tcl
 STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow SCRIPTS_DIR=scripts
 
 .PHONY: place-slice route-slice place-top route-top shift-timing-slice floorplan-check floorplan-check-slice floorplan-check-top FORCE
@@ -43,12 +44,12 @@ $(eval $(call layout_stage,twe_slice,1_floorplan,flow/twe_slice/floorplan.tcl,\
 $(eval $(call layout_stage,twe_slice,2_scan,flow/twe_slice/scan.tcl,\
   $(SLICE_COMMON) $(SLICE_DIR)/1_floorplan.odb flow/twe_slice/scan.tcl $(SCAN_SCRIPTS),$(SLICE_SETTINGS)))
 $(eval $(call layout_stage,twe_slice,3_place,flow/twe_slice/place.tcl,\
-  $(SLICE_COMMON) $(SLICE_DIR)/2_scan.odb flow/twe_slice/place.tcl $(SLICE_FUNC_SDC),$(SLICE_SETTINGS)))
+  $(SLICE_COMMON) $(SLICE_DIR)/2_scan.odb flow/twe_slice/place.tcl scripts/scan_stitch.tcl $(SLICE_FUNC_SDC),$(SLICE_SETTINGS)))
 
 $(eval $(call layout_stage,twe_slice,4_cts,flow/twe_slice/cts.tcl,\
-  $(SLICE_COMMON) $(SLICE_DIR)/3_place.odb flow/twe_slice/cts.tcl,$(SLICE_SETTINGS)))
+  $(SLICE_COMMON) $(SLICE_DIR)/3_place.odb flow/twe_slice/cts.tcl $(HOLD_SCRIPTS),$(SLICE_SETTINGS)))
 $(eval $(call layout_stage,twe_slice,5_route,flow/twe_slice/route.tcl,\
-  $(SLICE_COMMON) $(SLICE_DIR)/4_cts.odb flow/twe_slice/route.tcl,$(SLICE_SETTINGS)))
+  $(SLICE_COMMON) $(SLICE_DIR)/4_cts.odb flow/twe_slice/route.tcl $(HOLD_SCRIPTS),$(SLICE_SETTINGS)))
 $(eval $(call layout_stage,twe_slice,6_final,flow/twe_slice/final.tcl,\
   $(SLICE_COMMON) $(SLICE_DIR)/5_route.odb flow/twe_slice/final.tcl,$(SLICE_SETTINGS)))
 
@@ -126,7 +127,7 @@ $(eval $(call layout_stage,twe_top,1_floorplan,flow/twe_top/floorplan.tcl,\
 $(eval $(call layout_stage,twe_top,2_scan,flow/twe_top/scan.tcl,\
   $(TOP_COMMON) $(TOP_DIR)/1_floorplan.odb flow/twe_top/scan.tcl $(SCAN_SCRIPTS),$(TOP_SETTINGS)))
 $(eval $(call layout_stage,twe_top,3_place,flow/twe_top/place.tcl,\
-  $(TOP_COMMON) $(TOP_DIR)/2_scan.odb flow/twe_top/place.tcl $(TOP_FUNC_SDC),$(TOP_SETTINGS)))
+  $(TOP_COMMON) $(TOP_DIR)/2_scan.odb flow/twe_top/place.tcl scripts/scan_stitch.tcl $(TOP_FUNC_SDC),$(TOP_SETTINGS)))
 
 $(TOP_DIR)/3_place.func.rpt: $(TOP_DIR)/3_place.odb $(TOP_FUNC_SDC) flow/lib/report_func.tcl
 	$(STAGE_ENV) STAGE_DIR=$(TOP_DIR) $(TOP_SETTINGS) DESIGN=twe_top $(PNR_RUN) -log $(TOP_DIR)/3_place.func.log flow/lib/report_func.tcl
@@ -134,9 +135,9 @@ $(TOP_DIR)/3_place.func.rpt: $(TOP_DIR)/3_place.odb $(TOP_FUNC_SDC) flow/lib/rep
 place-top: $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.func.rpt $(TOP_DIR)/1_floorplan.png $(TOP_DIR)/3_place.png
 
 $(eval $(call layout_stage,twe_top,4_cts,flow/twe_top/cts.tcl,\
-  $(TOP_COMMON) $(TOP_DIR)/3_place.odb flow/twe_top/cts.tcl,$(TOP_SETTINGS)))
+  $(TOP_COMMON) $(TOP_DIR)/3_place.odb flow/twe_top/cts.tcl $(HOLD_SCRIPTS),$(TOP_SETTINGS)))
 $(eval $(call layout_stage,twe_top,5_route,flow/twe_top/route.tcl,\
-  $(TOP_COMMON) $(TOP_DIR)/4_cts.odb flow/twe_top/route.tcl,$(TOP_SETTINGS)))
+  $(TOP_COMMON) $(TOP_DIR)/4_cts.odb flow/twe_top/route.tcl $(HOLD_SCRIPTS),$(TOP_SETTINGS)))
 $(eval $(call layout_stage,twe_top,6_final,flow/twe_top/final.tcl,\
   $(TOP_COMMON) $(TOP_DIR)/5_route.odb flow/twe_top/final.tcl,$(TOP_SETTINGS)))
 

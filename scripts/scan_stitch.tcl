@@ -30,39 +30,105 @@ proc flop_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Splits the flops into horizontal bands, one a chain, and runs each band in columns,
-# down one and up the next, from west to east.
-proc order_chains {flops chain_count column_width} {
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
-  set column_step [expr {round($column_width * $units)}]
-  set placed {}
-  foreach inst $flops {
-    lassign [flop_centre $inst] x y
-    lappend placed [list $inst $x $y]
+# The clock gate that clocks a register through buffers, or the clock port where no
+# gate stands between
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      return [$cell getName]
+    }
+    set net [[$cell findITerm A] getNet]
   }
-  set placed [lsort -integer -decreasing -index 2 $placed]
-  set total [llength $placed]
+  return ""
+}
+
+# Chains that cross from one gated subtree to another only where a group ends. The
+# flops are grouped by the clock gate that clocks them, the groups are taken in
+# serpentine order of their centres (bands from north to south, alternately west to
+# east and back), each group in 4 um columns of its own, and the whole sequence is
+# then cut into chains of equal length.
+proc order_chains_by_gate {flops chain_count column_width} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set column_step [expr {round($column_width * $units)}]
+  set core [$block getCoreArea]
+  set band_count [expr {2 * $chain_count}]
+  set band_height [expr {max(1, ([$core yMax] - [$core yMin]) / $band_count)}]
+
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [clock_group $inst] $inst
+  }
+
+  set keyed_groups {}
+  dict for {gate members} $groups {
+    set x_sum 0
+    set y_sum 0
+    foreach inst $members {
+      lassign [flop_centre $inst] x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+    set count [llength $members]
+    set x [expr {$x_sum / $count}]
+    set y [expr {$y_sum / $count}]
+    set band [expr {([$core yMax] - $y) / $band_height}]
+    set along [expr {$band % 2 == 0 ? $x : -$x}]
+    lappend keyed_groups [list $gate $band $along]
+  }
+  set keyed_groups [lsort -integer -index 2 $keyed_groups]
+  set keyed_groups [lsort -integer -index 1 $keyed_groups]
+
+  set sequence {}
+  foreach entry $keyed_groups {
+    set keyed {}
+    foreach inst [dict get $groups [lindex $entry 0]] {
+      lassign [flop_centre $inst] x y
+      set column [expr {$x / $column_step}]
+      lappend keyed [list $inst $column [expr {$column % 2 == 0 ? -$y : $y}]]
+    }
+    set keyed [lsort -integer -index 2 $keyed]
+    if {[lindex $entry 1] % 2 == 0} {
+      set keyed [lsort -integer -increasing -index 1 $keyed]
+    } else {
+      set keyed [lsort -integer -decreasing -index 1 $keyed]
+    }
+    foreach item $keyed {
+      lappend sequence [lindex $item 0]
+    }
+  }
+
+  set total [llength $sequence]
   set chains {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [expr {$chain * $total / $chain_count}]
     set last [expr {($chain + 1) * $total / $chain_count - 1}]
-    set keyed {}
-    foreach entry [lrange $placed $first $last] {
-      lassign $entry inst x y
-      set column [expr {$x / $column_step}]
-      set along [expr {$column % 2 == 0 ? -$y : $y}]
-      lappend keyed [list $inst $column $along]
-    }
-    # lsort is stable, so the second sort keeps the order along each column
-    set keyed [lsort -integer -index 2 $keyed]
-    set keyed [lsort -integer -index 1 $keyed]
-    set chain_order {}
-    foreach entry $keyed {
-      lappend chain_order [lindex $entry 0]
-    }
-    lappend chains $chain_order
+    lappend chains [lrange $sequence $first $last]
   }
   return $chains
+}
+
+# Hops between registers of different clock gates, for the log
+proc gate_crossings {flops} {
+  set crossings 0
+  set previous ""
+  foreach inst $flops {
+    set gate [clock_group $inst]
+    if {$previous ne "" && $gate ne $previous} {
+      incr crossings
+    }
+    set previous $gate
+  }
+  return $crossings
 }
 
 proc port_net {port_name} {
@@ -129,7 +195,7 @@ proc stitch_chain {flops scan_in scan_out} {
     set previous [output_net $inst QN]
   }
   drive_port $scan_out $previous
-  puts "scan chain $scan_in -> $scan_out: [llength $flops] flops"
+  puts "scan chain $scan_in -> $scan_out: [llength $flops] flops, [gate_crossings $flops] clock gate crossings"
 }
 
 # The clock port behind a register, through clock gates and buffers
@@ -166,4 +232,28 @@ proc keep_synchronizers_inside {flops} {
     set flops [linsert [lrange $flops 0 end-1] 0 [lindex $flops end]]
   }
   return $flops
+}
+
+# Chains numbered in chain_numbers, through the flops given, in the order above
+proc stitch_chains {flops chain_numbers} {
+  set ordered [order_chains_by_gate $flops [llength $chain_numbers] 4.0]
+  foreach chain $chain_numbers chain_flops $ordered {
+    stitch_chain [keep_synchronizers_inside $chain_flops] "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+}
+
+# The flops of each clock port, every flop on one of the ports given
+proc scan_flops_by_clock {flops ports} {
+  set by_clock [dict create]
+  foreach port $ports {
+    dict set by_clock $port {}
+  }
+  foreach inst $flops {
+    set port [clock_port $inst]
+    if {![dict exists $by_clock $port]} {
+      error "[$inst getName] is clocked from '$port', which has no chain"
+    }
+    dict lappend by_clock $port $inst
+  }
+  return $by_clock
 }

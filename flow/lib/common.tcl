@@ -43,8 +43,24 @@ proc run_hook {name} {
   if {[info procs hook_$name] eq ""} {
     source $::env(FLOW_HOOKS)
   }
-  if {[info procs hook_$name] ne ""} {
-    hook_$name
+  if {[info procs hook_$name] eq ""} {
+    return 0
+  }
+  hook_$name
+  return 1
+}
+
+# Setup repair that touches only failing paths where the tool can be told so, since
+# a pass that resizes every cell moves the hold of paths that met
+proc repair_setup {} {
+  if {![run_hook setup_repair]} {
+    repair_timing -setup -setup_margin $::setup_margin
+  }
+}
+
+proc repair_hold {} {
+  if {![run_hook hold_repair]} {
+    repair_timing -hold -hold_margin $::hold_margin
   }
 }
 
@@ -188,6 +204,55 @@ proc global_route_without_overflow {report args} {
   }
 }
 
+# A buffer or inverter on each load of a switching input, and one driving each
+# switching output. Later repairs take port buffers out again, so the cells at the
+# ports are kept. An output's new buffer stands at its pin and drives the pin alone,
+# so that the register behind it keeps its other loads and the wire to the pin can
+# still be repaired.
+proc keep_port_cells {buffer_master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master_name]
+  set port_cells {}
+  set index 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [get_clocks -quiet [$bterm getName]] ne ""} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set cells [expr {$input ? [$net getITerms] : [list [$net getFirstOutput]]}]
+    set bare 0
+    foreach iterm $cells {
+      if {$iterm eq "NULL" || ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare && $input} {
+      insert_buffer -net [$net getName] -buffer_cell $buffer_master_name -buffer_name port_buffer -net_name port_net
+      set net [$bterm getNet]
+    } elseif {$bare} {
+      incr index
+      set buffer [odb::dbInst_create $block $master output_buffer_$index]
+      set port_net [odb::dbNet_create $block output_net_$index]
+      $bterm disconnect
+      $bterm connect $port_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+      set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+      $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      $buffer setPlacementStatus PLACED
+      set net $port_net
+    }
+    set cells [expr {$input ? [$net getITerms] : [list [$net getFirstOutput]]}]
+    foreach iterm $cells {
+      lappend port_cells [[$iterm getInst] getName]
+    }
+  }
+  global_connect
+  set_dont_touch [get_cells $port_cells]
+  puts "[llength $port_cells] port cells kept"
+}
+
 proc save_stage {stage} {
   write_def $::stage_dir/$stage.def
   write_db $::stage_dir/$stage.odb.new
@@ -232,6 +297,9 @@ proc fence_instances {name box pattern} {
 proc report_stage {stage} {
   set report $::stage_dir/$stage
   report_design_area > $report.area.rpt
+  set handle [open $report.area.rpt a]
+  puts $handle "hold buffers: [llength [instances_of * hold*]]"
+  close $handle
   report_cell_usage > $report.cells.rpt
   report_worst_slack -max > $report.timing.rpt
   report_tns >> $report.timing.rpt

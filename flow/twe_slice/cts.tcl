@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/twe_slice/setup.tcl
+source $::env(SCRIPTS_DIR)/hold_report.tcl
 
 read_corner_views $repair_corners $macro_libs
 read_db $stage_dir/3_place.odb
@@ -105,34 +106,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew > $stage_dir/4_cts.skew.rpt
 
-# A buffer or inverter at every switching port, on each load of an input and as the
-# driver of an output. Ports without one get a buffer, and the cell at each port is
-# kept, because later repairs otherwise take port buffers out again.
-set port_cells {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$net getSigType] ne "SIGNAL" || [get_clocks -quiet [$bterm getName]] ne ""} {
-    continue
-  }
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
-  set cells [expr {$input ? [$net getITerms] : [list [$net getFirstOutput]]}]
-  set bare 0
-  foreach iterm $cells {
-    if {$iterm eq "NULL" || ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-      set bare 1
-    }
-  }
-  if {$bare} {
-    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
-    set net [$bterm getNet]
-  }
-  set cells [expr {$input ? [$net getITerms] : [list [$net getFirstOutput]]}]
-  foreach iterm $cells {
-    lappend port_cells [[$iterm getInst] getName]
-  }
-}
-set_dont_touch [get_cells $port_cells]
-puts "[llength $port_cells] port cells kept"
+# A buffer or inverter at every switching port, kept through the repairs
+keep_port_cells $port_buffer
 
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
@@ -140,8 +115,9 @@ read_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_setup
+report_hold_endpoints $stage_dir/4_cts.hold.rpt $hold_margin $repair_corners
+repair_hold
 
 detailed_placement
 check_placement -verbose

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/twe_slice/setup.tcl
+source $::env(SCRIPTS_DIR)/scan_stitch.tcl
 
 load_stage 2_scan $::env(FLOW_SDC)
 set_dont_use $dont_use
@@ -15,6 +16,13 @@ repair_design
 repair_timing -setup
 detailed_placement
 improve_placement
+
+# Chains again in the flops' final places, so that no hop follows the rough placement
+set chain_numbers {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend chain_numbers $chain
+}
+stitch_chains [scan_flops {*} {}] $chain_numbers
 
 estimate_parasitics -placement
 write_verilog -remove_cells [list $tap_master] $stage_dir/3_place.v

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/twe_slice/setup.tcl
+source $::env(SCRIPTS_DIR)/hold_report.tcl
 
 load_clocked_stage 4_cts $::env(FLOW_SDC) $repair_corners
 set_dont_use $dont_use
@@ -23,8 +24,9 @@ report_worst_slack -min >> $stage_dir/5_route.global.rpt
 # Repair on the global routes, then a full global route again, since an incremental
 # one left a few edges over capacity where the hold buffers gather
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_setup
+report_hold_endpoints $stage_dir/5_route.hold.rpt $hold_margin $repair_corners
+repair_hold
 detailed_placement
 global_route_without_overflow $congestion_report
 estimate_parasitics -global_routing

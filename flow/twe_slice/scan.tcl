@@ -1,4 +1,4 @@
-# Slice scan: swap the flops, place roughly, stitch four chains by location
+# Slice scan: swap the flops, place roughly, stitch four chains by clock gate and location
 
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/twe_slice/setup.tcl
@@ -12,10 +12,10 @@ scan_swap_flops scan_en {}
 # A quick placement gives the locations that the chains follow
 global_placement -density $place_density -overflow 0.3 -skip_routability
 
-set flops [scan_flops {*} {}]
-set chains [order_chains $flops $scan_chains 4.0]
+set chain_numbers {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  stitch_chain [lindex $chains $chain] "scan_in\[$chain\]" "scan_out\[$chain\]"
+  lappend chain_numbers $chain
 }
+stitch_chains [scan_flops {*} {}] $chain_numbers
 
 save_stage 2_scan

@@ -66,11 +66,13 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 
-# Repair after the tree and after routing, at both corners. Hold inside the slice
-# reads 4 to 6 ps worse in flat timing than alone, so 10 ps is kept in hand.
+# Repair after the tree and after routing, at both corners. Only FF binds hold, since
+# SS ends over 40 ps clear. The 3 ps of hold margin covers what the run rt-7 measured
+# beyond the flow's own figure at FF: sign-off read the slice 0.5 ps worse on the
+# same wires, and flat timing read the top 0.4 ps worse than the top alone.
 set repair_corners {SS FF}
 set setup_margin 10
-set hold_margin 10
+set hold_margin 3
 set port_buffer BUFx2_ASAP7_75t_R
 
 # Routing. At a flat 0.25 the global route overflowed on 66 edges, 62 of them on M6

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/twe_top/setup.tcl
+source $::env(SCRIPTS_DIR)/hold_report.tcl
 
 read_top_corners $repair_corners
 read_db $stage_dir/3_place.odb
@@ -48,31 +49,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # A buffer or inverter at every switching port, kept through the repairs
-set port_cells {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$net getSigType] ne "SIGNAL" || [get_clocks -quiet [$bterm getName]] ne ""} {
-    continue
-  }
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
-  set cells [expr {$input ? [$net getITerms] : [list [$net getFirstOutput]]}]
-  set bare 0
-  foreach iterm $cells {
-    if {$iterm eq "NULL" || ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-      set bare 1
-    }
-  }
-  if {$bare} {
-    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
-    set net [$bterm getNet]
-  }
-  set cells [expr {$input ? [$net getITerms] : [list [$net getFirstOutput]]}]
-  foreach iterm $cells {
-    lappend port_cells [[$iterm getInst] getName]
-  }
-}
-set_dont_touch [get_cells $port_cells]
-puts "[llength $port_cells] port cells kept"
+keep_port_cells $port_buffer
 
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
@@ -80,8 +57,9 @@ read_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_setup
+report_hold_endpoints $stage_dir/4_cts.hold.rpt $hold_margin $repair_corners
+repair_hold
 detailed_placement
 check_placement -verbose
 
@@ -113,5 +91,5 @@ foreach inst [instances_of twe_slice u_slice_*] {
 }
 close $report
 if {$worst > $slice_balance_limit} {
-  puts "Warning: slice registers off the top's by up to [format %.1f $worst] ps"
+  error "slice registers off the top's by up to [format %.1f $worst] ps, over the limit of $slice_balance_limit ps"
 }

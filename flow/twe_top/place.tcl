@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/twe_top/setup.tcl
+source $::env(SCRIPTS_DIR)/scan_stitch.tcl
 
 load_stage 2_scan $::env(FLOW_SDC)
 set_dont_use $dont_use
@@ -15,6 +16,11 @@ repair_design
 repair_timing -setup
 detailed_placement
 improve_placement
+
+# Chains again in the flops' final places, so that no hop follows the rough placement
+set by_clock [scan_flops_by_clock [scan_flops {*} $unscanned] {core_clk cfg_clk}]
+stitch_chains [dict get $by_clock core_clk] $core_chains
+stitch_chains [dict get $by_clock cfg_clk] $cfg_chains
 
 estimate_parasitics -placement
 write_verilog -remove_cells [list $tap_master] $stage_dir/3_place.v

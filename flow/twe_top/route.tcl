@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/twe_top/setup.tcl
+source $::env(SCRIPTS_DIR)/hold_report.tcl
 
 # Global routing sees the full tracks. The top uses only about 11% of them, but the
 # slices' pins on the spine edges crowd every layer up to M5 in small spots. With
@@ -36,8 +37,9 @@ report_global $stage_dir/5_route.global.rpt
 
 # Repair on the global routes, then route globally again
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_setup
+report_hold_endpoints $stage_dir/5_route.hold.rpt $hold_margin $repair_corners
+repair_hold
 detailed_placement
 global_route_without_overflow $congestion_report -congestion_iterations 150
 estimate_parasitics -global_routing
