@@ -52,23 +52,30 @@ proc clock_group {inst} {
 }
 
 # Chains that cross from one gated subtree to another only where a group ends. The
-# flops are grouped by the clock gate that clocks them, the groups are taken in
-# serpentine order of their centres (bands from north to south, alternately west to
-# east and back), each group in 4 um columns of its own, and the whole sequence is
-# then cut into chains of equal length.
-proc order_chains_by_gate {flops chain_count column_width} {
+# flops are grouped by the clock gate that clocks them, and the groups are taken in
+# serpentine order of their centres. With bands, the path runs west to east and back
+# from north to south. With stripes, it runs south and back north, stripe by stripe
+# from west to east, and each chain is cut where the path comes nearest the north
+# edge, so that both ends of every chain lie by pins on that edge. Each group is
+# taken in 4 um rows of its own across the direction of the path.
+proc order_chains_by_gate {flops chain_count layout} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  set column_step [expr {round($column_width * $units)}]
+  set row_step [expr {round(4.0 * $units)}]
   set core [$block getCoreArea]
-  set band_count [expr {2 * $chain_count}]
-  set band_height [expr {max(1, ([$core yMax] - [$core yMin]) / $band_count)}]
+  set lane_count [expr {2 * $chain_count}]
+  if {$layout eq "stripes"} {
+    set lane_width [expr {max(1, ([$core xMax] - [$core xMin]) / $lane_count)}]
+  } else {
+    set lane_width [expr {max(1, ([$core yMax] - [$core yMin]) / $lane_count)}]
+  }
 
   set groups [dict create]
   foreach inst $flops {
     dict lappend groups [clock_group $inst] $inst
   }
 
+  # Position along the path: lane, then the distance along the lane
   set keyed_groups {}
   dict for {gate members} $groups {
     set x_sum 0
@@ -78,41 +85,66 @@ proc order_chains_by_gate {flops chain_count column_width} {
       incr x_sum $x
       incr y_sum $y
     }
-    set count [llength $members]
-    set x [expr {$x_sum / $count}]
-    set y [expr {$y_sum / $count}]
-    set band [expr {([$core yMax] - $y) / $band_height}]
-    set along [expr {$band % 2 == 0 ? $x : -$x}]
-    lappend keyed_groups [list $gate $band $along]
+    set x [expr {$x_sum / [llength $members]}]
+    set y [expr {$y_sum / [llength $members]}]
+    if {$layout eq "stripes"} {
+      set lane [expr {($x - [$core xMin]) / $lane_width}]
+      set along [expr {$lane % 2 == 0 ? -$y : $y}]
+    } else {
+      set lane [expr {([$core yMax] - $y) / $lane_width}]
+      set along [expr {$lane % 2 == 0 ? $x : -$x}]
+    }
+    lappend keyed_groups [list $gate $lane $along]
   }
   set keyed_groups [lsort -integer -index 2 $keyed_groups]
   set keyed_groups [lsort -integer -index 1 $keyed_groups]
 
   set sequence {}
   foreach entry $keyed_groups {
+    lassign $entry gate lane
     set keyed {}
-    foreach inst [dict get $groups [lindex $entry 0]] {
+    foreach inst [dict get $groups $gate] {
       lassign [flop_centre $inst] x y
-      set column [expr {$x / $column_step}]
-      lappend keyed [list $inst $column [expr {$column % 2 == 0 ? -$y : $y}]]
+      if {$layout eq "stripes"} {
+        set row [expr {$lane % 2 == 0 ? -$y / $row_step : $y / $row_step}]
+        set across [expr {$row % 2 == 0 ? $x : -$x}]
+      } else {
+        set row [expr {$lane % 2 == 0 ? $x / $row_step : -$x / $row_step}]
+        set across [expr {$row % 2 == 0 ? -$y : $y}]
+      }
+      lappend keyed [list $inst $row $across]
     }
     set keyed [lsort -integer -index 2 $keyed]
-    if {[lindex $entry 1] % 2 == 0} {
-      set keyed [lsort -integer -increasing -index 1 $keyed]
-    } else {
-      set keyed [lsort -integer -decreasing -index 1 $keyed]
-    }
+    set keyed [lsort -integer -index 1 $keyed]
     foreach item $keyed {
       lappend sequence [lindex $item 0]
     }
   }
 
+  # Cuts, each within 15% of a chain's length of the even split
   set total [llength $sequence]
+  set window [expr {$total * 15 / (100 * $chain_count)}]
+  set cuts [list 0]
+  for {set chain 1} {$chain < $chain_count} {incr chain} {
+    set cut [expr {$chain * $total / $chain_count}]
+    if {$layout eq "stripes"} {
+      set best $cut
+      set best_y -Inf
+      for {set index [expr {$cut - $window}]} {$index <= $cut + $window} {incr index} {
+        set y [lindex [flop_centre [lindex $sequence $index]] 1]
+        if {$y > $best_y} {
+          set best $index
+          set best_y $y
+        }
+      }
+      set cut $best
+    }
+    lappend cuts $cut
+  }
+  lappend cuts $total
   set chains {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set first [expr {$chain * $total / $chain_count}]
-    set last [expr {($chain + 1) * $total / $chain_count - 1}]
-    lappend chains [lrange $sequence $first $last]
+    lappend chains [lrange $sequence [lindex $cuts $chain] [expr {[lindex $cuts $chain + 1] - 1}]]
   }
   return $chains
 }
@@ -235,8 +267,8 @@ proc keep_synchronizers_inside {flops} {
 }
 
 # Chains numbered in chain_numbers, through the flops given, in the order above
-proc stitch_chains {flops chain_numbers} {
-  set ordered [order_chains_by_gate $flops [llength $chain_numbers] 4.0]
+proc stitch_chains {flops chain_numbers layout} {
+  set ordered [order_chains_by_gate $flops [llength $chain_numbers] $layout]
   foreach chain $chain_numbers chain_flops $ordered {
     stitch_chain [keep_synchronizers_inside $chain_flops] "scan_in\[$chain\]" "scan_out\[$chain\]"
   }

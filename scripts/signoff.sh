@@ -5,6 +5,7 @@
 set -u
 BUILD=${BUILD:-build}
 THREADS=${THREADS:-8}
+SIGNOFF_JOBS=${SIGNOFF_JOBS:-$THREADS}
 LOGS=$BUILD/signoff_logs
 mkdir -p "$LOGS"
 results=()
@@ -35,12 +36,13 @@ step() {
   [ "$status" -eq 0 ] || tail -n 12 "$LOGS/$name.log" | sed 's/^/      /'
 }
 
-# The command ends with SIGNOFF OPEN (exit 0) while every miss is pending
+# The command ends with SIGNOFF OPEN (exit 0) while every miss is pending. Whole runs
+# record their figures in runs/signoff.csv.
 signoff_step() {
   local name=$1
   shift
   local start=$SECONDS
-  signoff run "$@" -j "$THREADS" > "$LOGS/$name.log" 2>&1
+  signoff run "$@" --record -j "$SIGNOFF_JOBS" > "$LOGS/$name.log" 2>&1
   local status=$?
   record "$name ($((SECONDS - start)) s)" "$name:" "$status"
   grep -E '^(FAIL|OPEN) ' "$LOGS/$name.log" | sed 's/^/      /'

@@ -298,7 +298,7 @@ proc report_stage {stage} {
   set report $::stage_dir/$stage
   report_design_area > $report.area.rpt
   set handle [open $report.area.rpt a]
-  puts $handle "hold buffers: [llength [instances_of * hold*]]"
+  puts $handle "hold buffers: [llength [instances_of * {hold[0-9]*}]]"
   close $handle
   report_cell_usage > $report.cells.rpt
   report_worst_slack -max > $report.timing.rpt

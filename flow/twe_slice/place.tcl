@@ -22,7 +22,7 @@ set chain_numbers {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chain_numbers $chain
 }
-stitch_chains [scan_flops {*} {}] $chain_numbers
+stitch_chains [scan_flops {*} {}] $chain_numbers stripes
 
 estimate_parasitics -placement
 write_verilog -remove_cells [list $tap_master] $stage_dir/3_place.v

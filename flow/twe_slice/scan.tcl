@@ -16,6 +16,6 @@ set chain_numbers {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chain_numbers $chain
 }
-stitch_chains [scan_flops {*} {}] $chain_numbers
+stitch_chains [scan_flops {*} {}] $chain_numbers stripes
 
 save_stage 2_scan

@@ -19,8 +19,8 @@ improve_placement
 
 # Chains again in the flops' final places, so that no hop follows the rough placement
 set by_clock [scan_flops_by_clock [scan_flops {*} $unscanned] {core_clk cfg_clk}]
-stitch_chains [dict get $by_clock core_clk] $core_chains
-stitch_chains [dict get $by_clock cfg_clk] $cfg_chains
+stitch_chains [dict get $by_clock core_clk] $core_chains bands
+stitch_chains [dict get $by_clock cfg_clk] $cfg_chains bands
 
 estimate_parasitics -placement
 write_verilog -remove_cells [list $tap_master] $stage_dir/3_place.v

@@ -14,7 +14,7 @@ scan_swap_flops scan_en $unscanned
 global_placement -density $place_density -overflow 0.3 -skip_routability
 
 set by_clock [scan_flops_by_clock [scan_flops {*} $unscanned] {core_clk cfg_clk}]
-stitch_chains [dict get $by_clock core_clk] $core_chains
-stitch_chains [dict get $by_clock cfg_clk] $cfg_chains
+stitch_chains [dict get $by_clock core_clk] $core_chains bands
+stitch_chains [dict get $by_clock cfg_clk] $cfg_chains bands
 
 save_stage 2_scan
