@@ -144,7 +144,7 @@ proc order_chains_by_gate {flops chain_count layout} {
   lappend cuts $total
   set chains {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
-    lappend chains [lrange $sequence [lindex $cuts $chain] [expr {[lindex $cuts $chain + 1] - 1}]]
+    lappend chains [lrange $sequence [lindex $cuts $chain] [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]]
   }
   return $chains
 }
