@@ -50,12 +50,15 @@ proc run_hook {name} {
   return 1
 }
 
-# Setup repair that touches only failing paths where the tool can be told so, since
-# a pass that resizes every cell moves the hold of paths that met
+# Setup repair only where setup misses the margin, since a pass over a layout that
+# meets it still resizes most cells for area, and moves the hold of paths that met
 proc repair_setup {} {
-  if {![run_hook setup_repair]} {
-    repair_timing -setup -setup_margin $::setup_margin
+  set slack [sta::worst_slack -max]
+  if {$slack >= $::setup_margin} {
+    puts [format "setup slack %.1f ps meets the margin, so no setup repair" $slack]
+    return
   }
+  repair_timing -setup -setup_margin $::setup_margin
 }
 
 proc repair_hold {} {

@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
 # Each SRAM gets a clock buffer of its own beside the nearest leaf buffer of the
-# register tree that grew from its old net, driven from the same net as that leaf.
+# register tree that grew from its old net.
 # Leaves that reach only clock gates are left out, since the gates are clocked early.
 # An SRAM clock pin loads 25 fF, as much as fifty flops, so it can't share a leaf.
 set buffer_master [[ord::get_db] findMaster $clock_root_buffer]
@@ -79,7 +79,14 @@ dict for {name root} $sram_roots {
     error "no leaf of the $root tree for $name"
   }
 
+  # Driven from the leaf's own net, the SRAM was clocked about 24 ps after the
+  # registers that feed it at FF, and 74 of its inputs missed hold by up to 17 ps
+  # before repair. From one level up the tree, none did.
   set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+  set driver [$parent getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set parent [[[$driver getInst] findITerm A] getNet]
+  }
   incr index
   set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
   set clock_net [odb::dbNet_create $block [$buffer getName]_net]
