@@ -7,16 +7,9 @@ proc hook_after_load {} {
 # Repair on extracted wires, routing again after each round, at every corner loaded
 proc hook_routed_repair {} {
   repair_routed_timing -setup_margin $::setup_margin -hold_margin $::hold_margin \
-    -repair_args [list -few_cells] -hold_args [list -hold_missed_only] \
+    -hold_args [list -hold_missed_only] \
     -extract_args [list -ext_model_file $::kit/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer [lindex $::detail_layers 0] -top_routing_layer [lindex $::detail_layers 1]]
-}
-
-# Setup repair of failing paths alone. Without -few_cells the tool resizes every cell
-# for slack and area, 11,000 of them in the slice on global routes, and the hold of
-# paths that had met then needed over 1,000 buffers.
-proc hook_setup_repair {} {
-  repair_timing -setup -setup_margin $::setup_margin -few_cells
 }
 
 # Hold repair of the ends under the margin alone: by default the tool also pads ends
