@@ -1,62 +1,219 @@
 Crossbill-TWE integration notes
 ===============================
 
-Crossbill-TWE is built in two levels. The walk slice ``twe_slice`` is hardened
-once, and the top ``twe_top`` places it eight times as a hard macro beside its
-own logic (dispatch, coalescer, broadcast, stations, collector and register
-port). The chip sees only ``twe_top``. The top has one explicit instance per
-slice, ``u_slice_0`` to ``u_slice_7``. Slice s sits in column s / 2, counted
-from the west, and in row s mod 2. The lower row is placed R0 and the upper row
-MX, so the pins of every slice face the spine between the rows. The ports,
-records and register map are given in the interface specification
-(``doc/interface.rst``), and the floorplan and budgets in the plan
-(``doc/plan.rst``). The tools behind each make target are listed in
-``tools/README.rst``.
+The chip sees one block, ``twe_top``. It contains eight placements of the
+hardened walk slice ``twe_slice`` (instances ``u_slice_0`` to ``u_slice_7``)
+and the top's own logic: dispatch, the miss coalescer, the response broadcast,
+the spine stations, the interaction collector and the register port. Slice s
+sits in column s / 2, counted from the west, and in row s mod 2. The lower row
+is placed R0 and the upper row MX, so every slice has its pins on the spine
+between the rows. The top takes walks and tree cells at its west edge, asks
+the tree memory for the cells that its slices miss, and sends interactions to
+the four force pipelines at its east edge. The ports, records and registers are
+specified in the interface specification, and the floorplan, clocking and
+budgets in the plan.
+
+Every figure on this page comes from the layouts of run rt-7 (the top of
+commit 91d5129, with the slice of run rt-4), unless the text names another
+run. The layouts are still on the trial outline: the slice is 160 x 130 um
+and the top 761.184 x 311.580 um.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both routed levels in
-``build/handoff/``, one folder per level. Every view comes from the final
-database of its level, and the timing views are written in a session per
-corner from the constraints without their driving cells, so that a fast view
-never carries slow delays.
+``make handoff`` writes the views of both routed levels into
+``build/handoff/twe_slice/`` and ``build/handoff/twe_top/``. The timing models
+and the parasitics are written in a session per corner, with only that
+corner's libraries loaded, so a fast view never carries slow delays.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 30 12 58
 
-   * - File
+   * - File (LEVEL is twe_slice or twe_top)
+     - Committed
      - Contents
    * - ``LEVEL.gds``
-     - the layout merged with the kit's cells, and at the top with the slice's
-       GDS. The SRAMs have no layout and stay black boxes.
-   * - ``LEVEL.lef``
-     - the abstract, with every pin and the blockage of the routed layers
-   * - ``LEVEL_SS.lib``, ``_TT``, ``_FF``
-     - timing models at each corner. They rest on typical-only SRAM views, so
-       their figures are estimates.
+     - no
+     - The layout merged with the kit's cells, and at the top with the
+       slice's GDS. The SRAMs have no layout and stay black boxes.
    * - ``LEVEL.v``
-     - the final netlist, without taps and fillers
+     - no
+     - The final netlist, without taps and fillers.
    * - ``LEVEL_SS.spef``, ``_TT``, ``_FF``
-     - the extracted parasitics. The kit has one set of extraction rules, so
-       the three are alike.
-   * - ``LEVEL_func.sdc``, ``_shift.sdc``, ``_common.sdc``
-     - the sign-off constraints of each mode. They source the sign-off
-       command's SDC helper for the mean clock arrival.
-   * - ``twe_top_west_pins.csv``, ``twe_top_east_pins.csv``
-     - the pin orders of the two edges, north to south, with layer and
-       position
+     - no
+     - Extracted parasitics. The kit has one set of extraction rules, so
+       the three files differ only in their headers.
+   * - ``LEVEL.lef``
+     - yes
+     - The abstract, with every pin and the blockage of the routed layers.
+   * - ``LEVEL_SS.lib``, ``_TT``, ``_FF``
+     - yes
+     - Timing models at each corner, written under the ``func``
+       constraints without their driving cells.
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - yes
+     - The delivered constraints for ``func`` and ``shift`` at SS, TT and
+       FF, described below.
+   * - ``twe_top_west_pins.csv``, ``_east``, ``_south``, ``_north``
+     - yes
+     - The top's pins on each edge, in order, with direction, group, layer
+       and position.
+   * - ``twe_slice_pins.csv``
+     - yes
+     - The slice's pin map, with each pin's position in R0 and in MX.
 
-The ``*_flow.sdc`` files and ``twe_top_shift_free.sdc`` are for the layout
-flow and the flat timing check only.
+The text views that a reader checks are kept in ``handoff/``, and the
+sign-off run compares each of them with the one that ``make handoff`` has just
+built. ``make handoff-commit`` copies a fresh build into ``handoff/``, so once
+the final layouts are built the views are refreshed with that one command and
+a commit. Each committed file starts with a comment line that names its
+generator. That line replaces the writer's own first line, which names the
+tool and its build, and the views hold no dates or paths. Two builds from the
+same layouts gave identical bytes for every LEF, Liberty, SDC and pin file.
+
+Interface timing
+----------------
+
+Every top port is registered just inside its edge, so no path runs from an
+input to an output. The budget is the delay outside the block, counted from
+the clock at the port registers, with a minimum of 0 in both directions. Each
+input is driven by a ``BUFx4_ASAP7_75t_R`` and each output drives 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 12 14 18 18
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input delay (max)
+     - Output delay (max)
+   * - ``walk_*``, ``resp_*``, ``req_*``
+     - west
+     - core_clk
+     - 530 ps
+     - 530 ps
+   * - ``reg_*``
+     - west
+     - cfg_clk
+     - 2.5 ns
+     - 2.5 ns
+   * - ``lane0_*`` to ``lane3_*``
+     - east
+     - core_clk
+     - 420 ps
+     - 420 ps
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - south, north
+     - core_clk (chains 0 to 19), cfg_clk (chain 20)
+     - 45% of the period
+     - 45% of the period
+
+At 1.176 ns the west budget leaves 646 ps less 25 ps of uncertainty for the
+path from the port to its register, and the east budget leaves 756 ps. In
+shift mode the scan ports get 4.5 ns of the 10 ns shift period on each side.
+
+Delivered constraints
+~~~~~~~~~~~~~~~~~~~~~
+
+The project constraints count each budget from the mean clock arrival at the
+registers, which they get from a helper of the sign-off installation. The
+delivered files must stand alone, so ``scripts/delivered_sdc.tcl`` reads the
+project constraints on the final netlist with its extracted parasitics, takes
+each clock's early and late arrival at the register that the helper picks,
+and writes them into the file as numbers. A max delay adds the late arrival
+and a min delay the early one, with a plus for inputs and a minus for
+outputs, which is how the timer treats a reference register. The mode file and
+the common file are joined into one file per mode and corner, which also sets
+the clocks as propagated. The generator then times the block again under the
+delivered file and fails if any port's setup or hold slack moves by more than
+0.005 ps. On the rt-7 layouts the largest difference was 0.001 ps.
+
+.. list-table:: Clock arrivals written into the delivered ``func`` constraints
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level and clock
+     - SS (early, late)
+     - TT (early, late)
+     - FF (early, late)
+   * - twe_top, core_clk
+     - 397.1 ps, 459.3 ps
+     - 297.3 ps, 343.9 ps
+     - 242.3 ps, 278.3 ps
+   * - twe_top, cfg_clk
+     - 112.1 ps, 130.5 ps
+     - 81.9 ps, 95.0 ps
+     - 65.4 ps, 75.5 ps
+   * - twe_slice, core_clk
+     - 202.7 ps, 243.7 ps
+     - 148.3 ps, 175.1 ps
+     - 117.7 ps, 138.9 ps
+
+In ``shift`` the registers that count differ a little, and the figures move by
+up to 5.2 ps. Note that the arrivals follow the layout, so the delivered files
+must be regenerated whenever either level is routed again.
+
+Pins
+----
+
+The top's signal pins stand in bands centred on the spine. Pin positions are
+the centres of their shapes, in um from the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 20 48
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span
+     - Order
+   * - west
+     - 535
+     - M4
+     - y = 70.572 to 240.204
+     - North to south: ``cfg_rst_n``, ``cfg_clk``, the register port,
+       ``req``, ``resp`` and ``walk``. In each group the valid and ready
+       pins come first, and each bus runs from its highest bit in the north
+       to bit 0 in the south.
+   * - east
+     - 648
+     - M4
+     - y = 110.556 to 200.316
+     - Lane 3 in the north to lane 0 in the south.
+   * - south
+     - 25
+     - M5
+     - x = 397.356 to 399.660
+     - West to east: ``core_clk``, ``core_rst_n``, ``scan_en``,
+       ``test_mode`` and ``scan_in[0]`` to ``scan_in[20]``.
+   * - north
+     - 21
+     - M5
+     - x = 397.548 to 399.468
+     - ``scan_out[0]`` to ``scan_out[20]``.
+
+The south and north pins lie in the middle channel, between columns 1 and 2.
+The pin generator fails if a pin lies on an edge that the floorplan does not
+give its group, so the files also confirm each pin's side.
+
+The slice has all 645 signal pins on M5 along its spine edge, which is the
+north edge as drawn (R0). The slice's pin map gives each pin once, from west
+to east, for all eight instances. MX mirrors the slice about its horizontal
+axis, so x is unchanged, y becomes 130 um less y, and the pins move to the
+south edge. Both rows therefore present the same order from west to east. For
+example, ``scan_en`` is at (9.612, 129.958) in R0 and at (9.612, 0.042) in MX.
+The slice's pin plan is being reworked, and the map is read from the slice's
+abstract, so it follows the next routed slice.
 
 Clocks and resets
 -----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 14 16 30
+   :widths: 16 34 16 16 18
 
    * - Pin
      - Function
@@ -64,93 +221,185 @@ Clocks and resets
      - shift
      - Entry
    * - ``core_clk``
-     - core clock, every spine link and all eight slices
+     - core clock, the spine and all eight slices
      - 850 MHz
      - 100 MHz
-     - south edge, channel between columns 1 and 2
+     - south, x = 397.356
    * - ``cfg_clk``
      - register port only, asynchronous to core_clk
      - 200 MHz
      - 100 MHz
-     - west edge
+     - west, y = 239.916
    * - ``core_rst_n``
      - core reset, active low
      - asynchronous
-     -
-     - south edge, beside core_clk
+     - no effect
+     - south, beside core_clk
    * - ``cfg_rst_n``
      - cfg reset, active low
      - asynchronous
-     -
-     - west edge
+     - no effect
+     - west, beside cfg_clk
 
-Each reset asserts asynchronously and must stay low for at least two rising
-edges of its clock while the clock runs. Both are synchronized inside the top,
-and the slices get the core reset as a pipelined synchronous signal, so they
-have no reset synchronizer of their own. A reset of one domain alone is
-allowed at any time, and its effect at every port is given in the interface
-specification. After a core reset the design needs at most 400 core_clk cycles
-for its table sweep before it takes walks or acknowledges register accesses.
+The top's tree brings core_clk to the slices' clock pins earlier than to its
+own registers, by about the 220 ps that the slice's own tree takes at SS, so
+the port registers on both sides of a slice boundary are clocked together
+(406 to 437 ps at SS, rt-7).
 
-Scan and test
--------------
+The resets follow these rules:
 
-In func mode ``scan_en`` and ``test_mode`` are 0. In shift mode both are 1,
-both clocks run at 100 MHz, and ``test_mode`` holds the reset synchronizers
-released. ``scan_en`` is also the test enable of every clock gate. There are
-21 chains, and no chain mixes clocks.
+* Each reset asserts asynchronously and must stay low for at least two rising
+  edges of its own clock while that clock runs. Both are synchronized inside
+  the top, core_rst_n at the clock entry and cfg_rst_n at the west edge.
+* Either reset may come alone at any time, also in the middle of traffic.
+  The effect at every port is given in the interface specification (Resets).
+* After core_rst_n rises, the design sweeps its tables for at most 400
+  core_clk cycles. ``walk_ready``, ``resp_ready``, ``req_valid`` and the
+  lane valids stay low until the sweep ends, and ``walk_ready`` rises only
+  after ``CONTROL.enable`` has been written 1.
+* The tree memory must drop every outstanding response before core_rst_n
+  rises. A core reset makes the design forget its requests, so a response
+  that arrives after the sweep is taken, dropped and counted in ``DROPPED``
+  and ``ERRORS[0]``. If a request for the same key has been made since the
+  reset, the stale response answers it instead, which would deliver an old
+  cell if the tree changed across the reset.
+* After cfg_rst_n rises, ``reg_ack`` can stay low for up to 16 cfg_clk
+  cycles while the core side finishes the access that it had started.
+* At power-up both resets must be asserted while the clocks run, after which
+  the design behaves as after both. In shift mode ``test_mode`` holds both
+  synchronizers released, so the resets have no effect.
+
+Scan
+----
+
+The design has full scan with 21 chains, and no chain mixes clocks. All flops
+except the two reset synchronizers are on a chain.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 15 65
+   :widths: 20 15 40 25
 
    * - Chain
      - Clock
      - Contents
+     - Length (flops)
    * - 4c + i (c = 0 to 3, i = 0 to 3)
      - core_clk
-     - chain i of slice 2c (lower row), then chain i of slice 2c + 1
-       (upper row)
+     - chain i of slice 2c, then chain i of slice 2c + 1
+     - 4,264 to 4,266
    * - 16 to 19
      - core_clk
      - the top's core_clk flops
+     - 3,468 each
    * - 20
      - cfg_clk
      - the top's cfg_clk flops
+     - 84
 
-``scan_in`` enters at the south edge and ``scan_out`` leaves at the north edge,
-both in the middle channel. The chains are stitched in the layout, so
-``scan_out`` is tied low in the RTL, and the chain lengths are set by the
-stitching.
+Each slice chain holds 2,132 or 2,133 flops. The lengths were traced from the
+final netlists by ``make scan-shift`` (commit 41db3fa), which also shifted a
+pattern through every chain. Chain n enters at ``scan_in[n]`` and leaves at
+``scan_out[n]``. Every flop shifts on the rising edge of its clock.
 
-West and east pins
-------------------
-
-The west edge carries the tree-memory ports and the register port on M4, in a
-170 um band centred on the spine. From south to north the groups are ``walk``,
-``resp``, ``req``, the register port, ``cfg_clk`` and ``cfg_rst_n``, and each
-bus runs from bit 0 upward. The east edge carries only the four interaction
-lanes on M4, in a 90 um band centred on the spine, lane 0 to lane 3 from south
-to north. The pin positions are given by the floorplan scripts in
-``flow/twe_top/``, which place each pin on a free track of its layer. The
-pin-order files of the hand-off list every pin of each edge in order, for the
-tree-memory and force-pipeline owners.
+In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
+100 MHz. ``scan_en`` is also the test enable of every clock gate. The layout
+flow times paths from ``scan_en`` and ``test_mode`` as a multicycle of eight
+core_clk periods (9.41 ns), towards cfg_clk too. The tester must therefore
+change ``scan_en`` and ``test_mode`` only while the clocks run at the shift
+period or are stopped, and must leave at least 9.41 ns between such a change
+and the next rising edge of either clock. At the 10 ns shift period one cycle
+is enough. A capture at 850 MHz within eight core_clk periods of a change of
+``scan_en`` is not covered by the timing.
 
 Power
 -----
 
-The design has one supply pair, VDD and VSS. Inside the slice the rails run on
-M1 and M2 with straps on M5 and M6, and the slice's supply pins are on M6. The
-top has its own rails and M7 straps that meet the slices' M6 pins, and M8 and
-M9 carry only power. The top's supply pins are its M9 straps. The top is fed
-from the bump array over the subsystem, with the bumps of each rail 50 um
-apart and the two rails offset by half a pitch. Static IR drop is held within
-3% per rail, shared as 0.5% in the slice and 2.5% in the top grid. The power
-estimate at the typical corner is about 550 mW, of which 376 mW is SRAM.
+The design has one supply pair, VDD and VSS, at 0.7 V nominal. Inside the
+slice the rails run on M1 and M2 with straps on M5 and M6, and the slice's
+supply pins are on M6. The top has its own rails, M7 straps that meet the
+slices' M6 pins, and M8 and M9 for power only. Its supply pins are the M9
+straps. The M8 and M9 straps are 2 um wide at a 6 um pitch.
 
-Registers
----------
+The top is fed from the chip's bump array. The bumps of each rail are 50 um
+apart, and the two rails are offset by half a pitch. Each bump's 16 um pad
+reaches the grid at points on the M9 straps under it, which gave 960 source
+points per rail in sign-off. The sign-off configuration keeps these points in
+a generated file, so a chip whose bumps lie elsewhere must give us its bump
+map and have the IR drop run again.
 
-The host reaches the register map through the four-phase port on cfg_clk.
-The map, the access protocol and the behaviour around resets are given in the
-interface specification (``doc/interface.rst``, Register port).
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Static IR drop
+     - VDD
+     - VSS
+     - Limit
+   * - Slice grid (rt-4)
+     - 0.28%
+     - 0.28%
+     - 0.5%
+   * - Top grid with slices as loads (rt-8)
+     - 1.93% (13.5 mV)
+     - 2.05% (14.3 mV)
+     - 2.5%
+   * - Both levels added
+     - 2.21%
+     - 2.33%
+     - 3%
+
+The top draws 623.9 mW in the workload at TT (rt-8). Each slice draws
+76.9 mW, 71.1 mW of it in its SRAMs (rt-4). These figures rest on the SRAMs'
+assumed power and are estimates.
+
+Corners and derates
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Corner
+     - Conditions
+     - Use
+   * - SS
+     - 0.63 V, 100 C
+     - setup and hold, in both modes
+   * - TT
+     - 0.70 V, 25 C
+     - views and power
+   * - FF
+     - 0.77 V, 0 C
+     - hold, in both modes
+
+Every corner has a 5% derate on cell and net delays (0.95 early, 1.05 late)
+and 10% on the SRAMs, whose timing views are typical only. The clock
+uncertainty is 25 ps for setup and 8 ps for hold in every mode. The
+delivered constraints carry all of these.
+
+Limitations and open items
+--------------------------
+
+* The top is not signed off. Its last whole run (rt-7) passed every check but
+  levels, and only power, IR drop and levels were run again after that (rt-8,
+  all passing).
+* The layouts are on the trial outline. At RTL freeze the slice is to grow to
+  164 x 133 um and the top to about 777 x 317 um, because the slice's cells
+  fill 56.2% of its core after routing and 51.7% after placement (rt-4)
+  against 52%. Every view, pin position and clock arrival on this page will
+  change with the new outline.
+* The slice's pin plan is being reworked, which will change the slice's pin
+  map and the slice abstract.
+* The SRAMs are the kit's example memories, with typical-only timing, no
+  layout and assumed power. Every timing, power and IR figure that rests on
+  them is an estimate, and the GDS holds them as black boxes.
+* The timing models leave out path exceptions that use ``-through`` or
+  ``-to``, so they can be tighter than the block itself.
+* The delivered constraints are checked on the flow's extraction. The
+  sign-off command extracts its own parasitics, so its clock arrivals can
+  differ from the delivered ones by a few picoseconds.
+* The clock skew across the slice boundary at the port registers is 28.6 ps at
+  SS and 17.1 ps at FF (``make port-skew``, rt-7), close to our own limit of
+  30 ps.
+* The scan shift simulation has no delays, so shift timing rests on the
+  sign-off and flat timing runs in shift mode.
