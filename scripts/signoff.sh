@@ -56,7 +56,7 @@ if [ "$failed" -gt 0 ]; then
   exit 1
 fi
 step power_sources power_sources make "${MAKE_ARGS[@]}" top-power-sources-check
-step handoff handoff make "${MAKE_ARGS[@]}" handoff
+step handoff handoff make -j4 "${MAKE_ARGS[@]}" handoff
 
 signoff_step twe_slice signoff/twe_slice.toml
 signoff_step twe_top signoff/twe_top.toml

@@ -1,5 +1,5 @@
 # Walk slice: hardened once, placed eight times in the top
-include = "signoff/twe_slice.limits.toml"
+include = ["signoff/twe_slice.limits.toml", "signoff/twe_slice.rebuilt.toml"]
 design = "designs/twe_slice.json"
 
 [files]
