@@ -19,17 +19,10 @@ utilization: $(foreach stage,$(UTILIZATION_STAGES),$(LAYOUT)/$(stage).odb) scrip
 	  grep -hE '^(Error|\[ERROR)' $$log; \
 	done; exit $$failed
 
-# Static IR drop of the routed slice, then of the top with each slice as a load of the
-# slice's power. The top's session judges both levels, so the slice's figures go first.
-IR_DIR := $(CHECKS)/ir_split
-ir-split: $(SLICE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb scripts/ir_split.tcl
-	@mkdir -p $(IR_DIR)
-	@rm -f $(IR_DIR)/twe_slice.figures $(IR_DIR)/twe_top.figures
-	@$(CHECK_ENV) STAGE_DIR=$(SLICE_DIR) LEVEL=twe_slice FUNC_SDC=$(SLICE_FUNC_SDC) RESULTS=$(IR_DIR) \
-	  $(PNR_RUN) -log $(IR_DIR)/twe_slice.log scripts/ir_split.tcl > /dev/null 2>&1 \
-	  || { grep -hE '^(Error|\[ERROR)' $(IR_DIR)/twe_slice.log; echo "ir_split: the slice did not run"; exit 1; }
-	@$(CHECK_ENV) STAGE_DIR=$(TOP_DIR) LEVEL=twe_top FUNC_SDC=$(TOP_FUNC_SDC) RESULTS=$(IR_DIR) \
-	  $(PNR_RUN) -log $(IR_DIR)/twe_top.log scripts/ir_split.tcl > /dev/null 2>&1; status=$$?; \
-	  grep -hE '^(PASS|FAIL|INFO) ' $(IR_DIR)/twe_slice.log $(IR_DIR)/twe_top.log; \
-	  grep -hE '^(Error|\[ERROR)' $(IR_DIR)/twe_top.log; \
-	  test $$status -eq 0 || echo "ir_split: failed"; exit $$status
+# Static IR drop of both levels added per rail, from the sign-off command's own reports
+IR_SLICE_REPORT ?= $(BUILD)/signoff/twe_slice/report.json
+IR_TOP_REPORT ?= $(BUILD)/signoff/twe_top/report.json
+IR_SPLIT_LIMIT ?= 3
+
+ir-split:
+	python3 scripts/ir_split.py --slice $(IR_SLICE_REPORT) --top $(IR_TOP_REPORT) --limit $(IR_SPLIT_LIMIT)
