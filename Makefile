@@ -64,8 +64,9 @@ SLICE_VIEWS = $(foreach corner,SS TT FF,$(BUILD)/layout/twe_slice/twe_slice_$(co
 slice-views: $(SLICE_VIEWS)
 
 # The project's own checks of targets that the sign-off command does not measure
-SLVT_SLICE_DEF ?= $(lastword $(wildcard $(BUILD)/layout/twe_slice/3_place.def $(BUILD)/layout/twe_slice/6_final.def))
-SLVT_TOP_DEF ?= $(lastword $(wildcard $(BUILD)/layout/twe_top/3_place.def $(BUILD)/layout/twe_top/6_final.def))
+SLVT_STAGE ?= 6_final
+SLVT_SLICE_DEF ?= $(BUILD)/layout/twe_slice/$(SLVT_STAGE).def
+SLVT_TOP_DEF ?= $(BUILD)/layout/twe_top/$(SLVT_STAGE).def
 .PHONY: slvt-share
 slvt-share:
-	python3 scripts/slvt_share.py --slice $(or $(SLVT_SLICE_DEF),missing-slice-def) --top $(or $(SLVT_TOP_DEF),missing-top-def)
+	python3 scripts/slvt_share.py --stage $(SLVT_STAGE) --slice $(SLVT_SLICE_DEF) --top $(SLVT_TOP_DEF)

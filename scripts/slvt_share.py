@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Share of SLVT cells per level and over the assembled design, from placed or routed DEFs."""
+"""Share of SLVT cells per level and over the assembled design, from the final DEFs."""
 import argparse
+import os
 import re
 import sys
 
@@ -14,6 +15,8 @@ SKIPPED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 def count_cells(def_path):
     counts = {"R": 0, "L": 0, "SL": 0}
     in_components = False
+    if not os.path.isfile(def_path):
+        raise SystemExit(f"slvt_share: FAIL, no DEF at {def_path}, so the stage it judges is not built")
     with open(def_path) as text:
         for line in text:
             if line.startswith("COMPONENTS"):
@@ -31,17 +34,22 @@ def count_cells(def_path):
             if flavor and not SKIPPED.match(master):
                 counts[flavor.group(1)] += 1
     if not in_components or sum(counts.values()) == 0:
-        raise SystemExit(f"slvt_share: no standard cells read from {def_path}")
+        raise SystemExit(f"slvt_share: FAIL, no standard cells read from {def_path}")
     return counts
 
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--stage", required=True, help="layout stage that the DEFs hold")
     parser.add_argument("--slice", required=True, help="DEF of the slice")
     parser.add_argument("--top", required=True, help="DEF of the top")
     parser.add_argument("--slices", type=int, default=8)
     arguments = parser.parse_args()
 
+    for path in (arguments.slice, arguments.top):
+        if os.path.splitext(os.path.basename(path))[0] != arguments.stage:
+            raise SystemExit(f"slvt_share: FAIL, {path} is not the {arguments.stage} stage")
+    print(f"slvt_share at {arguments.stage}: {arguments.slice} and {arguments.top}")
     slice_counts = count_cells(arguments.slice)
     top_counts = count_cells(arguments.top)
     assembled = {flavor: top_counts[flavor] + arguments.slices * slice_counts[flavor] for flavor in slice_counts}
