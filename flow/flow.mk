@@ -88,10 +88,11 @@ $(LAYOUT)/%.png: $(LAYOUT)/%.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ EXTRA_LEFS="$(PICTURE_LEFS)" DENSITY_MAP=$(PICTURE_DENSITY) \
 	  $(OPENROAD) -no_splash -no_init -exit scripts/layout_picture.tcl > $@.log 2>&1 || { cat $@.log; exit 1; }
 
-# Shift-mode timing: the flow's shift constraints with scan_en free, at each corner in
-# its own session. SHIFT_SPEF names extracted parasitics for a routed stage.
-SHIFT_STAGE ?= 3_place
-SHIFT_SPEF ?=
+# Shift-mode timing of the routed slice: the flow's shift constraints with scan_en free,
+# at each corner in its own session on that corner's extracted parasitics. An earlier
+# stage can be named with SHIFT_STAGE and SHIFT_SPEF= for placement estimates.
+SHIFT_STAGE ?= 6_final
+SHIFT_SPEF ?= $(SLICE_DIR)/views/$(SHIFT_STAGE)_CORNER.spef
 SHIFT_CORNERS ?= SS FF
 SLICE_SHIFT_SOURCE ?= constraints/twe_slice_shift.sdc
 SLICE_SHIFT_SDC := $(SLICE_DIR)/shift/$(notdir $(SLICE_SHIFT_SOURCE))
@@ -99,10 +100,14 @@ $(SLICE_SHIFT_SDC): $(wildcard $(dir $(SLICE_SHIFT_SOURCE))twe_slice_*.sdc)
 	@mkdir -p $(@D)
 	for file in $^; do grep -v '^[[:space:]]*set_case_analysis.*scan_en' $$file > $(@D)/$$(basename $$file); done
 
-shift-timing-slice: $(SLICE_DIR)/$(SHIFT_STAGE).odb $(SLICE_SHIFT_SDC) scripts/shift_timing.tcl
+# The stage is judged as built and never rebuilt here, so a missing one fails
+shift-timing-slice: $(SLICE_SHIFT_SDC) scripts/shift_timing.tcl
+	@test -f $(SLICE_DIR)/$(SHIFT_STAGE).odb \
+	  || { echo "shift timing: FAIL, $(SLICE_DIR)/$(SHIFT_STAGE).odb is missing, so stage $(SHIFT_STAGE) cannot be judged"; exit 1; }
 	@failed=0; for corner in $(SHIFT_CORNERS); do \
+	  spef=$$(echo '$(SHIFT_SPEF)' | sed "s/CORNER/$$corner/g"); \
 	  $(STAGE_ENV) STAGE_DIR=$(SLICE_DIR) DESIGN=twe_slice STAGE=$(SHIFT_STAGE) CORNER=$$corner \
-	    SHIFT_SDC=$(SLICE_SHIFT_SDC) SPEF=$(SHIFT_SPEF) $(PNR_RUN) -log $(SLICE_DIR)/shift_$$corner.log \
+	    SHIFT_SDC=$(SLICE_SHIFT_SDC) SPEF=$$spef $(PNR_RUN) -log $(SLICE_DIR)/shift_$$corner.log \
 	    scripts/shift_timing.tcl > /dev/null 2>&1 || failed=1; \
 	  grep -h '^shift timing' $(SLICE_DIR)/shift_$$corner.log \
 	    || { echo "shift timing $$corner: no verdict"; grep -h '^Error' $(SLICE_DIR)/shift_$$corner.log; failed=1; }; \

@@ -16,22 +16,33 @@ if {[regexp -line {^\s*set_case_analysis.*scan_en} $text]} {
 # until the SPEF is read again.
 set stage $::env(STAGE)
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+set routed [expr {[scan $stage %d] >= 5}]
+if {$routed && $spef eq ""} {
+  error "stage $stage is routed, so it is timed only on extracted parasitics, and none were given"
+}
+if {$spef ne "" && ![file exists $spef]} {
+  error "no parasitics at $spef for stage $stage"
+}
 if {[scan $stage %d] >= 4} {
   load_clocked_stage $stage $sdc [list $corner]
   if {$spef ne ""} {
     read_spef $spef
     read_constraints $sdc
     read_spef $spef
+    set parasitics "extracted, [file tail $spef]"
   } else {
     estimate_parasitics -placement
     read_constraints $sdc
+    set parasitics "placement estimate"
   }
 } else {
   load_stage $stage $sdc $corner
   estimate_parasitics -placement
+  set parasitics "placement estimate"
 }
 
 set report [open $stage_dir/shift_$corner.rpt w]
+puts $report "shift timing of $stage at $corner, $parasitics"
 set failures {}
 
 # Setup and hold
@@ -74,7 +85,7 @@ report_checks -path_delay max -group_path_count 5 >> $stage_dir/shift_$corner.rp
 report_checks -path_delay min -group_path_count 5 >> $stage_dir/shift_$corner.rpt
 
 set verdict [expr {[llength $failures] ? "FAIL [join $failures {, }]" : "PASS"}]
-puts "shift timing $corner: $verdict"
+puts "shift timing $stage $corner ($parasitics): $verdict"
 if {[llength $failures]} {
   exit 1
 }
