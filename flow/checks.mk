@@ -5,16 +5,21 @@ CHECK_ENV = $(STAGE_ENV) SLICE_VIEWS=$(SLICE_DIR)
 
 .PHONY: utilization ir-split
 
-# Utilization and region densities, one session per database. The routed slice is held
-# to the freeze target, each region at placement to the flow's limit.
+# Utilization and region densities, one session per database. The placed slice is held
+# to the freeze target and each placed region to the flow's limit. The routed stages are
+# reported with their growth since placement. Stages are judged as built and never
+# rebuilt here, so a missing one fails.
 UTILIZATION_STAGES ?= twe_slice/3_place twe_slice/6_final twe_top/3_place twe_top/6_final
-utilization: $(foreach stage,$(UTILIZATION_STAGES),$(LAYOUT)/$(stage).odb) scripts/utilization.tcl
+utilization: scripts/utilization.tcl
 	@mkdir -p $(CHECKS)/utilization
 	@failed=0; for level_stage in $(UTILIZATION_STAGES); do \
 	  level=$${level_stage%/*}; stage=$${level_stage#*/}; log=$(CHECKS)/utilization/$$level.$$stage.log; \
-	  $(CHECK_ENV) STAGE_DIR=$(LAYOUT)/$$level LEVEL=$$level STAGE=$$stage \
-	    $(PNR_RUN) -log $$log scripts/utilization.tcl > /dev/null 2>&1 || failed=1; \
 	  echo "$$level $$stage"; \
+	  if [ ! -f $(LAYOUT)/$$level/$$stage.odb ]; then \
+	    echo "utilization $$level $$stage: FAIL, $(LAYOUT)/$$level/$$stage.odb is missing"; failed=1; continue; \
+	  fi; \
+	  $(CHECK_ENV) STAGE_DIR=$(LAYOUT)/$$level LEVEL=$$level STAGE=$$stage PLACED_DEF=$(LAYOUT)/$$level/3_place.def \
+	    $(PNR_RUN) -log $$log scripts/utilization.tcl > /dev/null 2>&1 || failed=1; \
 	  grep -hE '^(PASS|FAIL|INFO) ' $$log || { echo "utilization $$level $$stage: no figures"; failed=1; }; \
 	  grep -hE '^(Error|\[ERROR)' $$log; \
 	done; exit $$failed

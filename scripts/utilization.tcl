@@ -10,12 +10,13 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set failures 0
 
-# The plan fixes the slice outline at RTL freeze from 52% of the core outside the SRAMs,
-# counted with the hold buffers, which only the routed stage holds. So the routed slice is
-# held to 52%, and each region at placement to the flow's limit.
+# The slice outline is frozen from 52% of the core outside the SRAMs, counted on the
+# placed slice with scan and taps, before the clock tree and hold repair. So only the
+# placed slice is held to 52%. The routed slice is reported with what it gained since.
 set freeze_utilization 0.52
 set freeze_tolerance 0.01
-set routed [expr {$stage eq "6_final"}]
+set freeze_stage 3_place
+set routed [expr {[scan $stage %d] >= 4}]
 
 proc verdict {state item detail} {
   puts [format "%-4s %-26s %s" $state $item $detail]
@@ -91,7 +92,16 @@ set free_area [expr {$core_area - $macro_area}]
 set utilization [expr {$cell_area / $free_area}]
 set detail [format "%.0f um2 of cells and taps over %.0f um2 of core outside the macros, die %.2f x %.2f um" \
   $cell_area $free_area [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
-if {$level eq "twe_slice" && $routed} {
+if {$level eq "twe_slice" && $stage eq $freeze_stage} {
+  set inserted 0
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+      incr inserted
+    }
+  }
+  if {$inserted > 0} {
+    verdict FAIL "stage $stage" "$inserted clock tree buffers, so this is not the slice before the clock tree"
+  }
   set state [expr {abs($utilization - $freeze_utilization) <= $freeze_tolerance ? "PASS" : "FAIL"}]
   verdict $state "utilization $stage" "[percent $utilization], target [percent $freeze_utilization] +- [percent $freeze_tolerance]: $detail"
 } else {
@@ -206,46 +216,132 @@ set outside [expr {$cell_area - $region_cells}]
 set state [expr {abs($outside) <= 0.001 * $cell_area && [llength $region_names] > 0 ? "PASS" : "FAIL"}]
 verdict $state regions [format "%d regions hold %.0f of %.0f um2 of cells" [llength $region_names] $region_cells $cell_area]
 
-# The outline that the freeze rule gives. The slice keeps the plan's aspect of 148 to 120,
-# which keeps the die near 2.5 to 1, and the die follows from it by the top's settings.
-proc top_settings {} {
-  set top [interp create]
-  $top eval [list set kit $::kit]
-  $top eval [list source $::env(FLOW_DIR)/twe_top/setup.tcl]
-  set settings [dict create]
-  foreach name {west_region columns channel east_region spine core_margin} {
-    dict set settings $name [$top eval [list set $name]]
-  }
-  interp delete $top
-  return $settings
-}
+# Growth since placement, by cause. Cells are matched by name with the placed DEF,
+# and new ones take their cause from the name that the flow's step gives them.
+if {$routed} {
+  set placed_def $::env(PLACED_DEF)
+  if {![file exists $placed_def]} {
+    verdict FAIL growth "no placed DEF at $placed_def"
+  } else {
+    set db [ord::get_db]
+    set master_area [dict create]
+    proc area_of {master_name} {
+      if {![dict exists $::master_area $master_name]} {
+        set master [$::db findMaster $master_name]
+        if {$master eq "NULL"} {
+          error "placed DEF names master $master_name, which the libraries lack"
+        }
+        dict set ::master_area $master_name [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+      }
+      return [dict get $::master_area $master_name]
+    }
 
-proc outline_line {width height} {
-  set slice_core [expr {($width - 2 * $::core_margin_x) * ($height - 2 * $::core_margin_y) - $::macro_area}]
-  dict with ::top {
-    set top_width [expr {$west_region + $columns * $width + ($columns - 1) * $channel + $east_region + 2 * $core_margin}]
-    set top_height [expr {2 * $height + $spine + 2 * $core_margin}]
-  }
-  return [format "slice %.2f x %.2f um (%.0f um2, %s), top %.2f x %.2f um (%.0f um2, %.2f to 1)" \
-    $width $height [expr {$width * $height}] [percent [expr {$::cell_area / $slice_core}]] \
-    $top_width $top_height [expr {$top_width * $top_height}] [expr {$top_width / $top_height}]]
-}
+    # Cells and taps count, macros and fillers do not
+    proc counted {master_name} {
+      set master [$::db findMaster $master_name]
+      return [expr {$master ne "NULL" && ![$master isBlock] && ![string match FILLER* $master_name]}]
+    }
 
-if {$level eq "twe_slice" && $routed} {
-  set top [top_settings]
-  set needed [expr {$cell_area / $freeze_utilization + $macro_area}]
-  set aspect [expr {148.0 / 120.0}]
-  # (aspect * h - 2 mx) (h - 2 my) = needed, solved for the die height h
-  set a $aspect
-  set b [expr {-2 * $core_margin_x - 2 * $aspect * $core_margin_y}]
-  set c [expr {4 * $core_margin_x * $core_margin_y - $needed}]
-  set height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-  set width [expr {$aspect * $height}]
-  verdict INFO "outline at [percent $freeze_utilization]" [outline_line $width $height]
-  verdict INFO "outline, whole um" [outline_line [expr {round($width)}] [expr {round($height)}]]
-  # The plan's other reading keeps the 148 um width, which leaves the die far from 2.5 to 1
-  set narrow_height [expr {$needed / (148.0 - 2 * $core_margin_x) + 2 * $core_margin_y}]
-  verdict INFO "outline at 148 um width" [outline_line 148.0 $narrow_height]
+    set placed [dict create]
+    set handle [open $placed_def]
+    set inside 0
+    while {[gets $handle line] >= 0} {
+      if {[string match "COMPONENTS *" $line]} {
+        set inside 1
+      } elseif {[string match "END COMPONENTS*" $line]} {
+        break
+      } elseif {$inside && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master]} {
+        dict set placed $name $master
+      }
+    }
+    close $handle
+    if {[dict size $placed] == 0} {
+      verdict FAIL growth "no components read from $placed_def"
+    }
+
+    set causes {
+      "clock tree" {clkbuf_* clkload* sram_clock_buffer_*}
+      "hold buffers" {hold*}
+      "repair buffers" {rebuffer* load_slew* split* wire* max_cap* max_length* input* output*}
+      "port buffers" {port_buffer*}
+      "restructured logic" {remap*}
+    }
+    set counts [dict create]
+    set areas [dict create]
+    foreach {cause patterns} $causes {
+      dict set counts $cause 0
+      dict set areas $cause 0.0
+    }
+    foreach cause {"other new cells" "resized cells" "removed cells"} {
+      dict set counts $cause 0
+      dict set areas $cause 0.0
+    }
+    set others {}
+    set kept [dict create]
+    set placed_area 0.0
+    dict for {name master} $placed {
+      if {[counted $master]} {
+        set placed_area [expr {$placed_area + [area_of $master]}]
+      }
+    }
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![counted [$master getName]]} {
+        continue
+      }
+      set name [$inst getName]
+      set area [area_of [$master getName]]
+      if {[dict exists $placed $name]} {
+        dict set kept $name 1
+        set before [dict get $placed $name]
+        if {$before ne [$master getName]} {
+          dict incr counts "resized cells"
+          dict set areas "resized cells" [expr {[dict get $areas "resized cells"] + $area - [area_of $before]}]
+        }
+        continue
+      }
+      set found "other new cells"
+      foreach {cause patterns} $causes {
+        foreach pattern $patterns {
+          if {[string match $pattern $name]} {
+            set found $cause
+            break
+          }
+        }
+        if {$found ne "other new cells"} {
+          break
+        }
+      }
+      if {$found eq "other new cells" && [llength $others] < 5} {
+        lappend others $name
+      }
+      dict incr counts $found
+      dict set areas $found [expr {[dict get $areas $found] + $area}]
+    }
+    dict for {name master} $placed {
+      if {![dict exists $kept $name] && [counted $master]} {
+        dict incr counts "removed cells" -1
+        dict set areas "removed cells" [expr {[dict get $areas "removed cells"] - [area_of $master]}]
+      }
+    }
+
+    set growth [expr {$cell_area - $placed_area}]
+    verdict INFO "growth since placement" [format "%+.0f um2, from %.0f to %.0f um2 of cells and taps, %s to %s of the core outside the macros" \
+      $growth $placed_area $cell_area [percent [expr {$placed_area / $free_area}]] [percent $utilization]]
+    set accounted 0.0
+    dict for {cause count} $counts {
+      set area [dict get $areas $cause]
+      set accounted [expr {$accounted + $area}]
+      set line [format "%+6d cells, %+7.1f um2, %+5.2f points" $count $area [expr {100.0 * $area / $free_area}]]
+      if {$cause eq "other new cells" && [llength $others]} {
+        append line " ([join $others { }])"
+      }
+      verdict INFO "  $cause" $line
+    }
+    if {abs($accounted - $growth) > 0.01} {
+      verdict FAIL growth [format "causes add to %.1f um2 of the %.1f um2 grown" $accounted $growth]
+    }
+  }
 }
 
 puts "$failures failed"
