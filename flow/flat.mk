@@ -40,18 +40,25 @@ flat-timing: $(FLAT_INPUTS) $(FLAT_FUNC_SDC) $(FLAT_SHIFT_SDC) $(FLAT_FREE_SDC) 
 	  grep -h '^flat timing' $$log || { echo "flat timing $$mode $$corner: no verdict"; grep -h '^Error' $$log; failed=1; }; \
 	done; done; exit $$failed
 
-# No skew budget is set for the slice ports, so this limit is a proposal. Each level's
-# port budgets count from the mean clock arrival of that level, and the top's tree is
-# built to hold each slice's registers within 30 ps of the top's own (slice_balance_limit
-# in its settings). A pair further apart than that is outside what the budgets assume.
-PORT_SKEW_LIMIT ?= 30
+# The slice port budgets count both sides of a port from the slice's mean clock arrival
+# and assume the port registers of both levels clocked there. Each level subtracts the
+# full setup uncertainty of 25 ps on its own side, while the flat path needs it once, so
+# the split holds 25 ps that neither level spends, and that is all it allows for the
+# two registers of a pair to be clocked apart. Hold is covered by the minimum budgets,
+# which take off the measured clock offset between the levels. So every pair, gate pairs
+# and scan pairs included, is held to the setup uncertainty. A budget that keeps its own
+# allowance for skew raises this limit by that allowance.
+PORT_SKEW_LIMIT ?= 25
+PORT_SKEW_MODES ?= func shift
 
-port-skew: $(FLAT_INPUTS) $(FLAT_FUNC_SDC) scripts/port_skew.tcl
+# One session per mode and corner: func for the data ports, shift for the scan ports
+port-skew: $(FLAT_INPUTS) $(FLAT_FUNC_SDC) $(FLAT_SHIFT_SDC) scripts/port_skew.tcl
 	@mkdir -p $(FLAT_DIR)
-	@failed=0; for corner in $(FLAT_CORNERS); do \
-	  log=$(FLAT_DIR)/port_skew_$$corner.log; \
-	  $(FLAT_ENV) CORNER=$$corner SDC=$(FLAT_FUNC_SDC) SKEW_LIMIT=$(PORT_SKEW_LIMIT) \
+	@failed=0; for mode in $(PORT_SKEW_MODES); do for corner in $(FLAT_CORNERS); do \
+	  log=$(FLAT_DIR)/port_skew_$${mode}_$$corner.log; \
+	  sdc=$$(case $$mode in func) echo $(FLAT_FUNC_SDC);; shift) echo $(FLAT_SHIFT_SDC);; esac); \
+	  $(FLAT_ENV) MODE=$$mode CORNER=$$corner SDC=$$sdc SKEW_LIMIT=$(PORT_SKEW_LIMIT) \
 	    SLICE_SPEF=$(subst CORNER,$$corner,$(FLAT_SLICE_SPEF)) \
 	    $(PNR_RUN) -log $$log scripts/port_skew.tcl > /dev/null 2>&1 || failed=1; \
-	  grep -h '^port skew' $$log || { echo "port skew $$corner: no verdict"; grep -h '^Error' $$log; failed=1; }; \
-	done; exit $$failed
+	  grep -h '^port skew' $$log || { echo "port skew $$mode $$corner: no verdict"; grep -h '^Error' $$log; failed=1; }; \
+	done; done; exit $$failed
