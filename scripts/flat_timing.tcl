@@ -134,6 +134,50 @@ if {[llength $unclocked]} {
   lappend failures "[llength $unclocked] scan flops without a clock ([lrange $unclocked 0 4])"
 }
 
+# Clock gates and the scan flops behind them. A gate whose test enable is held at 1 by
+# the mode's case analysis must still pass its clock, or the flops behind it go untimed.
+set gates 0
+set closed {}
+set gated_flops 0
+set gated_unclocked 0
+foreach cell [get_cells -hierarchical -filter "is_clock_gate == 1"] {
+  incr gates
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  if {[llength [get_property $output clocks]] == 0} {
+    lappend closed [get_full_name $cell]
+  }
+  set frontier $output
+  while {[llength $frontier]} {
+    set next {}
+    foreach load [get_fanout -from $frontier -pin_levels 1 -trace_arcs all -flat] {
+      if {[get_property $load direction] ne "input"} {
+        continue
+      }
+      set load_cell [get_cells -of_objects $load]
+      if {[get_property $load is_register_clock]} {
+        if {[llength [get_pins -quiet -of_objects $load_cell -filter "name == SI"]]} {
+          incr gated_flops
+          if {[llength [get_property $load clocks]] == 0} {
+            incr gated_unclocked
+          }
+        }
+      } elseif {[get_property [get_property $load_cell liberty_cell] is_buffer]
+                || [get_property [get_property $load_cell liberty_cell] is_inverter]} {
+        lappend next {*}[get_pins -of_objects $load_cell -filter "direction == output"]
+      }
+    }
+    set frontier $next
+  }
+}
+set gate_line "clock gates: $gates, [llength $closed] passing no clock; scan flops behind them: $gated_flops, $gated_unclocked without a clock"
+puts $gate_line
+if {[llength $closed]} {
+  lappend failures "[llength $closed] clock gates pass no clock ([lrange $closed 0 4])"
+}
+if {$gates > 0 && $gated_flops == 0} {
+  lappend failures "no scan flop found behind the clock gates"
+}
+
 # Setup and hold, with the worst paths of each
 set slice_ports {}
 foreach slice $slices {
@@ -144,6 +188,7 @@ set report [open $report_file w]
 puts $report "flat timing, $mode mode, $corner, [llength $slices] slices"
 puts $report $annotation_line
 puts $report $scan_line
+puts $report $gate_line
 foreach {check side} {setup max hold min} {
   set worst [sta::worst_slack -$side]
   set total [sta::total_negative_slack -$side]
