@@ -108,15 +108,19 @@ milestone.
        any request or any slice miss during the measured walks). Runs now.
    * - 9
      - With the test enable of each clock gate held at 1 in shift, the timer
-       passes no edge through the gates. Most flops are unclocked in the
-       flow, which then repairs no shift hold, while sign-off times them.
-     - medium
-     - The flow's shift constraints leave ``scan_en`` free, and only the
-       sign-off modes hold it by case analysis.
-     - The slice's shift-mode timing check (``scripts/shift_timing.tcl``,
-       ``make shift-timing-slice``) at SS and FF, which fails on a gated
-       register without a clock. It runs on the placed slice and finds every
-       scan flop clocked. Sign-off hold in shift comes with the routed levels.
+       was taken to pass no edge through the gates, so that most flops would
+       be unclocked in the flow, which would then repair no shift hold. The
+       case does not hold: a gate with its test enable at 1 passes its clock.
+     - none
+     - No change was needed. The flow's shift constraints leave ``scan_en``
+       free, so that the paths from ``scan_en`` itself are timed and
+       repaired, and the sign-off modes hold it by case analysis.
+     - flat_timing counts the gates that pass no clock and the unclocked scan
+       flops behind them in every session and fails on any. On the rt-7
+       layout all 543 gates pass core_clk and all 65,878 gated scan flops
+       are clocked in func, in shift with ``scan_en`` held at 1 and with it
+       free. Constraints that hold every gate enable at 0 leave 28,840 flops
+       unclocked and fail it. Runs now.
    * - 10
      - The slice's logic is crowded into the strip at the spine edge (about
        63% before repair, 68 to 78% after), and 148 x 120 um is about 43%, not
@@ -131,18 +135,22 @@ milestone.
        placement to 60%. It fails on the trial outline (56.2%), and the 52%
        outline of 164 x 133 um waits for the limits.
    * - 11
-     - Sign-off's shift mode holds ``scan_en`` at 1, so it times no scan flop
-       behind a clock gate. A hold violation between two gated flops after
-       routing passes both modes.
-     - medium
-     - Our slice and flat timing scripts add a shift session with ``scan_en``
-       free on the final parasitics at SS and FF. It fails on any scan flop
-       without a clock.
-     - The slice's shift-mode timing check (``make shift-timing-slice``)
-       runs on the placed slice. Before the clock tree it fails on hold into
-       the input ports, by 6.8 ps at SS and 9.6 ps at FF, with every scan flop
-       clocked. It takes the extracted parasitics once the slice is routed.
-       Flat timing's shift session comes with the routed top.
+     - Sign-off's shift mode holds ``scan_en`` at 1 and was taken to time no
+       scan flop behind a clock gate, so that a hold violation between two
+       gated flops after routing would pass both modes. The case does not
+       hold, for the reason in row 9: sign-off's shift mode times every gated
+       flop.
+     - none
+     - No change was needed. Our slice and flat timing scripts keep a shift
+       session with ``scan_en`` free on the final parasitics at SS and FF,
+       because with it held the paths from ``scan_en`` are constant and go
+       untimed. Both fail on any scan flop without a clock.
+     - The slice's shift-mode timing check (``make shift-timing-slice``) on
+       the routed slice of the rt-7 layout with its extracted parasitics:
+       hold +41.9 ps at SS
+       and +13.0 ps at FF, all 8,529 scan flops clocked. Flat timing's shift
+       sessions on the rt-7 layout give the same hold with ``scan_en`` held
+       and free. Runs now.
 
    * - 12
      - The 34-bit sum s_L + r wraps, because s_L reaches 4 - 2^-30 and r

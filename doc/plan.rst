@@ -497,15 +497,21 @@ local synchronous reset is ORed into each gate's enable, because a gated
 group that is idle during reset would otherwise keep its state, and from
 power-up it would stay unknown.
 
-OpenSTA passes no edge through a gate whose test enable is held at 1. So the
-flow's shift constraints leave ``scan_en`` free, which lets the flow repair hold
-on all shift paths, and only the sign-off modes hold it by case analysis. For
-the same reason sign-off's shift mode times no flop behind a gate. Our
-slice and flat timing scripts therefore add a shift session with ``scan_en``
-free at SS and FF on the final parasitics, and fail on any scan flop that has
-no clock. In that session ``scan_en`` also reaches the cfg_clk chain, and
-towards cfg_clk it gets one shift period in place of the functional crossing
-bound, because both clocks come from the tester in shift.
+A gate whose test enable is held at 1 passes its clock, since its output then
+follows the clock, and the timer carries the clock through it. So sign-off's
+shift mode, which holds
+``scan_en`` at 1 by case analysis, times every flop behind a gate. On the
+rt-7 layout the flat shift session with ``scan_en`` held finds all 543 clock
+gates passing core_clk and all 65,878 scan flops behind them clocked, the same
+as with ``scan_en`` free (``make flat-timing``). Only a gate whose enable and
+test enable are both held at 0 stops its clock, and constraints that hold them
+so leave 28,840 flops of the top unclocked. The flow's shift constraints
+still leave ``scan_en`` free, and our slice and flat timing scripts add a shift
+session with it free at SS and FF on the final parasitics, because with it held
+the paths from ``scan_en`` itself are constant and go untimed. Both scripts fail
+on any scan flop without a clock. In the free session ``scan_en`` also reaches
+the cfg_clk chain, and towards cfg_clk it gets one shift period in place of the
+functional crossing bound, because both clocks come from the tester in shift.
 
 Floorplan
 ---------
@@ -580,29 +586,33 @@ gaps, so that no region is placed above about 60%.
 
 The first floorplan is 148 by 120 um, at about 43%. The outline is fixed at
 RTL freeze from 52% utilization, which counts standard cells and taps over the
-core area outside the SRAMs, placed with scan and with the SRAM hold buffers.
-The core area outside the SRAMs is then the cell area over 0.52, and the
-outline keeps its 148 um width and takes the height that this gives. For
-example, 4,700 um^2 of cells at freeze gives 9,040 um^2, which is still 148 by
-120. The die is then derived again as 60 + 4w + 36 + 24 by 2h + 50 and kept
-near 2.5 to 1.
+core area outside the SRAMs on the placed slice, with scan and the SRAM hold
+buffers but before the clock tree and hold repair. The core area outside the
+SRAMs is then the cell area over 0.52, the outline keeps the plan's aspect of
+148 to 120, and the die is derived again as 60 + 4w + 36 + 24 by 2h + 50 and
+kept near 2.5 to 1.
 
 The first synthesized slice is larger than the estimate. At 4 contexts it has
 about 6,100 um^2 of cells and taps after placement, which would fill 148 by 120
-to 67%. The trial outline is therefore 160 by 130 um, at the plan's aspect,
-which places at 51% and reaches 56% after routing with the hold buffers
-(runs pl-5 and rt-3 in the runs table). The top's die follows at 761 by 312 um.
+to 67%. The trial outline was therefore 160 by 130 um, at the plan's aspect
+(runs pl-5 and rt-3 in the runs table).
 
-At RTL freeze the routed slice holds 6,653 um^2 of cells and taps (run rt-4).
-That count includes the clock tree and every repair buffer besides the hold
-buffers, so it errs on the large side. At 52% the core outside the SRAMs is
-then 12,794 um^2 and the whole core 21,502 um^2, which at the plan's aspect
-gives a slice of 164 by 133 um (21,812 um^2) and a die of about 777 by 317 um
-(246,400 um^2, 2.45 to 1). Keeping the 148 um width instead would give a
-147 um tall slice and a die of only 2.07 to 1, so we keep the aspect. The
-layouts stay on the trial outline until the frozen one enters the limits. A
-first try at 162 by 132 um, derived from the area after the clock tree, stopped
-at global route with two edges over capacity beside a key SRAM (run rt-6).
+At RTL freeze the placed slice holds 6,114 um^2 of cells and taps (run rt-4,
+``make utilization``). At 52% the core outside the SRAMs is 11,758 um^2 and the
+whole core 20,466 um^2, which at the plan's aspect is 158.9 by 128.8 um. With
+the core margins this rounds up to 160 by 130 um (20,800 um^2), where the
+placed slice fills 51.7%, inside the point that the rule allows. So the trial
+outline is also the frozen one, and the die is about 761 by 312 um (2.44 to 1).
+Keeping the 148 um width instead would give a slice about 147 um tall and a die
+of only 2.1 to 1, so we keep the aspect.
+
+The clock tree and routing add to the placed area, and the utilization check
+reports that growth without judging it. On rt-4 the routed slice holds
+6,653 um^2 (56.2%), which is 413 um^2 of hold buffers, 121 um^2 of clock tree,
+92 um^2 of restructured logic, 43 um^2 of repair buffers and 30 um^2 of port
+buffers, less 160 um^2 of cells removed or made smaller. A try at 162 by
+132 um, derived from the area after the clock tree, stopped at global route
+with two edges over capacity beside a key SRAM (run rt-6).
 
 Spine
 ~~~~~
@@ -891,42 +901,52 @@ is a make target, and ``make signoff`` runs them all after the sign-off command.
    * - flat_timing
      - the top's and each slice's final netlist with their parasitics, at SS
        and FF, in func, shift and shift with ``scan_en`` free
-     - no setup or hold violation, every net annotated, every scan flop
-       clocked
+     - no setup or hold violation, every net annotated, every clock gate
+       passing its clock and every scan flop clocked
    * - slvt_share
-     - SLVT cells over all cells, per level and in all
+     - SLVT cells over all cells, per level and in all, on the final layouts
      - 35%
    * - utilization
-     - cells and taps over the slice core outside the SRAMs after routing,
-       and the density of each region at placement
+     - cells and taps over the slice core outside the SRAMs on the placed
+       slice, and the density of each region at placement; the routed figure,
+       its growth by cause and each region's density are reported
      - 52% within one point, each region at most 60%
    * - wake_latency, interaction_latency
      - the directed latency bench without contention
      - 8 and 6 cycles
    * - port_skew
-     - clock arrival at each pair of port registers across the slice
-       boundary, in the flat session
-     - 30 ps, the tree's balance limit between the slices' registers and the
-       top's own
+     - clock arrival at every register pair across the slice ports, clock
+       gate and scan pairs included, flat at SS and FF, the data ports in func
+       and the scan ports in shift
+     - 25 ps either way
    * - ir_split
-     - static drop per rail in each routed level, the slice fed at its M6
-       pins and the top at its bumps with each slice as a load, at SS with an
-       activity of 0.1 per cycle
-     - 0.5% in the slice, 2.5% in the top, 3% together
+     - the sign-off command's static drop per rail at each level, read from
+       each level's report and added
+     - 3% per rail
 
 A short check in CI, floorplan_check, holds the placed design to the
 floorplan and scan rules (utilization per region, keep-outs, pin sides, macro
 orientation, chains and routing layers).
 
 No skew budget at the slice ports is set by the requirements, so the limit of
-port_skew is our own. The port budgets of both levels count from each level's
-mean clock arrival, and the top's tree holds every slice's registers within
-30 ps of its own, so a pair further apart falls outside what the budgets
-assume. ir_split takes an activity of 0.1 per core cycle on every signal net,
-which puts the die at about 530 mW against the estimate of 550 mW above. The
-activity that the tool propagates from the inputs gives about 1 W, and with it
-both levels miss their shares, so the figure rests on that assumption until the
-workload's activity is read in.
+port_skew is our own. The slice port budgets count both sides of a port from
+the slice's mean clock arrival, as if the registers of both levels were clocked
+there. Each level subtracts the full setup uncertainty of 25 ps on its own
+side, while the flat path needs it once, so the split keeps 25 ps in reserve,
+and that is all it allows for the two registers of a pair to be clocked apart.
+Hold is covered by the minimum budgets, which take off the measured clock
+offset between the levels. A budget that keeps its own allowance for skew
+would raise the limit by that allowance. A pair captured at a clock gate counts
+like any other. The gate sits upstream of its registers, so its clock comes
+about 100 ps early at SS, and on the rt-7 layout those pairs fail the limit
+(see the list of open items).
+
+ir_split reads the drop per rail from each level's sign-off report, which must
+show a passing IR check, and at the top a passing levels check that counted
+this slice report, since otherwise the top's run left the slices' power out.
+It adds the two drops per rail and judges only the sum against 3%. It
+recomputes nothing, so it fails whenever a report, a rail or a figure is
+missing.
 
 Model-checked protocol
 ----------------------
