@@ -431,9 +431,13 @@ def main():
             for case in cases:
                 print(case.summary())
 
+        # Other folders of tests/cases hold the own checks' bad inputs, which the
+        # generator does not write
         if arguments.check:
-            if not CASES.is_dir() or not same_tree(fresh, CASES):
-                print("tests/cases differs from a fresh run of the generator")
+            differ = [case.name for case in cases
+                      if not (CASES / case.name).is_dir() or not same_tree(fresh / case.name, CASES / case.name)]
+            if differ:
+                print(f"tests/cases differs from a fresh run of the generator in {' '.join(differ)}")
                 return 1
             print("tests/cases matches a fresh run")
             return 0

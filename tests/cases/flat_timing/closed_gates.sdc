@@ -1,5 +1,4 @@
-# Functional constraints with every clock gate's enable also held at 0, so that no gate
-# passes a clock and the flops behind them go untimed
-source constraints/twe_top_func.sdc
 
+# Added to the top's functional constraints: every clock gate of the top also has its
+# enable held at 0, so those gates pass no clock and the flops behind them go untimed
 set_case_analysis 0 [get_pins -hierarchical *u_gate.u_cell/ENA]
