@@ -1,0 +1,23 @@
+# Bad inputs on which the slice's own checks were seen to fail, kept in tests/cases
+
+[[fault]]
+name = "utilization_routed_as_placed"
+build = "sh tests/cases/utilization/routed_as_placed.sh"
+command = "make --no-print-directory utilization UTILIZATION_STAGES=twe_slice/3_place"
+says = "FAIL stage 3_place"
+needs = ["build/layout/twe_slice/3_place.odb", "build/layout/twe_slice/6_final.odb"]
+
+[[fault]]
+name = "scan_shift_tied_scan_input"
+build = "python3 tests/cases/scan_shift/tie_scan_input.py"
+command = "make --no-print-directory scan-shift-slice"
+says = "SCAN CHAINS FAIL"
+needs = ["build/layout/twe_slice/6_final.v"]
+
+[[fault]]
+name = "floorplan_check_turned_stack"
+build = "sh tests/cases/floorplan_check/turn_stack.sh"
+command = "make --no-print-directory floorplan-check-slice"
+says = "FAIL macro key stack"
+needs = ["build/synth/twe_slice/twe_slice.v", "build/layout/twe_slice/1_floorplan.odb", "build/layout/twe_slice/2_scan.odb",
+  "build/layout/twe_slice/3_place.odb", "build/layout/twe_slice/3_place.def"]
