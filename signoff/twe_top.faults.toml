@@ -48,10 +48,12 @@ says = "clock gates pass no clock"
 needs = ["build/layout/twe_slice/6_final.v", "build/layout/twe_top/6_final.v", "build/layout/twe_top/6_final.spef",
   "build/layout/twe_slice/views/6_final_SS.spef"]
 
+# The views and the top's DEF are taken as built, so that the budget change does not
+# make the layout stages run again in the copy
 [[fault]]
-name = "budget_check_tight_budget"
+name = "budget_check_tight_fill"
 build = "sh tests/cases/budget_check/plant.sh"
-command = "make --no-print-directory budget-check-top"
-says = "budget check"
+command = "make --no-print-directory -o build/layout/twe_slice/twe_slice.lef -o build/layout/twe_slice/twe_slice_SS.lib -o build/layout/twe_slice/twe_slice_FF.lib -o build/layout/twe_top/6_final.def budget-check-top"
+says = "MISS"
 needs = ["build/layout/twe_top/6_final.v", "build/layout/twe_top/6_final.spef", "build/layout/twe_top/6_final.def",
   "build/layout/twe_slice/twe_slice.lef", "build/layout/twe_slice/twe_slice_SS.lib", "build/layout/twe_slice/twe_slice_FF.lib"]
