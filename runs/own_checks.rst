@@ -161,7 +161,8 @@ Bad inputs
 Each check was seen to fail on its bad input, which is kept in
 ``tests/cases`` and planted by a fault of the sign-off configurations. Faults
 runs of both levels caught 3 of 3 at the slice and 7 of 7 at the top, in 22 s
-and 56 s.
+and 56 s. The budget check's fault was run in a copy that held the budget check
+and the per-group budgets as they stood then, and was caught in 25 s.
 
 .. list-table::
    :header-rows: 1
@@ -203,6 +204,9 @@ and 56 s.
    * - floorplan_check
      - the key stack SRAM turned from FN to N
      - ``FAIL macro key stack``
+   * - budget_check
+     - the fill group's func budget cut to 500 ps
+     - ``MISS`` at six slices, up to 259.4 ps at ``u_slice_2``
 
 Open and unchecked
 ------------------
@@ -213,6 +217,7 @@ timed at the latch, so either those groups carry an allowance for the early
 gate clock, which would become their skew limit, or the valids are registered
 before the gates, which changes the RTL. The fault of port_skew runs the scan
 pairs only, since the functional pairs fail without it. The budget check's
-fault has no bad input yet. The IR split was read from rt-8's report for the
+fault edits the per-group budget settings by their current form, so it must
+follow a change of that form. The IR split was read from rt-8's report for the
 top, because rt-7's whole run counted no slice power, and no whole run of the
 top has passed since.
