@@ -14,10 +14,10 @@ command = "make --no-print-directory scan-shift-slice"
 says = "SCAN CHAINS FAIL"
 needs = ["build/layout/twe_slice/6_final.v"]
 
+# The placed database is taken as built, so that the DEF is judged as planted
 [[fault]]
 name = "floorplan_check_turned_stack"
 build = "sh tests/cases/floorplan_check/turn_stack.sh"
-command = "make --no-print-directory floorplan-check-slice"
+command = "make --no-print-directory -o build/layout/twe_slice/3_place.odb floorplan-check-slice"
 says = "FAIL macro key stack"
-needs = ["build/synth/twe_slice/twe_slice.v", "build/layout/twe_slice/1_floorplan.odb", "build/layout/twe_slice/2_scan.odb",
-  "build/layout/twe_slice/3_place.odb", "build/layout/twe_slice/3_place.def"]
+needs = ["build/layout/twe_slice/3_place.def"]
