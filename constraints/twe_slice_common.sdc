@@ -22,17 +22,57 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 }
 
 # Port budgets
-# Every slice port is registered on both sides. The top drives each input from a
-# spine station beside the slice and captures each output in one, so we give the
-# outside 45% of the period in both directions. That covers the station's
-# clock-to-output and the spine wire to the farthest pin of the spine edge, and
-# leaves the slice 55% less uncertainty for its port buffers and the route to a
-# port register in the strip. The pins stay on the spine edge in both rows (R0
-# and MX), so one set of budgets holds for every instance.
+# Each group sets the outside's share of the path in ps, counted from the slice's mean
+# clock arrival: maximum and minimum in func, then in shift. The slice keeps the rest
+# of the period less the uncertainty. The top is measured against the same figures.
+
+# Walk bus from the dispatch register, or the mid-die station, to the far column
+set port_budget(walk) {input {walk_valid walk_data[*]} func {790 25} shift {4500 25}}
+# Credit pulse to the dispatch counter or the walk-done station
+set port_budget(walk_done) {output {walk_done} func {770 0} shift {4500 0}}
+# Fill broadcast from the broadcast register, or the fill station, to the far column
+set port_budget(fill) {input {fill_valid fill_data[*]} func {830 25} shift {4500 25}}
+# Credit pulse to the broadcast counter or the fill-credit station
+set port_budget(fill_credit) {output {fill_credit} func {680 0} shift {4500 0}}
+# Miss key into the coalescer queue or the miss station, whose gated registers clock late
+set port_budget(miss) {output {miss_key[*]} func {680 -50} shift {4500 -50}}
+# miss_valid and interaction_valid are captured by clock gate latches in the top, not by
+# registers, so they are budgeted as gate enables: the top's gating check at the latch,
+# whose clock runs about 100 ps ahead of the registers. Registering them would change the RTL.
+# Miss valid into the gate enables of the coalescer queue and the miss station
+set port_budget(miss_valid) {output {miss_valid} func {740 -30} shift {4500 -30}}
+# Credit pulse from the coalescer, or the miss-credit station
+set port_budget(miss_credit) {input {miss_credit} func {740 25} shift {4500 25}}
+# Record into the column merge station queue, whose gated registers clock late
+set port_budget(interaction) {output {interaction_data[*]} func {660 -32} shift {4500 -32}}
+# Interaction valid into the gate enables of the column merge station queue
+set port_budget(interaction_valid) {output {interaction_valid} func {700 -30} shift {4500 -30}}
+# Credit pulse from the column merge station beside the slice
+set port_budget(interaction_credit) {input {interaction_credit} func {600 25} shift {4500 25}}
+# Configuration bus from the register file, or the configuration station, to the far column
+set port_budget(config) {input {config_valid config_addr[*] config_data[*]} func {830 25} shift {4500 25}}
+# Status bits to the register file, or the status station
+set port_budget(status) {output {status_ready status_idle} func {780 -20} shift {4500 -20}}
+# Column reset from the reset distribution register
+set port_budget(reset) {input {rst_n} func {650 25} shift {4500 25}}
+# scan_en is held by case analysis in both sign-off modes and multicycled in the flow
+set port_budget(scan_en) {input {scan_en} func {530 0} shift {4500 0}}
+# Scan chains join the top's scan ports, or the other slice of the column, with no register between
+set port_budget(scan_in) {input {scan_in[*]} func {860 15} shift {5000 15}}
+set port_budget(scan_out) {output {scan_out[*]} func {920 0} shift {5000 0}}
+
 source /opt/signoff/sdc.tcl
-set budget [expr {0.45 * $period}]
 set core [at_mean_arrival core_clk]
-set_input_delay {*}$core -max $budget [all_inputs -no_clocks]
-set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$core -max $budget [all_outputs]
-set_output_delay {*}$core -min 0 [all_outputs]
+foreach group [lsort [array names port_budget]] {
+  set setting $port_budget($group)
+  lassign [dict get $setting $port_budget_mode] maximum minimum
+  if {[dict exists $setting input]} {
+    set ports [get_ports [dict get $setting input]]
+    set_input_delay {*}$core -max $maximum $ports
+    set_input_delay {*}$core -min $minimum $ports
+  } else {
+    set ports [get_ports [dict get $setting output]]
+    set_output_delay {*}$core -max $maximum $ports
+    set_output_delay {*}$core -min $minimum $ports
+  }
+}

@@ -2,6 +2,8 @@
 
 create_clock -name core_clk -period 1176 [get_ports core_clk]
 
+set port_budget_mode func
+
 # scan_en is left free here, unlike the sign-off modes, so that shift paths and
 # the gated registers are timed and get hold repair
 source [file join [file dirname [info script]] twe_slice_common.sdc]
