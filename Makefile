@@ -12,6 +12,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include flow/flow.mk
 include flow/flat.mk
+include flow/budget.mk
 include flow/checks.mk
 include flow/handoff.mk
 include model/murphi/model.mk
