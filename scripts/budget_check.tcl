@@ -256,8 +256,8 @@ proc unread_in_top {pin} {
 
 # Far end of the worst path through a pin and how its share splits. Inputs: the
 # driver's clock offset from the slice's mean arrival, its clock-to-output and the
-# wire with its buffers. Outputs: the wire to the capture pin, and the rest, which is
-# the capture's setup or hold less its clock offset from the mean.
+# wire with its buffers. Outputs: the path to the capture pin, with any logic on it,
+# and the rest, which is the capture's setup or hold less its clock offset.
 proc path_parts {pin direction side measured mean} {
   set options [expr {$direction eq "input" ? "-to" : "-through"}]
   set path_end [lindex [find_timing_paths $options $pin -path_delay $side -sort_by_slack] 0]
@@ -269,7 +269,7 @@ proc path_parts {pin direction side measured mean} {
   set last [get_property [lindex $points end] arrival]
   if {$direction eq "output"} {
     set wire [expr {$last - $first}]
-    return [format "to %s wire %.1f capture %.1f" [get_full_name [get_property $path_end endpoint]] \
+    return [format "to %s path %.1f capture %.1f" [get_full_name [get_property $path_end endpoint]] \
       $wire [expr {$measured - $wire}]]
   }
   set start [get_property $path_end startpoint]
