@@ -46,9 +46,9 @@ The constraints set one maximum and one minimum per port group and mode.
    scan_in, scan_in, input, 860, 15, 5000, 15
    scan_out, scan_out, output, 920, 0, 5000, 0
 
-Every input is driven in the slice's own timing by a ``BUFx4_ASAP7_75t_R``,
-and every output carries 4 fF. The top's real drive and load differ, as the
-table below shows for the layout of run rt-7 at SS. The last buffers before the far
+Every input is driven in the slice's timing by a ``BUFx4_ASAP7_75t_R``, and
+every output carries 4 fF. The top's real drive and load differ, as the table
+below shows for the layout of run rt-7 at SS. The last buffers before the far
 slice pins are ``BUFx2`` to ``BUFx6f`` at the end of long wires, so the input
 transition reaches 124 ps. Some outputs see three times the assumed load,
 ``scan_out`` eight times.
