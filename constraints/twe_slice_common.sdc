@@ -1,7 +1,5 @@
 # Walk slice constraints shared by every mode, read once the mode file has created core_clk
 
-set period [get_property [get_clocks core_clk] period]
-
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -37,8 +35,8 @@ set port_budget(fill_credit) {output {fill_credit} func {680 0} shift {4500 0}}
 # Miss key into the coalescer queue or the miss station, whose gated registers clock late
 set port_budget(miss) {output {miss_key[*]} func {680 -50} shift {4500 -50}}
 # miss_valid and interaction_valid are captured by clock gate latches in the top, not by
-# registers, so they are budgeted as gate enables: the top's gating check at the latch,
-# whose clock runs about 100 ps ahead of the registers. Registering them would change the RTL.
+# registers, so they are budgeted as gate enables, by the top's gating check at a latch
+# clocked 70 to 100 ps ahead of the slice's registers. Registering them would change the RTL.
 # Miss valid into the gate enables of the coalescer queue and the miss station
 set port_budget(miss_valid) {output {miss_valid} func {740 -30} shift {4500 -30}}
 # Credit pulse from the coalescer, or the miss-credit station
