@@ -3,16 +3,15 @@ Slice port budgets
 
 Every path across the edge of a walk slice is timed twice, once inside the
 slice against its constraints and once in the top against the slice's timing
-view.
-The port budgets split each such path between the two sides, so that both can
-be closed apart and still meet when the levels are put together. One set of
+view. The port budgets split each such path between the two sides, so that both
+can be closed apart and still meet when the levels are put together. One set of
 budgets serves all eight instances, ``u_slice_0`` to ``u_slice_7``, in the
 lower row (R0) and in the mirrored upper row (MX).
 
 Each figure is the outside's share of the path in ps, counted from the slice's
 mean clock arrival. That is the mean over the slice's registers of the midpoint
-between early and late clock arrival, the same origin from which the top's
-port budgets count. For an input, the maximum is the latest time after the mean
+between early and late clock arrival, the same origin from which the top's port
+budgets count. For an input, the maximum is the latest time after the mean
 arrival at which the top may deliver new data, and the minimum the earliest.
 For an output, the maximum is how long before the next edge the top needs the
 data, and the minimum how long the top needs the old data held after the edge.
@@ -68,12 +67,12 @@ transition reaches 124 ps. Some outputs see three times the assumed load,
    "miss_valid, interaction_valid, walk_done", , 4.8, u_slice_3/interaction_valid
 
 The top's timing reads the slice's view at the real transition and load, so the
-top's side is measured right. The slice's timing is optimistic on its
-outputs. With 16 fF on every output and 32 fF on ``scan_out``, the slice's
-worst setup slack at SS falls to +1.7 ps on ``miss_valid``, +12.1 ps on
-``fill_credit`` and -50.3 ps on ``scan_out`` in func mode. The load in the
-slice constraints should therefore rise to about 16 fF, and ``scan_out`` wants
-a buffer beside the slice in the top. Neither is done yet.
+top's side is measured right. The slice's timing is optimistic on its outputs.
+With 16 fF on every output and 32 fF on ``scan_out``, the slice's worst setup
+slack at SS falls to +1.7 ps on ``miss_valid``, +12.1 ps on ``fill_credit`` and
+-50.3 ps on ``scan_out`` in func mode. The load in the slice constraints should
+therefore rise to about 16 fF, and ``scan_out`` wants a buffer beside the slice
+in the top. Neither is done yet.
 
 Derivation
 ----------
@@ -108,21 +107,23 @@ group and instance. The farthest instances on the rt-7 layout at SS are these.
    scan_in, u_slice_0 (R0), "top port scan_in[2]", , , 569, 230, , 799
    scan_out, u_slice_5 (MX), "top port scan_out[9]", , , , 347, 544, 891
 
-The top's launching registers clock 28 to 46 ps after the slice's mean arrival
-at SS. The long wires run
-at 2.0 to 2.3 ps/um, for example 608 ps over 287 um from the broadcast
-register to ``u_slice_2``. The top's repair sized their buffers for slew
-rather than speed, because the slice's view left it plenty of time. A repeated
-wire at 1.4 ps/um, as the plan estimates a spine hop (Crossbill-TWE plan,
-Budgets), would need about 200 ps less on the same route.
+For the scan ports the driver and capture columns hold the top's own port delay
+of 529 ps on its scan ports, with the offset between the two levels' mean
+arrivals. The top's launching registers clock 28 to 46 ps after the slice's
+mean arrival at SS. The long wires run at 2.0 to 2.3 ps/um, for example 608 ps
+over 287 um from the broadcast register to ``u_slice_2``. The top's repair
+sized their buffers for slew rather than speed, because the slice's view left
+it plenty of time. A repeated wire at 1.4 ps/um, as the plan estimates a spine
+hop (Crossbill-TWE plan, Budgets), would need about 200 ps less on the same
+route.
 
 The slice's side gives the other bound. The slice needs the time from its pin
 to its first register and that register's setup, or the time from its last
-register to its pin. That is the period less the uncertainty less its worst
-slack under a given budget, so the largest budget it allows is the budget plus
-that slack. We set each maximum about midway between the top's need and the
-slice's allowance, rounded to 10 ps, so that both sides keep room for the final
-layout.
+register to its pin. That time is the period less the uncertainty, the budget
+and the slice's worst slack under that budget, so the largest budget the slice
+allows is the budget plus that slack. We set each maximum about midway between
+the top's need and the slice's allowance, rounded to 10 ps, so that both sides
+keep room for the final layout.
 
 .. csv-table:: Maximum of each group in func mode (rt-7, SS)
    :header: Group, "Top's need", "Slice allows", Budget, "Top's margin", "Slice's margin"
@@ -150,14 +151,14 @@ serve both the far columns and the slice, because the top's wires to slices 2,
 3, 6 and 7 alone take more than 529 ps.
 
 The minimum of an input is the earliest the top can deliver. At FF the fastest
-driver's clock-to-output is 38.5 ps (``u_register_file.config_data[12]``,
-which drives ``u_slice_1``), the shortest wire is 8.8 ps (``miss_credit`` of ``u_slice_3``),
-and the top's registers clock up to 26.8 ps before the slice's mean arrival.
-That gives 20.5 ps, so the minimum is 20 ps. A minimum of 0 was below any real
-arrival and left the slice's hold repair to cover delay that the top always
-gives. ``scan_in`` of the even slices comes straight from the top's scan ports,
-which have a minimum input delay of 0 at the top. It keeps only the top's
-shortest wire there (34 ps at FF) less 8 ps of clock offset, and we take
+driver's clock-to-output is 38.5 ps (``u_register_file.config_data[12]``, which
+drives ``u_slice_1``), the shortest wire is 8.8 ps (``miss_credit`` of
+``u_slice_3``), and the top's registers clock up to 26.8 ps before the slice's
+mean arrival. That gives 20.5 ps, so the minimum is 20 ps. A minimum of 0 was
+below any real arrival and left the slice's hold repair to cover delay that the
+top always gives. ``scan_in`` of the even slices comes straight from the top's
+scan ports, which have a minimum input delay of 0 at the top. It keeps only the
+top's shortest wire there (34 ps at FF) less 8 ps of clock offset, and we take
 15 ps.
 
 The minimum of an output follows from the top's capture. The coalescer's miss
@@ -179,9 +180,8 @@ top. Each one is the push of a gated queue (the coalescer's miss queue, the
 miss station and the merge station's queue), and it reaches the enable of an
 integrated clock gate through the entry select. The gate's latch closes at the
 rising edge of the gate's clock, which arrives 70 to 100 ps before the slice's
-registers, and the gate's setup is about 68 ps at SS.
-The capture part of their share is therefore 150 to 190 ps, against about
-40 ps for a register.
+registers, and the gate's setup is about 68 ps at SS. The capture part of their
+share is therefore 150 to 190 ps, against about 40 ps for a register.
 
 We budget these two ports as gate enables. The top's side is the clock gating
 check at the latch, which the budget check and the flat timing both see, and
@@ -197,10 +197,10 @@ functional port, so those keep 45% of the period (4500 ps). The scan chains run
 through the slices with no register at the slice edge. The even slices take
 ``scan_in`` straight from the top's scan ports, and the odd slices drive the
 top's ``scan_out`` ports straight, so the top's own 45% port budget lies ahead
-of or behind the slice pin. Their share is that budget plus the wire and the clock offset, 4861 ps at
-most (``u_slice_5``), so the scan ports get 5000 ps. In func mode the same
-paths need 799 and 891 ps, and the rule above gives 860 and 920 ps.
-Minimums do not depend on the period and are the same as in func.
+of or behind the slice pin. Their share is that budget plus the wire and the
+clock offset, 4861 ps at most (``u_slice_5``), so the scan ports get 5000 ps.
+In func mode the same paths need 799 and 891 ps, and the rule above gives 860
+and 920 ps. Minimums do not depend on the period and are the same as in func.
 ``scan_en`` is held by case analysis in both sign-off modes, and the slice's
 view has no arc on it, so its budget is not judged.
 
@@ -210,27 +210,27 @@ Budget check
 ``make budget-check`` measures both sides against the budgets as the slice
 constraints set them. The top's side reads the routed top with each slice as
 its timing view, with setup and hold at SS in one session and hold at FF in
-another, in func and in shift. For every pin of every instance it takes the slice's mean
-arrival as the clock arrival at the instance's clock pin plus the view's
-insertion delay, the midpoint of the view's early and late clock tree paths at
-that pin's transition. The uncertainty is left out there, because the slice's
-side holds it. The check reports the worst pin of each group and instance,
-with its driver or capture and the parts of its share, and fails on any miss,
-on a pin that is in no group or in two, and on a group with nothing measured.
-The slice's side reads the routed slice under its own constraints at SS and FF
-and reports the worst slack of each group. Each session ends with a line
-``budget check MODE CORNER CHECKS: PASS`` or ``FAIL`` and the misses.
+another, in func and in shift. For every pin of every instance it takes the
+slice's mean arrival as the clock arrival at the instance's clock pin plus the
+view's insertion delay, the midpoint of the view's early and late clock tree
+paths at that pin's transition. The uncertainty is left out there, because the
+slice's side holds it. The check reports the worst pin of each group and
+instance, with its driver or capture and the parts of its share, and fails on
+any miss, on a pin that is in no group or in two, and on a group with nothing
+measured. The slice's side reads the routed slice under its own constraints at
+SS and FF and reports the worst slack of each group. Each session ends with a
+line ``budget check MODE CORNER CHECKS: PASS`` or ``FAIL`` and the misses.
 
-The view's insertion delay is within 1.6 ps of the slice's mean arrival at
-the same clock transition (206.8 against 205.4 ps at SS, 124.0 against
-122.7 ps at FF), so it serves as the origin. Input pins that the view does not
-time are not judged: ``scan_en``, and the 11 bits of ``fill_data`` and 5 bits
-of ``walk_data`` that the slice does not read, in every instance.
+The view's insertion delay is within 1.6 ps of the slice's mean arrival at the
+same clock transition (206.8 against 205.4 ps at SS, 124.0 against 122.7 ps at
+FF), so it serves as the origin. Input pins that the view does not time are not
+judged: ``scan_en``, and the 11 bits of ``fill_data`` and 5 bits of
+``walk_data`` that the slice does not read, in every instance.
 
 On the routed layouts of run rt-7 (commit 91d5129), the top and the slice that
-it places, every session passes on both sides. The tables below are printed by
-``make budget-table``. Margins are the distance to the budget at the worst
-instance.
+it places, every session passes on both sides. The top's tables below are as
+``make budget-table`` prints them, and the slice's three tables are joined into
+one. Margins are the distance to the budget at the worst instance.
 
 .. csv-table:: Top side, func mode, setup at SS: outside share at the worst pin (ps)
    :header: Group, Budget, u_slice_0 (R0), u_slice_1 (MX), u_slice_2 (R0), u_slice_3 (MX), u_slice_4 (R0), u_slice_5 (MX), u_slice_6 (R0), u_slice_7 (MX), Margin
@@ -315,14 +315,14 @@ against 5000 (margins +230 on ``scan_in`` and +139 on ``scan_out``).
 The slice's worst setup slack at SS becomes +33.9 ps (``scan_out``) against
 +50.7 ps for its inner paths, and its worst hold at FF +4.3 ps
 (``interaction_data[52]``) against +13.0 ps under the old budgets. In shift
-mode the slice's hold figures are the same, and its setup slack on the scan
-ports is +4752 ps.
+mode the slice's hold figures are within 1.1 ps of these, and its setup slack
+on the scan ports is +4752 ps.
 
-The check was seen to fail. With the fill maximum at 700 ps and the
-interaction minimum at -20 ps, the top's side missed at slices 2, 3, 6 and 7
-on ``fill`` (worst -59.4 ps at ``u_slice_2/fill_data[100]``) and at slices 0,
-2 and 3 on ``interaction`` (worst -7.4 ps at ``u_slice_3``), and the target
-failed. With the walk maximum at 900 ps the slice's side missed by 64.6 ps at
+The check was seen to fail. With the fill maximum at 700 ps and the interaction
+minimum at -20 ps, the top's side missed at slices 2, 3, 6 and 7 on ``fill``
+(worst -59.4 ps at ``u_slice_2/fill_data[100]``) and at slices 0, 2 and 3 on
+``interaction`` (worst -7.4 ps at ``u_slice_3``), and the target failed. With
+the walk maximum at 900 ps the slice's side missed by 64.6 ps at
 ``walk_data[55]``.
 
 To refresh the figures on a new layout, run ``make budget-check`` and then
