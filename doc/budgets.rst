@@ -144,7 +144,10 @@ keep room for the final layout.
    scan_in, 799, 928, 860, 61, 68
    scan_out, 891, 954, 920, 30, 34
 
-Every group fits on the trial outline without a new station. The walk bus at
+Every group fits on the trial outline without a new station. The frozen
+outline (slices of 164 by 133 um) moves the far pins up to about 15 um further
+from their drivers, some 35 ps at the top's present wire rate, which the top's
+margins of 50 to 86 ps on walk, fill and config absorb. The walk bus at
 column 1 has the least room, 95 ps between the two sides, and the flat 45%
 split (529 ps) that stood before was 211 ps short there. No split of 45% could
 serve both the far columns and the slice, because the top's wires to slices 2,
