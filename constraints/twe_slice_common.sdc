@@ -5,7 +5,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # Port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 4 [all_outputs]
+# The top loads a data output with up to 13.8 fF and scan_out with up to 31.7 fF
+set_load 16 [all_outputs]
+set_load 32 [get_ports scan_out*]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -55,9 +57,12 @@ set port_budget(status) {output {status_ready status_idle} func {780 -20} shift 
 set port_budget(reset) {input {rst_n} func {650 20} shift {4500 20}}
 # scan_en is held by case analysis in both sign-off modes and multicycled in the flow
 set port_budget(scan_en) {input {scan_en} func {530 0} shift {4500 0}}
-# Scan chains join the top's scan ports, or the other slice of the column, with no register between
+# Scan chains join the top's scan ports, or the other slice of the column, with no
+# register between. Every chain starts and ends beside its pins on the spine edge, so
+# scan_out gives the outside less than scan_in takes, and the two still cover a
+# column's wire with over 250 ps to spare.
 set port_budget(scan_in) {input {scan_in[*]} func {860 15} shift {5000 15}}
-set port_budget(scan_out) {output {scan_out[*]} func {920 0} shift {5000 0}}
+set port_budget(scan_out) {output {scan_out[*]} func {600 0} shift {5000 0}}
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]

@@ -68,6 +68,7 @@ step interaction_latency interaction_latency make "${MAKE_ARGS[@]}" interaction-
 step slvt_share slvt_share make "${MAKE_ARGS[@]}" slvt-share
 step utilization utilization make "${MAKE_ARGS[@]}" utilization
 step port_skew port_skew make "${MAKE_ARGS[@]}" port-skew
+step budget_check budget_check make "${MAKE_ARGS[@]}" budget-check
 step ir_split ir_split make "${MAKE_ARGS[@]}" ir-split
 step flat_timing flat_timing make "${MAKE_ARGS[@]}" flat-timing
 step floorplan_check floorplan_check make "${MAKE_ARGS[@]}" floorplan-check

@@ -1,5 +1,5 @@
 # Walk slice: hardened once, placed eight times in the top
-include = ["signoff/twe_slice.limits.toml", "signoff/twe_slice.rebuilt.toml"]
+include = ["signoff/twe_slice.limits.toml", "signoff/twe_slice.rebuilt.toml", "signoff/twe_slice.faults.toml"]
 design = "designs/twe_slice.json"
 
 [files]
@@ -15,26 +15,141 @@ sdc = ["constraints/twe_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/twe_slice_shift.sdc"]
 
-# Every port, clocks included, in every mode
+# Every port, clocks included, in every mode. The load is the largest that the top
+# puts on a slice output (13.8 fF on a data output, 31.7 fF on scan_out, rt-7).
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
+load_ff = 16.0
 
-# Slice port budgets, one set for every instance in R0 and MX: the top drives each
-# input from a station beside the slice and captures each output in one, so the
-# outside gets 45% of the period in both directions
+[[timing.port]]
+name = ["scan_out*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 32.0
+
+# Slice port budgets, one set for every instance in R0 and MX, per port group as the
+# slice constraints set them and the Slice Port Budgets document derives them
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.529]
+input_ns = [0.02, 0.529]
 output_ns = [0.0, 0.529]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 4.5]
+input_ns = [0.02, 4.5]
 output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["walk_valid", "walk_data*"]
+modes = ["func"]
+input_ns = [0.02, 0.79]
+
+[[timing.port]]
+name = ["walk_done"]
+modes = ["func"]
+output_ns = [0, 0.77]
+
+[[timing.port]]
+name = ["fill_valid", "fill_data*"]
+modes = ["func"]
+input_ns = [0.02, 0.83]
+
+[[timing.port]]
+name = ["fill_credit"]
+modes = ["func"]
+output_ns = [0, 0.68]
+
+[[timing.port]]
+name = ["miss_key*"]
+modes = ["func"]
+output_ns = [-0.05, 0.68]
+
+[[timing.port]]
+name = ["miss_key*"]
+modes = ["shift"]
+output_ns = [-0.05, 4.5]
+
+[[timing.port]]
+name = ["miss_valid"]
+modes = ["func"]
+output_ns = [-0.03, 0.74]
+
+[[timing.port]]
+name = ["miss_valid"]
+modes = ["shift"]
+output_ns = [-0.03, 4.5]
+
+[[timing.port]]
+name = ["miss_credit"]
+modes = ["func"]
+input_ns = [0.02, 0.74]
+
+[[timing.port]]
+name = ["interaction_data*"]
+modes = ["func"]
+output_ns = [-0.032, 0.66]
+
+[[timing.port]]
+name = ["interaction_data*"]
+modes = ["shift"]
+output_ns = [-0.032, 4.5]
+
+[[timing.port]]
+name = ["interaction_valid"]
+modes = ["func"]
+output_ns = [-0.03, 0.7]
+
+[[timing.port]]
+name = ["interaction_valid"]
+modes = ["shift"]
+output_ns = [-0.03, 4.5]
+
+[[timing.port]]
+name = ["interaction_credit"]
+modes = ["func"]
+input_ns = [0.02, 0.6]
+
+[[timing.port]]
+name = ["config_valid", "config_addr*", "config_data*"]
+modes = ["func"]
+input_ns = [0.02, 0.83]
+
+[[timing.port]]
+name = ["status_ready", "status_idle"]
+modes = ["func"]
+output_ns = [-0.02, 0.78]
+
+[[timing.port]]
+name = ["status_ready", "status_idle"]
+modes = ["shift"]
+output_ns = [-0.02, 4.5]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.02, 0.65]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.015, 0.86]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.015, 5]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0, 0.6]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0, 5]
 
 # Record bits that the formats keep at zero: [63:53] of the cell record and
 # [191:187] of the walk assignment. The ports carry whole records, so that the

@@ -1,5 +1,5 @@
 # Subsystem top with the eight walk slices
-include = ["signoff/twe_top.limits.toml", "signoff/twe_top.power.toml", "signoff/twe_top.rebuilt.toml"]
+include = ["signoff/twe_top.limits.toml", "signoff/twe_top.power.toml", "signoff/twe_top.rebuilt.toml", "signoff/twe_top.faults.toml"]
 design = "designs/twe_top.json"
 
 [files]
