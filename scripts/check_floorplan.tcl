@@ -48,6 +48,20 @@ proc grow {box margin} {
   return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
 }
 
+# A macro's keep-out: its halo, and at the slice a routing channel beyond the halo on the
+# pin edge, which the pins of an R0 or MX macro face west
+proc keep_out {macro margin} {
+  lassign [grow [box_um [$macro getBBox]] $margin] x0 y0 x1 y1
+  if {[info exists ::pin_channel]} {
+    if {[$macro getOrient] in {R0 MX}} {
+      set x0 [expr {$x0 - $::pin_channel}]
+    } else {
+      set x1 [expr {$x1 + $::pin_channel}]
+    }
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
 proc layer_number {name} {
   return [string range $name 1 end]
 }
@@ -115,10 +129,10 @@ verdict [expr {$utilization <= $utilization_max}] utilization \
   [format "%.1f%% (%.0f um2 of cells and taps over %.0f um2 outside macros), limit %.0f%%" \
      [expr {100 * $utilization}] $cell_area [expr {$core_area - $macro_area}] [expr {100 * $utilization_max}]]
 
-# Keep-outs: no cell inside a macro's halo
+# Keep-outs: no cell inside a macro's halo or pin channel
 set intruders {}
 foreach macro $macros {
-  set keep_out [grow [box_um [$macro getBBox]] [expr {$macro_halo - 0.001}]]
+  set keep_out [keep_out $macro [expr {$macro_halo - 0.001}]]
   foreach inst $cells {
     if {[overlap_area [box_um [$inst getBBox]] $keep_out] > 0} {
       lappend intruders "[$inst getName] at [$macro getName]"
@@ -126,7 +140,7 @@ foreach macro $macros {
   }
 }
 verdict [expr {[llength $intruders] == 0}] keep-outs \
-  "[llength $intruders] cells within $macro_halo um of a macro [lrange $intruders 0 2]"
+  "[llength $intruders] cells in a macro's halo or pin channel [lrange $intruders 0 2]"
 
 # Routing layers: the flow's settings and every pin against the limits
 set top_layer [limit_value top_layer]
@@ -442,11 +456,11 @@ proc find_macro {master pattern} {
   return $found
 }
 
-# Placed cell area over free area in a box, macros and their halos taken out
+# Placed cell area over free area in a box, macros and their keep-outs taken out
 proc region_density {name region} {
   set free [overlap_area $region $region]
   foreach macro $::macros {
-    set free [expr {$free - [overlap_area [grow [box_um [$macro getBBox]] $::macro_halo] $region]}]
+    set free [expr {$free - [overlap_area [keep_out $macro $::macro_halo] $region]}]
   }
   set used 0.0
   foreach inst $::cells {

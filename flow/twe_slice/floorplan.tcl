@@ -23,19 +23,22 @@ set core_bottom [expr {double([$core yMin]) / $units}]
 set core_right [expr {double([$core xMax]) / $units}]
 set core_top [expr {double([$core yMax]) / $units}]
 
-# SRAM band along the far edge
+# SRAM band along the far edge. The key columns stand at the west end, so the four probe
+# rings sit between their pins in the west gap, beside the scheduler that issues to them.
+# With the keys in the middle, the placer still drew the rings west, and every key word and
+# probe address crossed two SRAM columns on M6, the one horizontal layer above them.
 set body_width 16.72
 set key_height 42.0
-# The central gap holds the four decide loops, so it gets a larger share
+# The key gap holds the four probe rings, so it gets a larger share
 set band_free [expr {$core_right - $core_left - 6 * $body_width}]
-set centre_gap [expr {0.36 * $band_free}]
+set key_gap [expr {0.36 * $band_free}]
 set body_gap [expr {0.32 * $band_free}]
 
-set x_b0 $core_left
+set x_k01 $core_left
+set x_k23 [expr {$x_k01 + $body_width + $key_gap}]
+set x_b0 [expr {$x_k23 + $body_width}]
 set x_b1 [expr {$x_b0 + $body_width + $body_gap}]
-set x_k01 [expr {$x_b1 + $body_width}]
-set x_k23 [expr {$x_k01 + $body_width + $centre_gap}]
-set x_b2 [expr {$x_k23 + $body_width}]
+set x_b2 [expr {$x_b1 + $body_width}]
 set x_b3 [expr {$x_b2 + $body_width + $body_gap}]
 # Stacked key SRAMs stand apart, because abutted, the lowest pin of the upper one
 # lies 48 nm above the M4 blockage of the lower one and its wire breaks M4 spacing
@@ -57,9 +60,12 @@ set stack_height 33.6
 place_macro -macro_name [$stack getName] -location [list $core_left [expr {$core_top - $stack_height - 0.048}]] -orientation $stack_orientation
 $stack setPlacementStatus FIRM
 
-# Keep-outs and taps
+# Keep-outs and taps. The rows stop short of each SRAM by the halo and, beside its pin
+# edge, by a routing channel as well, since every pin leaves on M4 and turns onto M3 or M5
+# within the first microns. The SRAMs stand back to back or against the core edge, so
+# the wider cut falls only in front of the pins.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x [expr {$macro_halo + $pin_channel}] -halo_width_y $macro_halo
 
 source $::env(FLOW_DIR)/twe_slice/pdn.tcl
 

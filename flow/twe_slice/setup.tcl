@@ -22,9 +22,10 @@ if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
 set core_margin_x 0.216
 set core_margin_y 0.54
 set macro_halo 1.0
+set pin_channel 1.5
 
 # SRAM band: bank, RAM, column, row and orientation of each macro
-# Columns B0 B1 K0/K1 K2/K3 B2 B3 stand in pairs back to back. Each pair's pin edges
+# Columns K0/K1 K2/K3 B0 B1 B2 B3 stand in pairs back to back. Each pair's pin edges
 # face one gap: MY turns the pins, which all lie on the left edge, to the east.
 set band {
   0 body b0 low MY
