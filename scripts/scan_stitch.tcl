@@ -55,9 +55,8 @@ proc clock_group {inst} {
 # flops are grouped by the clock gate that clocks them, and the groups are taken in
 # serpentine order of their centres. With bands, the path runs west to east and back
 # from north to south. With stripes, it runs south and back north, stripe by stripe
-# from west to east, and each chain is cut where the path comes nearest the north
-# edge, so that both ends of every chain lie by pins on that edge. Each group is
-# taken in 4 um rows of its own across the direction of the path.
+# from west to east, so that the first chain starts and the last ends by the north
+# edge. Each group is taken in 4 um rows of its own across the direction of the path.
 proc order_chains_by_gate {flops chain_count layout} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -121,27 +120,12 @@ proc order_chains_by_gate {flops chain_count layout} {
     }
   }
 
-  # Cuts, each within 15% of a chain's length of the even split
+  # Chains of equal length, as the scan plan asks
   set total [llength $sequence]
-  set window [expr {$total * 15 / (100 * $chain_count)}]
-  set cuts [list 0]
-  for {set chain 1} {$chain < $chain_count} {incr chain} {
-    set cut [expr {$chain * $total / $chain_count}]
-    if {$layout eq "stripes"} {
-      set best $cut
-      set best_y -Inf
-      for {set index [expr {$cut - $window}]} {$index <= $cut + $window} {incr index} {
-        set y [lindex [flop_centre [lindex $sequence $index]] 1]
-        if {$y > $best_y} {
-          set best $index
-          set best_y $y
-        }
-      }
-      set cut $best
-    }
-    lappend cuts $cut
+  set cuts {}
+  for {set chain 0} {$chain <= $chain_count} {incr chain} {
+    lappend cuts [expr {$chain * $total / $chain_count}]
   }
-  lappend cuts $total
   set chains {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend chains [lrange $sequence [lindex $cuts $chain] [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]]

@@ -7,7 +7,6 @@ source $::env(SCRIPTS_DIR)/scan_stitch.tcl
 load_stage 2_scan $::env(FLOW_SDC)
 set_dont_use $dont_use
 set_routing_layers -signal $routing_layers -clock $clock_layers
-check_constraints
 check_macros
 
 global_placement -timing_driven -density $place_density
@@ -17,12 +16,13 @@ repair_timing -setup
 detailed_placement
 improve_placement
 
-# Chains again in the flops' final places, so that no hop follows the rough placement
+# Chains through the flops in their final places, then every endpoint timed
 set chain_numbers {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chain_numbers $chain
 }
 stitch_chains [scan_flops {*} {}] $chain_numbers stripes
+check_constraints
 
 estimate_parasitics -placement
 write_verilog -remove_cells [list $tap_master] $stage_dir/3_place.v
