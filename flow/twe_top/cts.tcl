@@ -44,8 +44,41 @@ proc view_latency {lib_file slew} {
   return [expr {([lindex $latency 0] + [lindex $latency 1]) / 2.0}]
 }
 
+# Each slice's registers against the top's own: arrival at the slice pin plus the view's
+# insertion delay, at SS, against the mean arrival at the top's registers
+proc slice_offsets {top_mean} {
+  set offsets {}
+  foreach inst [instances_of twe_slice u_slice_*] {
+    set pin [get_pins [$inst getName]/core_clk]
+    with_output_to_variable text [list report_arrival -scene SS -digits 6 $pin]
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "no core_clk arrival at [$inst getName]/core_clk"
+    }
+    set arrival [expr {($early + $late) / 2.0}]
+    set slew [get_property $pin slew_max_rise]
+    set latency [view_latency $::env(SLICE_VIEWS)/twe_slice_SS.lib $slew]
+    dict set offsets [$inst getName] [list $arrival $slew $latency [expr {$arrival + $latency - $top_mean}]]
+  }
+  return $offsets
+}
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The tree builder balances each slice against its view's insertion delay but not
+# against the top's registers, whose mean came 20 to 31 ps later in one run. A slice
+# that leads by more than half the limit gets a buffer on its clock pin.
+set ::clock_tree_built 1
+set top_mean [mean_clock_arrival core_clk SS]
+dict for {name figures} [slice_offsets $top_mean] {
+  if {[lindex $figures 3] < -$slice_balance_limit / 2.0} {
+    insert_buffer -load_pins [get_pins $name/core_clk] -buffer_cell $slice_clock_buffer \
+      -buffer_name slice_clock_buffer -net_name slice_clock_net
+    puts [format "%s leads the top's registers by %.1f ps: clock pin buffered" $name [expr {-[lindex $figures 3]}]]
+  }
+}
+detailed_placement
 estimate_parasitics -placement
 
 # A buffer or inverter at every switching port, kept through the repairs
@@ -69,25 +102,16 @@ report_stage 4_cts
 report_worst_slack -min >> $stage_dir/4_cts.timing.rpt
 report_clock_skew > $stage_dir/4_cts.skew.rpt
 
-# Each slice's registers against the top's own: arrival at the slice pin plus the view's
-# insertion delay, at SS, against the mean arrival at the top's registers
+# Slices against the top's registers after repair
 set top_mean [mean_clock_arrival core_clk SS]
 set report [open $stage_dir/4_cts.slices.rpt w]
 puts $report [format "top registers: mean core_clk arrival %.1f ps" $top_mean]
 set worst 0.0
-foreach inst [instances_of twe_slice u_slice_*] {
-  set pin [get_pins [$inst getName]/core_clk]
-  with_output_to_variable text [list report_arrival -scene SS -digits 6 $pin]
-  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no core_clk arrival at [$inst getName]/core_clk"
-  }
-  set arrival [expr {($early + $late) / 2.0}]
-  set slew [get_property $pin slew_max_rise]
-  set latency [view_latency $::env(SLICE_VIEWS)/twe_slice_SS.lib $slew]
-  set offset [expr {$arrival + $latency - $top_mean}]
+dict for {name figures} [slice_offsets $top_mean] {
+  lassign $figures arrival slew latency offset
   set worst [expr {max($worst, abs($offset))}]
   puts $report [format "%-10s pin %6.1f ps, slew %5.1f ps, view %6.1f ps, registers %+6.1f ps from the top's" \
-    [$inst getName] $arrival $slew $latency $offset]
+    $name $arrival $slew $latency $offset]
 }
 close $report
 if {$worst > $slice_balance_limit} {

@@ -7,7 +7,6 @@ source $::env(SCRIPTS_DIR)/scan_stitch.tcl
 load_stage 2_scan $::env(FLOW_SDC)
 set_dont_use $dont_use
 set_routing_layers -signal $routing_layers -clock $clock_layers
-check_constraints
 check_macros
 
 global_placement -timing_driven -density $place_density
@@ -17,10 +16,11 @@ repair_timing -setup
 detailed_placement
 improve_placement
 
-# Chains again in the flops' final places, so that no hop follows the rough placement
+# Chains through the flops in their final places, then every endpoint timed
 set by_clock [scan_flops_by_clock [scan_flops {*} $unscanned] {core_clk cfg_clk}]
 stitch_chains [dict get $by_clock core_clk] $core_chains bands
 stitch_chains [dict get $by_clock cfg_clk] $cfg_chains bands
+check_constraints
 
 estimate_parasitics -placement
 write_verilog -remove_cells [list $tap_master] $stage_dir/3_place.v

@@ -66,6 +66,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 set slice_balance_limit 30
+set slice_clock_buffer BUFx4_ASAP7_75t_L
 
 # Repair after the tree and after routing, at both corners. Only FF binds hold, since
 # SS ends over 40 ps clear. The 3 ps of hold margin covers what the run rt-7 measured
