@@ -107,6 +107,7 @@ module twe_tb;
   // Tree memory and force pipelines
   twe_tree_memory u_memory (
     .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
     .active     (checks_on),
     .req_valid  (req_valid),
     .req_ready  (req_ready),
@@ -217,6 +218,15 @@ module twe_tb;
   longint unsigned first_take_in_flush = 0;
   longint unsigned first_ready_in_flush = 0;
 
+  // Flush under walk traffic
+  bit traffic_flush = 1'b0;
+  bit stream_switch = 1'b0;
+  logic [191:0] stream_after [$];
+  longint unsigned flush_ack_cycle = 0;
+  longint unsigned flush_pending_cycle = 0;
+  longint unsigned first_take_after_ack = 0;
+  int offer_gaps = 0;
+
   // Core resets
   longint unsigned reset_cycle = 0;
   bit reset_handled = 1'b1;
@@ -268,6 +278,10 @@ module twe_tb;
       fail($sformatf("walk of group %h taken while CONTROL.enable is 0", group));
     if (flush_watch && first_take_in_flush == 0)
       first_take_in_flush = cycle;
+    if (traffic_flush && flush_ack_cycle != 0 && first_take_after_ack == 0) begin
+      first_take_after_ack = cycle;
+      u_memory.use_after = !u_memory.use_after;
+    end
     if (!expect_all.exists(source)) begin
       fail($sformatf("walk of group %h has no records in expect.mem", source));
       return;
@@ -358,6 +372,14 @@ module twe_tb;
     if (walk_valid && walk_ready) begin
       arm(walk_data);
       offering = 1'b0;
+    end
+    if (traffic_flush && flush_ack_cycle != 0 && first_take_after_ack == 0 && !walk_valid)
+      offer_gaps++;
+    if (stream_switch) begin
+      stream_switch = 1'b0;
+      walk_queue = stream_after;
+      if (offering)
+        walk_data <= walk_queue.pop_front();
     end
     if (!offering && walk_queue.size() != 0) begin
       walk_valid <= 1'b1;
@@ -468,7 +490,13 @@ module twe_tb;
       flush_watch = 1'b1;
       first_take_in_flush = 0;
       first_ready_in_flush = 0;
+      if (traffic_flush) begin
+        flush_ack_cycle = cycle;
+        stream_switch = 1'b1;
+      end
     end
+    if (address == CONTROL && !write && traffic_flush && value[1])
+      flush_pending_cycle = request_cycle;
     if (address == CONTROL && !write && flush_watch) begin
       if (value[1]) begin
         if (first_take_in_flush != 0 && first_take_in_flush <= request_cycle) begin
@@ -1261,9 +1289,86 @@ module twe_tb;
     register_check(OPENING + 12'd1, distances[1], "OPENING_1 after a cfg reset");
   endtask
 
+  // Sixteen leaf keys requested, a core reset with all sixteen answers on their way, a changed
+  // tree, and the same keys walked again. The tree memory holds its new answers until all
+  // sixteen new requests are out, so an old answer that was not dropped would meet one.
+  task automatic reset_with_changed_tree();
+    logic [191:0] walk;
+    logic [191:0] leaf_cell;
+    logic [42:0] keys [16];
+    int group;
+    int requests_before;
+    int drops_before;
+    longint unsigned limit;
+
+    expect_all.delete();
+    group_source.delete();
+    u_memory.tree.delete();
+    u_memory.use_after = 1'b0;
+    u_memory.check_requests = 1'b0;
+    u_memory.latency = 300;
+    walk = '0;
+    walk[95:0] = 96'h4000_0000_4000_0000_4000_0000;
+    walk[127:96] = 32'h0100_0000;
+    for (int index = 0; index < 16; index++) begin
+      keys[index] = 43'h1000 | 43'(index * 32'h0f7 + 32'h3);
+      leaf_cell = '0;
+      leaf_cell[42:0] = keys[index];
+      leaf_cell[51] = 1'b1;
+      leaf_cell[191:64] = {32'h0200_0000 + 32'(index), 32'h3000_0000, 32'h5000_0000 ^ 32'(index << 16), 32'h7000_0000};
+      u_memory.tree[keys[index]] = leaf_cell;
+      group = 32'h500 + index;
+      expect_all[group].push_back({14'd0, KIND_LEAF, 16'(group), leaf_cell[191:64]});
+      expect_all[group].push_back({14'd0, KIND_END, 16'(group), 96'd0, 32'd1});
+      walk[143:128] = 16'(group);
+      walk[186:144] = keys[index];
+      walk_queue.push_back(walk);
+    end
+    requests_before = u_memory.requests;
+    limit = cycle + STALL_CYCLES;
+    while (u_memory.requests < requests_before + 16 && cycle < limit)
+      @(posedge core_clk);
+    if (u_memory.requests != requests_before + 16)
+      fail($sformatf("resets: %0d of the 16 leaf keys requested", u_memory.requests - requests_before));
+
+    drops_before = u_memory.reset_drops;
+    core_reset(12);
+    core_rst_n = 1'b1;
+    u_memory.hold = 1'b1;
+    $display("resets: the tree memory dropped %0d answers to leaf keys in the core reset",
+             u_memory.reset_drops - drops_before);
+    if (u_memory.reset_drops - drops_before != 16)
+      fail($sformatf("resets: %0d answers on their way at the core reset, expected 16",
+                     u_memory.reset_drops - drops_before));
+
+    // Every body changes, and the same keys are walked under new group ids
+    u_memory.latency = 6;
+    foreach (keys[index]) begin
+      leaf_cell = u_memory.tree[keys[index]];
+      leaf_cell[191:64] = leaf_cell[191:64] ^ 128'h0000_0101_0000_0202_0000_0303_0000_0404;
+      u_memory.tree[keys[index]] = leaf_cell;
+      group = 32'h510 + index;
+      expect_all[group].push_back({14'd0, KIND_LEAF, 16'(group), leaf_cell[191:64]});
+      expect_all[group].push_back({14'd0, KIND_END, 16'(group), 96'd0, 32'd1});
+      walk[143:128] = 16'(group);
+      walk[186:144] = keys[index];
+      walk_queue.push_back(walk);
+    end
+    requests_before = u_memory.requests;
+    ack_limit = ACK_CYCLES_AFTER_RESET;
+    register_write(CONTROL, 32'h1);
+    ack_limit = ACK_CYCLES;
+    limit = cycle + STALL_CYCLES;
+    while (u_memory.requests < requests_before + 16 && cycle < limit)
+      @(posedge core_clk);
+    u_memory.hold = 1'b0;
+    wait_walks("resets, changed tree");
+    register_check(DROPPED, 32'h0, "DROPPED after the changed tree");
+    register_check(ERRORS, 32'h0, "ERRORS after the changed tree");
+  endtask
+
   task automatic run_resets();
-    int discarded;
-    int unsigned dropped_count;
+    int drops_before;
     longint unsigned limit;
 
     if (!load_case("cold"))
@@ -1274,7 +1379,7 @@ module twe_tb;
     register_write(CONTROL, 32'h1);
     offer_walks(1'b0, 0);
 
-    // Mid-traffic, with answers on their way
+    // Mid-traffic, with answers on their way, which the tree memory drops in the reset
     limit = cycle + STALL_CYCLES;
     while ((records < 200 || u_memory.waiting() < 8) && cycle < limit)
       @(posedge core_clk);
@@ -1282,34 +1387,22 @@ module twe_tb;
       fail("resets: traffic never built up");
     $display("resets: core reset with %0d walks open, %0d records out, %0d answers on their way", open_walks,
              records, u_memory.waiting());
-    @(negedge core_clk);
-    u_memory.hold = 1'b1;
+    drops_before = u_memory.reset_drops;
     core_reset(12);
-    discarded = u_memory.discard_stale();
     core_rst_n = 1'b1;
-    u_memory.hold = 1'b0;
+    $display("resets: the tree memory dropped %0d answers in the core reset", u_memory.reset_drops - drops_before);
 
     // First cycle after the reset: a register access, with a walk still offered
     ack_limit = ACK_CYCLES_AFTER_RESET;
     register_check(CONTROL, 32'h0, "CONTROL read in the first cycle after a core reset");
     ack_limit = ACK_CYCLES;
     register_check(OPENING + 12'd4, 32'h0, "OPENING_4 after a core reset");
-    limit = cycle + STALL_CYCLES;
-    while (u_memory.stale_waiting() != 0 && cycle < limit)
-      @(posedge core_clk);
-    repeat (20)
-      @(posedge core_clk);
-    $display("resets: %0d old answers dropped by the bench, %0d answered after the reset", discarded,
-             u_memory.stale_taken);
-    if (u_memory.stale_taken == 0)
-      fail("resets: no answer to an old request reached the design after the core reset");
-    register_check(DROPPED, 32'(u_memory.stale_taken), "DROPPED after old answers");
-    register_check(ERRORS, 32'h1, "ERRORS after old answers");
+    register_check(DROPPED, 32'h0, "DROPPED after a core reset");
+    register_check(ERRORS, 32'h0, "ERRORS after a core reset");
     for (int slice = 0; slice < 8; slice++) begin
       register_check(MISSES + 12'(slice), 32'h0, $sformatf("MISSES_%0d after a core reset", slice));
       register_check(INTERACTIONS + 12'(slice), 32'h0, $sformatf("INTERACTIONS_%0d after a core reset", slice));
     end
-    register_write(ERRORS, 32'h1);
 
     // The rest of the case, then the whole case again under new group ids
     write_openings(1'b0);
@@ -1321,10 +1414,12 @@ module twe_tb;
     cfg_reset_in_access(1'b0, DROPPED);
     cfg_reset_in_access(1'b1, DROPPED);
     wait_walks("resets");
-    register_read(DROPPED, dropped_count);
-    if (dropped_count != 32'(u_memory.stale_taken))
-      fail($sformatf("DROPPED reads %0d after the walks, expected %0d", dropped_count, u_memory.stale_taken));
+    register_check(DROPPED, 32'h0, "DROPPED after the walks");
     register_check(ERRORS, 32'h0, "ERRORS after the walks");
+
+    reset_with_changed_tree();
+    if (u_memory.stale_taken != 0)
+      fail($sformatf("resets: %0d answers to requests from before a core reset were taken", u_memory.stale_taken));
     wait_idle("resets");
   endtask
 
@@ -1365,7 +1460,53 @@ module twe_tb;
     wait_walks("flush, first tree again");
     if (u_memory.requests == requests_before)
       fail("no request after the second flush");
+
+    flush_under_traffic();
     wait_idle("flush");
+  endtask
+
+  // Flush under continuous walk traffic. walk_valid stays high from before the flush write until
+  // walks are taken again. At the write's acknowledge the offered walks change from the current
+  // tree's to the other tree's, and the tree memory changes over at the first walk taken after
+  // it. No walk may be taken from the acknowledge until the sweep has ended.
+  task automatic flush_under_traffic();
+    int taken_before;
+    longint unsigned limit;
+
+    if (has_warm_distances && warm_distances != distances)
+      fail("flush case: the two trees' walks need the same opening distances");
+    stream_after.delete();
+    walk_queue.delete();
+    for (int copy = 1; copy < 5; copy++) begin
+      foreach (warm_walks[i])
+        walk_queue.push_back(relabel(u_memory.use_after ? walks[i] : warm_walks[i], copy << 12));
+      foreach (walks[i])
+        stream_after.push_back(relabel(u_memory.use_after ? warm_walks[i] : walks[i], copy << 12));
+    end
+    traffic_flush = 1'b1;
+    flush_ack_cycle = 0;
+    flush_pending_cycle = 0;
+    first_take_after_ack = 0;
+    offer_gaps = 0;
+    taken_before = walks_taken;
+    limit = cycle + STALL_CYCLES;
+    while (walks_taken < taken_before + 24 && cycle < limit)
+      @(posedge core_clk);
+
+    flush_tables();
+    $display("flush under traffic: acknowledged at cycle %0d, last seen pending at cycle %0d, first walk after it taken at cycle %0d, %0d walks still offered",
+             flush_ack_cycle, flush_pending_cycle, first_take_after_ack, walk_queue.size() + (walk_valid ? 1 : 0));
+    if (flush_ack_cycle == 0 || flush_pending_cycle <= flush_ack_cycle)
+      fail("flush under traffic: no read of CONTROL found the flush pending after its acknowledge");
+    if (first_take_after_ack != 0 && first_take_after_ack <= flush_pending_cycle)
+      fail($sformatf("flush under traffic: walk taken at cycle %0d, while the flush was pending at cycle %0d",
+                     first_take_after_ack, flush_pending_cycle));
+    if (offer_gaps != 0)
+      fail($sformatf("flush under traffic: walk_valid low in %0d cycles after the acknowledge", offer_gaps));
+    wait_walks("flush under traffic");
+    if (first_take_after_ack == 0)
+      fail("flush under traffic: no walk taken after the flush");
+    traffic_flush = 1'b0;
   endtask
 
   // Absent cells, bad start keys and answers that match nothing

@@ -2,6 +2,7 @@
 // Tree memory for the testbench
 module twe_tree_memory (
   input  logic         core_clk,
+  input  logic         core_rst_n,
   input  logic         active,
   input  logic         req_valid,
   output logic         req_ready,
@@ -15,6 +16,7 @@ module twe_tree_memory (
 
   typedef struct packed {
     logic [42:0] key;
+    logic [191:0] answer;
     logic [63:0] due;
     logic [31:0] epoch;
     logic        injected;
@@ -46,6 +48,7 @@ module twe_tree_memory (
   int responses = 0;
   int stale_taken = 0;
   int injected_taken = 0;
+  int reset_drops = 0;
   int errors = 0;
   logic [31:0] presenting_epoch = '0;
   bit presenting_injected = 0;
@@ -132,34 +135,11 @@ module twe_tree_memory (
   function automatic void inject(logic [42:0] key);
     response_t entry;
     entry.key = key;
+    entry.answer = lookup(key);
     entry.due = cycle;
     entry.epoch = epoch;
     entry.injected = 1'b1;
     pending.push_back(entry);
-  endfunction
-
-  function automatic int stale_waiting();
-    int count = 0;
-    foreach (pending[i])
-      if (pending[i].epoch != epoch && !pending[i].injected)
-        count++;
-    if (resp_valid && !presenting_injected && presenting_epoch != epoch)
-      count++;
-    return count;
-  endfunction
-
-  // Drop the newer half of the answers that a core reset left behind, so that walks after the
-  // reset park on some keys that have no answer on the way.
-  function automatic int discard_stale();
-    int stale_index [$];
-    int drop;
-    foreach (pending[i])
-      if (pending[i].epoch != epoch && !pending[i].injected)
-        stale_index.push_back(i);
-    drop = stale_index.size() / 2;
-    for (int i = 0; i < drop; i++)
-      pending.delete(stale_index[stale_index.size() - 1 - i]);
-    return drop;
   endfunction
 
   function automatic int waiting();
@@ -212,6 +192,8 @@ module twe_tree_memory (
       begin
         response_t entry;
         entry.key = key;
+        // Read when the request is taken, so an answer that outlives a change of tree carries the old cell
+        entry.answer = lookup(key);
         entry.due = cycle + 64'(latency) + (jitter != 0 ? 64'(next_random() % (jitter + 1)) : 64'd0);
         entry.epoch = epoch;
         entry.injected = 1'b0;
@@ -219,15 +201,22 @@ module twe_tree_memory (
       end
     end
 
+    // Integration rule: every answer still to come is dropped before core_rst_n rises
+    if (!core_rst_n) begin
+      reset_drops += pending.size() + (presenting ? 1 : 0);
+      pending.delete();
+      presenting = 1'b0;
+    end
+
     if (!presenting) begin
       pick = -1;
-      if (!hold && !(response_gaps && next_random() % 4 == 0))
+      if (core_rst_n && !hold && !(response_gaps && next_random() % 4 == 0))
         foreach (pending[i])
           if (pending[i].due <= cycle && (pick < 0 || pending[i].due < pending[pick].due))
             pick = i;
       if (pick >= 0) begin
         resp_valid <= 1'b1;
-        resp_data <= lookup(pending[pick].key);
+        resp_data <= pending[pick].answer;
         presenting_key = pending[pick].key;
         presenting_epoch = pending[pick].epoch;
         presenting_injected = pending[pick].injected;
