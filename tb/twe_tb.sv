@@ -211,6 +211,11 @@ module twe_tb;
   int lane_walks [4];
   string lane_log [$];
 
+  // Spine traffic of the workload, by phase
+  int lane_records [4];
+  int lane_ends [4];
+  int opening_writes = 0;
+
   // What the register port has told us about the core
   bit enable_known_zero = 1'b1;
   bit ready_while_disabled = 1'b0;
@@ -306,6 +311,9 @@ module twe_tb;
     group = int'(record[143:128]);
     kind = record[145:144];
     records++;
+    lane_records[lane]++;
+    if (kind == KIND_END || kind == KIND_ERROR)
+      lane_ends[lane]++;
     if (dropped.exists(group)) begin
       fail($sformatf("lane %0d: record %h of group %h, whose walk the core reset dropped", lane, record, group));
       return;
@@ -484,6 +492,8 @@ module twe_tb;
     value = reg_rdata;
     if (write && reg_rdata !== '0)
       fail($sformatf("reg_rdata %h during the acknowledge of a write", reg_rdata));
+    if (write && address >= OPENING && address < OPENING + 12'd15)
+      opening_writes++;
     if (address == CONTROL && write && !data[0])
       enable_known_zero = 1'b1;
     if (address == CONTROL && write && data[1]) begin
@@ -755,10 +765,46 @@ module twe_tb;
       register_read(base + 12'(slice), values[slice]);
   endtask
 
+  // Transfers on each spine link in one phase of the workload: walks from dispatch and records
+  // to the east edge by column, requests by slice from the miss counters, and what crossed the
+  // west edge and the configuration bus
+  int requests_at_start;
+  int responses_at_start;
+  longint unsigned phase_start;
+
+  task automatic start_traffic();
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_records[lane] = 0;
+      lane_ends[lane] = 0;
+    end
+    opening_writes = 0;
+    requests_at_start = u_memory.requests;
+    responses_at_start = u_memory.responses;
+    phase_start = cycle;
+  endtask
+
+  task automatic print_traffic(input string phase, input int unsigned misses_from [8], input int unsigned misses_to [8],
+                               input int unsigned interactions_from [8], input int unsigned interactions_to [8]);
+    $display("traffic %s cycles %0d", phase, cycle - phase_start);
+    for (int column = 0; column < 4; column++)
+      $display("traffic %s walk column %0d %0d", phase, column, lane_ends[column]);
+    for (int column = 0; column < 4; column++)
+      $display("traffic %s record column %0d %0d", phase, column, lane_records[column]);
+    for (int slice = 0; slice < 8; slice++)
+      $display("traffic %s interaction slice %0d %0d", phase, slice, interactions_to[slice] - interactions_from[slice]);
+    for (int slice = 0; slice < 8; slice++)
+      $display("traffic %s miss slice %0d %0d", phase, slice, misses_to[slice] - misses_from[slice]);
+    $display("traffic %s request west %0d", phase, u_memory.requests - requests_at_start);
+    $display("traffic %s response west %0d", phase, u_memory.responses - responses_at_start);
+    $display("traffic %s opening config %0d", phase, opening_writes);
+  endtask
+
   // Sustained all-local workload and the throughput figure
   task automatic run_workload();
+    int unsigned misses_start [8];
     int unsigned misses_before [8];
     int unsigned misses_after [8];
+    int unsigned interactions_start [8];
     int unsigned interactions_before [8];
     int unsigned interactions_after [8];
     longint unsigned cycles;
@@ -774,6 +820,9 @@ module twe_tb;
     u_memory.latency = 12;
 
     // Warm-up, one walk per slice from reset
+    sum_counters(MISSES, misses_start);
+    sum_counters(INTERACTIONS, interactions_start);
+    start_traffic();
     write_openings(1'b1);
     register_write(CONTROL, 32'h1);
     foreach (warm_walks[i])
@@ -781,17 +830,22 @@ module twe_tb;
     offer_walks(1'b1, 0);
     wait_walks("workload warm-up");
     required_lane.delete();
-
-    // Measured pass
-    write_openings(1'b0);
     sum_counters(MISSES, misses_before);
     sum_counters(INTERACTIONS, interactions_before);
+    print_traffic("warm-up", misses_start, misses_before, interactions_start, interactions_before);
+
+    // Measured pass
+    start_traffic();
+    write_openings(1'b0);
     for (int lane = 0; lane < 4; lane++)
       lane_walks[lane] = 0;
     measuring = 1'b1;
     offer_walks(1'b0, 0);
     wait_walks("workload");
     measuring = 1'b0;
+    sum_counters(MISSES, misses_after);
+    sum_counters(INTERACTIONS, interactions_after);
+    print_traffic("measured", misses_before, misses_after, interactions_before, interactions_after);
 
     cycles = last_end_cycle - measure_start;
     figure = cycles == 0 ? 0 : (1000 * tests_count) / cycles;
@@ -799,8 +853,6 @@ module twe_tb;
       $display("%s", lane_log[i]);
     for (int lane = 0; lane < 4; lane++)
       $display("lane %0d (slices %0d and %0d): %0d measured walks", lane, 2 * lane, 2 * lane + 1, lane_walks[lane]);
-    sum_counters(MISSES, misses_after);
-    sum_counters(INTERACTIONS, interactions_after);
     for (int slice = 0; slice < 8; slice++) begin
       $display("slice %0d: %0d interactions, %0d misses in the measured pass", slice,
                interactions_after[slice] - interactions_before[slice], misses_after[slice] - misses_before[slice]);
