@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 faults that they could show. The plan was then fixed. A second review looked at
-the fixed plan and found two more cases. Each row below gives the failing case,
+the fixed plan and found two more cases, and the last two rows are cases at the
+interface, found after the first full pass. Each row below gives the failing case,
 its severity, what we changed and the run or check that covers it, with
 whether that runs now. The testbench runs are described in the plan, and CI
 runs all nine of them at both levels through the sign-off command's bench
@@ -153,3 +154,36 @@ milestone.
        integer bits, in the RTL and the model.
      - Testbench run theta (s_L = 0xFFFFFFFF with r = 0.01, and s_L + r just
        below and at 2.0 and 4.0). Runs now.
+   * - 13
+     - A core reset comes while the tree memory still owes responses. Just
+       after the reset a walk requests one of those keys again, and the old
+       response arrives while the new request is outstanding. It answers the
+       new request, so the slice stores the old cell, and if the tree changed
+       across the reset every later walk through that cell gets the old body.
+     - high
+     - An integration rule: the tree memory drops every response that it
+       still owes before core_rst_n rises. The interface gives the rule and
+       what the design does with a response that breaks it. No design change.
+     - Testbench run resets. Its tree memory follows the rule. The core is
+       reset with sixteen leaf requests outstanding, every body is changed,
+       and the same keys are walked again, with the new answers held until all
+       sixteen new requests are out. Every record carries the new body and
+       ``DROPPED`` reads 0. With the memory's drop taken out, the run failed
+       on sixteen records with the old body and ``DROPPED`` at 16. Runs now.
+   * - 14
+     - A flush is written while ``walk_valid`` stays high. A walk taken
+       between the write's acknowledge and the end of the sweep could hit a
+       cell of the old tree, and new walks could keep the flush from ever
+       starting.
+     - medium
+     - None needed, since ``walk_ready`` stays low from the acknowledge until
+       the last sweep has ended and the flush waits only for walks taken
+       before it. The interface now lists the case.
+     - Testbench run flush, last part. Walks stay offered from before the
+       write until one is taken after the sweep, and change from the old
+       tree's to the new tree's at the acknowledge. The run fails on a walk
+       taken before a read that still finds the flush pending, on a cycle
+       with ``walk_valid`` low, or if the flush never ends. A wrong
+       expectation (no walk before the read that finds the flush done) made
+       it fail once, on a walk taken 53 cycles before that read, and was
+       taken out. Runs now.

@@ -272,6 +272,12 @@ The following rules hold at the ports.
   at ``resp``).
 * A key is not requested again until a response with that key has been taken.
   A core reset clears this, because the design forgets its requests.
+* The tree memory must drop every response that it still owes when a core
+  reset starts, and send none of them once core_rst_n has risen. The design
+  forgets its requests in the reset and may request the same keys again
+  straight after it, so an old response would otherwise answer a new request.
+  If the tree changed across the reset, the slice would then keep the old
+  cell.
 * The order of requests is free.
 * A response matches the outstanding request with the same key. A response
   that matches none is taken and dropped. It adds one to ``DROPPED`` and sets
@@ -447,12 +453,16 @@ port. "Sweep end" is the end of the sweep that follows the core reset, at most
      - Ignored while ``walk_ready`` is low. A walk taken at an edge before
        ``walk_ready`` fell is lost with the other walks in progress and sends
        no record.
+   * - ``resp_valid``, ``resp_data``
+     - The tree memory drops every response to a request made before the
+       reset, at the latest while core_rst_n is low (see `Requests and
+       responses`_).
    * - ``resp_ready``
      - Falls like ``walk_ready`` and rises again at sweep end. A response to a
-       request made before the reset is then taken, dropped and counted,
-       unless a request for the same key made after the reset is outstanding.
-       It then answers that request, and the later response is dropped and
-       counted instead.
+       request made before the reset breaks the rule above. If one is sent
+       anyway, it is taken, dropped and counted when no request for its key is
+       outstanding, and otherwise it answers the new request with whatever
+       cell it carries.
    * - ``req_valid``
      - Falls like ``walk_ready`` and stays low until sweep end. Requests that
        were waiting are forgotten and are not sent.
@@ -581,6 +591,14 @@ the same.
        them has ended. The sweep then removes them, and the next walk that
        needs one of those keys requests it again and gets the tree memory's
        current cell.
+   * - Flush requested while ``walk_valid`` stays high
+     - No walk is taken from the acknowledge of the flush write until the
+       last sweep has ended. The walks taken before it run to their end, so
+       the flush finishes however long the offer lasts, and the offered walk
+       is taken after the sweep and sees the new tree.
+   * - Response to a request made before a core reset
+     - Not sent, by the rule in `Requests and responses`_. A new request for
+       the same key after the reset gets a new response.
    * - Register access during a reset, or in the first cycle after it
      - See `Resets`_.
    * - Two walks offered while only one slice has free contexts
