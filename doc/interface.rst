@@ -461,8 +461,9 @@ port. "Sweep end" is the end of the sweep that follows the core reset, at most
      - Falls like ``walk_ready`` and rises again at sweep end. A response to a
        request made before the reset breaks the rule above. If one is sent
        anyway, it is taken, dropped and counted when no request for its key is
-       outstanding, and otherwise it answers the new request with whatever
-       cell it carries.
+       outstanding. Otherwise it answers the new request with whatever cell
+       it carries, and the new request's own response is dropped and counted
+       instead.
    * - ``req_valid``
      - Falls like ``walk_ready`` and stays low until sweep end. Requests that
        were waiting are forgotten and are not sent.
