@@ -32,7 +32,9 @@ milestone.
        queue.
      - Testbench runs contention and backpressure, with the hit queue's
        assertions that it drains at most one entry a cycle and never fails to
-       find an entry. Runs now.
+       find an entry. Runs now. At 4 contexts the fifth entry is never
+       written, as the testbench notes show (Testbench, Mutants that
+       survive).
    * - 2
      - The per-context loop was 9 cycles, not the 8 counted. A slice then makes
        0.89 tests a cycle and 4 contexts give 3.56 summed, below 4. Pops cost
