@@ -188,4 +188,5 @@ milestone.
        with ``walk_valid`` low, or if the flush never ends. A wrong
        expectation (no walk before the read that finds the flush done) made
        it fail once, on a walk taken 53 cycles before that read, and was
-       taken out. Runs now.
+       taken out. An offer dropped for one cycle at the acknowledge failed
+       the ``walk_valid`` check. Runs now.
