@@ -37,15 +37,16 @@ through the stations on its way. A link's weight is its transfers times its
 width in bits times its length, summed per 1000 cycles of the phase. The
 inputs were the routed top of run rt-7 (commit 91d5129) and the log of the
 workload run in the bench check of the sign-off command on the slice at commit
-cca556a (``tests_per_kcycle`` 4046). The script wrote the tables at the end of
-this record, and we reran it with:
+cca556a (``tests_per_kcycle`` 4046). The tables at the end of this record
+were written by the script with:
 
 ::
 
     python3 scripts/floorplan_traffic.py --def build/layout/twe_top/6_final.def \
       --lef build/layout/twe_slice/twe_slice.lef \
       --log build/signoff/fn_slice/bench/run.test=workload.log \
-      --output runs/floorplan_traffic_tables.rst
+      --output runs/floorplan_traffic_tables.rst \
+      --source "the routed top of run rt-7 (91d5129) and the workload run of the bench at cca556a"
 
 What the weights show
 ---------------------
@@ -53,13 +54,13 @@ What the weights show
 The measured pass is all-local, so it makes no request and no fill. Its
 weighted length is almost all records on their way east: 175,274 of 177,595
 bit-mm per 1000 cycles (98.7%), against 2,217 for the walks and 105 for the
-configuration bus. The warm-up is the opposite. Fills make 15,088 of its
-26,308 bit-mm per 1000 cycles, records 8,608 and requests 2,476.
+configuration bus. The warm-up is the opposite. Responses and fills make
+15,088 of its 26,308 bit-mm per 1000 cycles, records 8,608 and requests 2,476.
 
 Every slice puts out nearly the same number of records (4,068 to 4,196 of kind
-0 and 1 in the measured pass), so the order of the slices along the spine hardly matters. Of
-all 40,320 ways to place the eight slices in the eight places, the best is
-0.54% below the layout and the worst 0.32% above it. We keep slice s in column
+0 and 1 in the measured pass), so the order of the slices along the spine
+hardly matters. Of all 40,320 ways to place the eight slices in the eight
+places, the best is 0.54% below the layout and the worst 0.32% above it. We keep slice s in column
 s / 2, which also keeps each column's lane next to its slices.
 
 The alternatives, each weighted by the same traffic:
@@ -90,8 +91,8 @@ The alternatives, each weighted by the same traffic:
 Mirroring the upper row is worth about 17% in both phases, because it puts
 every slice's ports on the spine edge. A mid-die hub shortens the fills, which
 only the cold warm-up makes, and lengthens every walk, so in the sustained
-workload it is slightly worse. The stations and merge points cost 3.1% over straight
-links in the measured pass, so the chosen path of each link is close to the
+workload it is slightly worse. The stations and merge points cost 3.1% over
+straight links in the measured pass, so the chosen path of each link is close to the
 shortest. The floorplan stays as it is.
 
 Note that the east output registers of lanes 0 to 2 were placed well inside
@@ -100,7 +101,7 @@ the die. Their ``out_data`` flops sit at x = 288, 396 and 557 um on a die
 the output register. The weighting does not change with where the register
 sits on its path, and flat timing at rt-7 met the 420 ps east budget, but the
 placement does not keep those registers at the edge that the force pipelines
-abut.
+abut. The flops' positions were read from the same DEF.
 
 What was not checked
 --------------------
