@@ -52,30 +52,29 @@ proc clock_group {inst} {
 }
 
 # Chains that cross from one gated subtree to another only where a group ends. The
-# flops are grouped by the clock gate that clocks them, and the groups are taken in
+# flops are grouped by the clock gate that clocks them and by tile, and the groups are taken in
 # serpentine order of their centres. With bands, the path runs west to east and back
 # from north to south. With stripes, it runs south and back north, stripe by stripe
-# from west to east, so that the first chain starts and the last ends by the north
-# edge. Each group is taken in 4 um rows of its own across the direction of the path.
+# from west to east, two stripes a chain, so that every chain starts and ends by the
+# north edge. Each group is taken in 4 um rows of its own across the direction of the path.
 proc order_chains_by_gate {flops chain_count layout} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set row_step [expr {round(4.0 * $units)}]
   set core [$block getCoreArea]
   set lane_count [expr {2 * $chain_count}]
-  if {$layout eq "stripes"} {
-    set lane_width [expr {max(1, ([$core xMax] - [$core xMin]) / $lane_count)}]
-  } else {
-    set lane_width [expr {max(1, ([$core yMax] - [$core yMin]) / $lane_count)}]
-  }
+  set lane_width [expr {max(1, ([$core yMax] - [$core yMin]) / $lane_count)}]
 
+  # Groups by clock gate and 16 um tile, so that no group spans the die
+  set tile [expr {round(16.0 * $units)}]
   set groups [dict create]
   foreach inst $flops {
-    dict lappend groups [clock_group $inst] $inst
+    lassign [flop_centre $inst] x y
+    dict lappend groups [list [clock_group $inst] [expr {$x / $tile}] [expr {$y / $tile}]] $inst
   }
 
-  # Position along the path: lane, then the distance along the lane
-  set keyed_groups {}
+  # Centre of each group
+  set centres {}
   dict for {gate members} $groups {
     set x_sum 0
     set y_sum 0
@@ -84,13 +83,35 @@ proc order_chains_by_gate {flops chain_count layout} {
       incr x_sum $x
       incr y_sum $y
     }
-    set x [expr {$x_sum / [llength $members]}]
-    set y [expr {$y_sum / [llength $members]}]
+    lappend centres [list $gate [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}] [llength $members]]
+  }
+
+  # Lane of each group. Stripes hold equal numbers of flops, so that each chain of two
+  # stripes turns back north where the next one starts.
+  set lanes [dict create]
+  if {$layout eq "stripes"} {
+    set per_lane [expr {double([llength $flops]) / $lane_count}]
+    set before 0
+    foreach entry [lsort -integer -index 1 $centres] {
+      lassign $entry gate x y count
+      dict set lanes $gate [expr {min($lane_count - 1, int(($before + $count / 2.0) / $per_lane))}]
+      incr before $count
+    }
+  } else {
+    foreach entry $centres {
+      lassign $entry gate x y count
+      dict set lanes $gate [expr {([$core yMax] - $y) / $lane_width}]
+    }
+  }
+
+  # Position along the path: lane, then the distance along the lane
+  set keyed_groups {}
+  foreach entry $centres {
+    lassign $entry gate x y
+    set lane [dict get $lanes $gate]
     if {$layout eq "stripes"} {
-      set lane [expr {($x - [$core xMin]) / $lane_width}]
       set along [expr {$lane % 2 == 0 ? -$y : $y}]
     } else {
-      set lane [expr {([$core yMax] - $y) / $lane_width}]
       set along [expr {$lane % 2 == 0 ? $x : -$x}]
     }
     lappend keyed_groups [list $gate $lane $along]

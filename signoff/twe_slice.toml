@@ -32,19 +32,19 @@ load_ff = 32.0
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.02, 0.529]
+input_ns = [0.015, 0.529]
 output_ns = [0.0, 0.529]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.02, 4.5]
+input_ns = [0.015, 4.5]
 output_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = ["walk_valid", "walk_data*"]
 modes = ["func"]
-input_ns = [0.02, 0.79]
+input_ns = [0.015, 0.81]
 
 [[timing.port]]
 name = ["walk_done"]
@@ -54,7 +54,7 @@ output_ns = [0, 0.77]
 [[timing.port]]
 name = ["fill_valid", "fill_data*"]
 modes = ["func"]
-input_ns = [0.02, 0.83]
+input_ns = [0.015, 0.83]
 
 [[timing.port]]
 name = ["fill_credit"]
@@ -64,7 +64,7 @@ output_ns = [0, 0.68]
 [[timing.port]]
 name = ["miss_key*"]
 modes = ["func"]
-output_ns = [-0.05, 0.68]
+output_ns = [-0.05, 0.7]
 
 [[timing.port]]
 name = ["miss_key*"]
@@ -84,7 +84,7 @@ output_ns = [-0.03, 4.5]
 [[timing.port]]
 name = ["miss_credit"]
 modes = ["func"]
-input_ns = [0.02, 0.74]
+input_ns = [0.015, 0.74]
 
 [[timing.port]]
 name = ["interaction_data*"]
@@ -109,12 +109,12 @@ output_ns = [-0.03, 4.5]
 [[timing.port]]
 name = ["interaction_credit"]
 modes = ["func"]
-input_ns = [0.02, 0.6]
+input_ns = [0.015, 0.6]
 
 [[timing.port]]
 name = ["config_valid", "config_addr*", "config_data*"]
 modes = ["func"]
-input_ns = [0.02, 0.83]
+input_ns = [0.015, 0.83]
 
 [[timing.port]]
 name = ["status_ready", "status_idle"]
@@ -129,22 +129,22 @@ output_ns = [-0.02, 4.5]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.02, 0.65]
+input_ns = [0.015, 0.65]
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.015, 0.86]
+input_ns = [0.01, 0.9]
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [0.015, 5]
+input_ns = [0.01, 5]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0, 0.6]
+output_ns = [0, 0.92]
 
 [[timing.port]]
 name = ["scan_out*"]
