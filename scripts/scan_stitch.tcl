@@ -52,7 +52,7 @@ proc clock_group {inst} {
 }
 
 # Chains that cross from one gated subtree to another only where a group ends. The
-# flops are grouped by the clock gate that clocks them and by tile, and the groups are taken in
+# flops are grouped by the clock gate that clocks them, and the groups are taken in
 # serpentine order of their centres. With bands, the path runs west to east and back
 # from north to south. With stripes, it runs south and back north, stripe by stripe
 # from west to east, two stripes a chain, so that every chain starts and ends by the
@@ -65,12 +65,18 @@ proc order_chains_by_gate {flops chain_count layout} {
   set lane_count [expr {2 * $chain_count}]
   set lane_width [expr {max(1, ([$core yMax] - [$core yMin]) / $lane_count)}]
 
-  # Groups by clock gate and 16 um tile, so that no group spans the die
+  # Groups by clock gate. The flops that no gate clocks are spread over the die, so
+  # they are grouped by 16 um tile as well.
   set tile [expr {round(16.0 * $units)}]
+  set ports [lmap bterm [$block getBTerms] {$bterm getName}]
   set groups [dict create]
   foreach inst $flops {
-    lassign [flop_centre $inst] x y
-    dict lappend groups [list [clock_group $inst] [expr {$x / $tile}] [expr {$y / $tile}]] $inst
+    set gate [clock_group $inst]
+    if {$gate in $ports} {
+      lassign [flop_centre $inst] x y
+      set gate [list $gate [expr {$x / $tile}] [expr {$y / $tile}]]
+    }
+    dict lappend groups $gate $inst
   }
 
   # Centre of each group

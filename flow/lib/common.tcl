@@ -191,19 +191,30 @@ proc load_clocked_stage {stage sdc corners} {
 }
 
 # The router accepts edges over their adjusted capacity while they still have free
-# tracks, and lists each such edge in its congestion report, so the stage stops on
-# that report. No congestion leaves no report.
-proc global_route_without_overflow {report args} {
+# tracks, and lists each such edge in its congestion report. The stage stops on any
+# edge more than tolerance tracks over, or on more than four edges over at all. Where
+# the layer adjustments keep tracks in hand for detailed routing, a tolerance of one
+# still leaves most of that reserve. No congestion leaves no report.
+proc global_route_without_overflow {report tolerance args} {
   file delete -force $report
   global_route -congestion_report_file $report {*}$args
   if {![file exists $report]} {
     return
   }
   set handle [open $report]
-  set edges [regexp -all -line {^violation type:} [read $handle]]
+  set text [read $handle]
   close $handle
-  if {$edges > 0} {
-    error "global route overflows on $edges gcell edges, listed in $report"
+  set edges [regexp -all -line {^violation type:} $text]
+  set worst 0
+  foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+    set worst [expr {max($worst, $usage - $capacity)}]
+  }
+  if {$edges != [llength [regexp -all -inline {capacity:\d+ usage:\d+} $text]]} {
+    error "unreadable congestion report $report"
+  }
+  puts "global route: $edges gcell edges over their adjusted capacity, by up to $worst tracks"
+  if {$worst > $tolerance || $edges > 4} {
+    error "global route overflows on $edges gcell edges, by up to $worst tracks, listed in $report"
   }
 }
 
@@ -211,10 +222,11 @@ proc global_route_without_overflow {report args} {
 # switching output. Later repairs take port buffers out again, so the cells at the
 # ports are kept. An output's new buffer stands at its pin and drives the pin alone,
 # so that the register behind it keeps its other loads and the wire to the pin can
-# still be repaired.
-proc keep_port_cells {buffer_master_name} {
+# still be repaired. It is larger than an input's, since no repair resizes it and
+# the other level loads it with up to 32 fF.
+proc keep_port_cells {buffer_master_name output_master_name} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $buffer_master_name]
+  set master [[ord::get_db] findMaster $output_master_name]
   set port_cells {}
   set index 0
   foreach bterm [$block getBTerms] {

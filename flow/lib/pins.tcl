@@ -114,3 +114,62 @@ proc place_pin_row {edge layer_name from to pitch ports {align start}} {
     incr position
   }
 }
+
+# Two ports trade their pin shapes
+proc swap_pins {first second} {
+  set block [ord::get_db_block]
+  set shapes {}
+  foreach name [list $first $second] {
+    set bpin [lindex [[$block findBTerm $name] getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    lappend shapes [list $bpin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach own $shapes other [lreverse $shapes] {
+    set bpin [lindex $own 0]
+    foreach box [$bpin getBoxes] {
+      odb::dbBox_destroy $box
+    }
+    lassign $other unused layer x0 y0 x1 y1
+    odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+  }
+}
+
+# Each scan port takes the place of the pin nearest to where its chain meets the
+# edge. Chain k runs down stripe 2k of the core, one of 2n stripes of about equal
+# width, and back up stripe 2k + 1, so it starts and ends by their centres.
+proc place_scan_pins {chain_count kept_ports} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set stripe [expr {([$core xMax] - [$core xMin]) / (2.0 * $chain_count)}]
+  set scan_ports {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  set index 0
+  foreach port $scan_ports {
+    set target [expr {[$core xMin] + ($index + 0.5) * $stripe}]
+    incr index
+    set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set best ""
+    set best_distance Inf
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {$name in $scan_ports || $name in $kept_ports || [llength [$bterm getBPins]] == 0} {
+        continue
+      }
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      if {[$box yMin] != [$pin_box yMin]} {
+        continue
+      }
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $target)}]
+      if {$distance < $best_distance} {
+        set best $name
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no pin on the edge of $port to trade places with"
+    }
+    swap_pins $port $best
+  }
+}

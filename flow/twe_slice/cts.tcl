@@ -114,7 +114,7 @@ estimate_parasitics -placement
 report_clock_skew > $stage_dir/4_cts.skew.rpt
 
 # A buffer or inverter at every switching port, kept through the repairs
-keep_port_cells $port_buffer
+keep_port_cells $port_buffer $output_port_buffer
 
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1

@@ -78,5 +78,7 @@ place_pin_row top $pin_layer $stack_east [expr {$middle - 0.5}] $pin_pitch $west
 place_pin_row top $pin_layer [expr {$middle - 0.5}] [expr {$middle + 0.5}] $pin_pitch $middle_pins centre
 place_pin_row top $pin_layer [expr {$middle + 0.5}] $core_right $pin_pitch $east_ports spread
 
+place_scan_pins $scan_chains [concat $middle_pins scan_en]
+
 save_stage 1_floorplan
 report_stage 1_floorplan

@@ -12,8 +12,11 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 foreach {layers adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
+# The adjustments keep 5 to 30% of each layer's tracks for detailed routing, so an
+# edge one track over them is still routable, and the router is left to clear it
 set congestion_report $stage_dir/5_route.congestion.rpt
-global_route_without_overflow $congestion_report
+set congestion_tolerance 1
+global_route_without_overflow $congestion_report $congestion_tolerance
 estimate_parasitics -global_routing
 read_constraints $::env(FLOW_SDC)
 estimate_parasitics -global_routing
@@ -28,7 +31,7 @@ repair_setup
 report_hold_endpoints $stage_dir/5_route.hold.rpt $hold_margin $repair_corners
 repair_hold
 detailed_placement
-global_route_without_overflow $congestion_report
+global_route_without_overflow $congestion_report $congestion_tolerance
 estimate_parasitics -global_routing
 report_worst_slack -max >> $stage_dir/5_route.global.rpt
 report_tns >> $stage_dir/5_route.global.rpt

@@ -75,6 +75,7 @@ set repair_corners {SS FF}
 set setup_margin 10
 set hold_margin 3
 set port_buffer BUFx2_ASAP7_75t_R
+set output_port_buffer BUFx6f_ASAP7_75t_R
 
 # Routing. At a flat 0.25 the global route overflowed on 66 edges, 62 of them on M6
 # over the central gap, while M2 stood at 25% use. M6 already loses a strap every

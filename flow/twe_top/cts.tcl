@@ -82,7 +82,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # A buffer or inverter at every switching port, kept through the repairs
-keep_port_cells $port_buffer
+keep_port_cells $port_buffer $output_port_buffer
 
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1

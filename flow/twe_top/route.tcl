@@ -29,7 +29,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set congestion_report $stage_dir/5_route.congestion.rpt
 file delete $stage_dir/5_route.global.rpt
-global_route_without_overflow $congestion_report -congestion_iterations 150
+global_route_without_overflow $congestion_report 0 -congestion_iterations 150
 estimate_parasitics -global_routing
 read_constraints $::env(FLOW_SDC)
 estimate_parasitics -global_routing
@@ -41,7 +41,7 @@ repair_setup
 report_hold_endpoints $stage_dir/5_route.hold.rpt $hold_margin $repair_corners
 repair_hold
 detailed_placement
-global_route_without_overflow $congestion_report -congestion_iterations 150
+global_route_without_overflow $congestion_report 0 -congestion_iterations 150
 estimate_parasitics -global_routing
 report_global $stage_dir/5_route.global.rpt
 

@@ -76,6 +76,7 @@ set repair_corners {SS FF}
 set setup_margin 10
 set hold_margin 3
 set port_buffer BUFx2_ASAP7_75t_R
+set output_port_buffer BUFx6f_ASAP7_75t_R
 
 # Fillers of each threshold beside its own implant
 set filler_masters {}
