@@ -44,20 +44,64 @@ proc view_latency {lib_file slew} {
   return [expr {([lindex $latency 0] + [lindex $latency 1]) / 2.0}]
 }
 
-# Each slice's registers against the top's own: arrival at the slice pin plus the view's
-# insertion delay, at SS, against the mean arrival at the top's registers
-proc slice_offsets {top_mean} {
+# Clock arrival at a pin at SS, midway between early and late
+proc clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene SS -digits 6 $pin]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no core_clk arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Clock pins of the top's registers that drive a slice's inputs or capture its
+# outputs. Clock gates are left out: they are clocked ahead by design.
+proc port_register_clocks {name} {
+  set clocks {}
+  foreach pin [get_pins $name/*] {
+    if {[get_full_name $pin] eq "$name/core_clk"} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      set ends [get_fanin -to $pin -startpoints_only -flat]
+    } else {
+      set ends [get_fanout -from $pin -endpoints_only -flat]
+    }
+    foreach end $ends {
+      if {[get_property $end is_port]} {
+        continue
+      }
+      set cell [get_property $end instance]
+      set master [get_property $cell ref_name]
+      if {[string match ICG* $master] || $master eq "twe_slice"} {
+        continue
+      }
+      set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+      if {$clock_pin ne ""} {
+        dict set clocks [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+  return [dict values $clocks]
+}
+
+# Each slice's registers against the top's registers at its ports: arrival at the
+# slice pin plus the view's insertion delay, at SS, against their mean arrival
+proc slice_offsets {} {
   set offsets {}
   foreach inst [instances_of twe_slice u_slice_*] {
-    set pin [get_pins [$inst getName]/core_clk]
-    with_output_to_variable text [list report_arrival -scene SS -digits 6 $pin]
-    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-      error "no core_clk arrival at [$inst getName]/core_clk"
-    }
-    set arrival [expr {($early + $late) / 2.0}]
+    set name [$inst getName]
+    set pin [get_pins $name/core_clk]
+    set arrival [clock_arrival $pin]
     set slew [get_property $pin slew_max_rise]
     set latency [view_latency $::env(SLICE_VIEWS)/twe_slice_SS.lib $slew]
-    dict set offsets [$inst getName] [list $arrival $slew $latency [expr {$arrival + $latency - $top_mean}]]
+    set sum 0.0
+    set registers [port_register_clocks $name]
+    foreach clock_pin $registers {
+      set sum [expr {$sum + [clock_arrival $clock_pin]}]
+    }
+    set reference [expr {$sum / max(1, [llength $registers])}]
+    dict set offsets $name [list $arrival $slew $latency [llength $registers] $reference \
+      [expr {$arrival + $latency - $reference}]]
   }
   return $offsets
 }
@@ -67,15 +111,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # The tree builder balances each slice against its view's insertion delay but not
-# against the top's registers, whose mean came 20 to 31 ps later in one run. A slice
-# that leads by more than half the limit gets a buffer on its clock pin.
+# against the top's registers at its ports. A slice that leads them by more than half
+# the limit gets a buffer on its clock pin.
 set ::clock_tree_built 1
-set top_mean [mean_clock_arrival core_clk SS]
-dict for {name figures} [slice_offsets $top_mean] {
-  if {[lindex $figures 3] < -$slice_balance_limit / 2.0} {
+dict for {name figures} [slice_offsets] {
+  set offset [lindex $figures end]
+  if {$offset < -$slice_balance_limit / 2.0} {
     insert_buffer -load_pins [get_pins $name/core_clk] -buffer_cell $slice_clock_buffer \
       -buffer_name slice_clock_buffer -net_name slice_clock_net
-    puts [format "%s leads the top's registers by %.1f ps: clock pin buffered" $name [expr {-[lindex $figures 3]}]]
+    puts [format "%s leads the top's port registers by %.1f ps: clock pin buffered" $name [expr {-$offset}]]
   }
 }
 detailed_placement
@@ -102,18 +146,17 @@ report_stage 4_cts
 report_worst_slack -min >> $stage_dir/4_cts.timing.rpt
 report_clock_skew > $stage_dir/4_cts.skew.rpt
 
-# Slices against the top's registers after repair
-set top_mean [mean_clock_arrival core_clk SS]
+# Slices against the top's port registers after repair
 set report [open $stage_dir/4_cts.slices.rpt w]
-puts $report [format "top registers: mean core_clk arrival %.1f ps" $top_mean]
+puts $report [format "top registers: mean core_clk arrival %.1f ps" [mean_clock_arrival core_clk SS]]
 set worst 0.0
-dict for {name figures} [slice_offsets $top_mean] {
-  lassign $figures arrival slew latency offset
+dict for {name figures} [slice_offsets] {
+  lassign $figures arrival slew latency count reference offset
   set worst [expr {max($worst, abs($offset))}]
-  puts $report [format "%-10s pin %6.1f ps, slew %5.1f ps, view %6.1f ps, registers %+6.1f ps from the top's" \
-    $name $arrival $slew $latency $offset]
+  puts $report [format "%-10s pin %6.1f ps, slew %5.1f ps, view %6.1f ps, registers %+6.1f ps from the %d top registers at its ports (%.1f ps)" \
+    $name $arrival $slew $latency $offset $count $reference]
 }
 close $report
 if {$worst > $slice_balance_limit} {
-  error "slice registers off the top's by up to [format %.1f $worst] ps, over the limit of $slice_balance_limit ps"
+  error "slice registers off the top's port registers by up to [format %.1f $worst] ps, over the limit of $slice_balance_limit ps"
 }
