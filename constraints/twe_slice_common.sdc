@@ -30,11 +30,11 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # levels seen on rt-7 (26.8 ps), less 5 ps for the offset to move between layouts.
 
 # Walk bus from the dispatch register, or the mid-die station, to the far column
-set port_budget(walk) {input {walk_valid walk_data[*]} func {810 15} shift {4500 15}}
+set port_budget(walk) {input {walk_valid walk_data[*]} func {880 15} shift {4500 15}}
 # Credit pulse to the dispatch counter or the walk-done station
 set port_budget(walk_done) {output {walk_done} func {770 0} shift {4500 0}}
 # Fill broadcast from the broadcast register, or the fill station, to the far column
-set port_budget(fill) {input {fill_valid fill_data[*]} func {830 15} shift {4500 15}}
+set port_budget(fill) {input {fill_valid fill_data[*]} func {880 15} shift {4500 15}}
 # Credit pulse to the broadcast counter or the fill-credit station
 set port_budget(fill_credit) {output {fill_credit} func {680 0} shift {4500 0}}
 # Miss key into the coalescer queue or the miss station, whose gated registers clock late
@@ -63,8 +63,8 @@ set port_budget(scan_en) {input {scan_en} func {530 0} shift {4500 0}}
 # Scan chains join the top's scan ports, or the other slice of the column, with no
 # register between. Every chain starts and ends beside its pins on the spine edge, so
 # the outside can take most of the period, and the top's scan ports at the die edge
-# need it.
-set port_budget(scan_in) {input {scan_in[*]} func {900 10} shift {5000 10}}
+# need it. A scan input can come straight from a top port, whose minimum is 0.
+set port_budget(scan_in) {input {scan_in[*]} func {900 0} shift {5000 0}}
 set port_budget(scan_out) {output {scan_out[*]} func {920 0} shift {5000 0}}
 
 source /opt/signoff/sdc.tcl

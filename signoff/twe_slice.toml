@@ -44,7 +44,7 @@ output_ns = [0.0, 4.5]
 [[timing.port]]
 name = ["walk_valid", "walk_data*"]
 modes = ["func"]
-input_ns = [0.015, 0.81]
+input_ns = [0.015, 0.88]
 
 [[timing.port]]
 name = ["walk_done"]
@@ -54,7 +54,7 @@ output_ns = [0, 0.77]
 [[timing.port]]
 name = ["fill_valid", "fill_data*"]
 modes = ["func"]
-input_ns = [0.015, 0.83]
+input_ns = [0.015, 0.88]
 
 [[timing.port]]
 name = ["fill_credit"]
@@ -134,12 +134,12 @@ input_ns = [0.015, 0.65]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.01, 0.9]
+input_ns = [0.0, 0.9]
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [0.01, 5]
+input_ns = [0.0, 5]
 
 [[timing.port]]
 name = ["scan_out*"]
