@@ -1,4 +1,5 @@
-# Scan flop swap: DFFHQNx<n> becomes SDFHx<n> of the same Vt, its SE on the scan enable
+# Scan flop swap: DFFHQNx<n> becomes SDFHx<n> of the same Vt, its SE on the scan enable,
+# in the placement group of the flop it replaces
 
 proc scan_swap_flops {scan_enable_port exclude_patterns} {
   set block [ord::get_db_block]
@@ -33,8 +34,12 @@ proc scan_swap_flops {scan_enable_port exclude_patterns} {
     foreach pin {D CLK QN} {
       dict set nets $pin [[$inst findITerm $pin] getNet]
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_inst [odb::dbInst_create $block $scan_master $name]
+    if {$group ne "NULL"} {
+      $group addInst $scan_inst
+    }
     dict for {pin net} $nets {
       if {$net ne "NULL"} {
         [$scan_inst findITerm $pin] connect $net
