@@ -292,17 +292,24 @@ proc one_instance {master_pattern name_pattern} {
   return [lindex $found 0]
 }
 
-# A placement region, a box in um, that holds the instances whose names match
-proc fence_instances {name box pattern} {
+# A placement region, a box in um or a list of boxes, that holds the instances whose
+# names match any of the patterns
+proc fence_instances {name box patterns} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  set members [instances_of * $pattern]
-  if {[llength $members] == 0} {
-    error "no instance matches $pattern"
+  set members {}
+  foreach pattern $patterns {
+    set found [instances_of * $pattern]
+    if {[llength $found] == 0} {
+      error "no instance matches $pattern"
+    }
+    lappend members {*}$found
   }
   set region [odb::dbRegion_create $block $name]
-  lassign [lmap value $box {expr {round($value * $units)}}] x0 y0 x1 y1
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  foreach part [expr {[llength [lindex $box 0]] > 1 ? $box : [list $box]}] {
+    lassign [lmap value $part {expr {round($value * $units)}}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+  }
   set group [odb::dbGroup_create $region $name]
   foreach inst $members {
     $group addInst $inst

@@ -76,12 +76,19 @@ set cfg_reset_y [expr {double([$cfg_reset_pin yMin] + [$cfg_reset_pin yMax]) / 2
 fence_instances cfg_reset_sync [list $core_margin [expr {$cfg_reset_y - $reset_box_size / 2}] \
   [expr {$core_margin + $reset_box_size}] [expr {$cfg_reset_y + $reset_box_size / 2}]] u_cfg_reset_sync.*
 
-# Lane output FIFOs and registers in the east region, as the floorplan gives them.
-# Left free, the placer drew lane 0's output registers 550 um west, toward the merge
-# station that fills them, and the lane ports' 420 ps budget was missed by 370 ps.
+# Lane output registers and their clock gates in the east region. Left free, the
+# placer drew lane 0's output registers 550 um west, toward the merge station that
+# fills them, and the lane ports' 420 ps budget was missed by 370 ps. The FIFOs stay
+# outside: fenced there too, 4,181 nets had to enter the 24 um strip between the
+# slices, which leave it 2,551 tracks.
+# The region reaches 36 um into the spine as well, since in the strip alone they
+# drew the FIFOs' wires to one spot of its west edge, four gcell edges past capacity.
 set east_left [expr {$layout_width + $core_margin - $east_region}]
-fence_instances lane_outputs [list $east_left $core_margin [expr {$east_left + $east_region}] \
-  [expr {$core_margin + 2 * $slice_height + $spine}]] u_lane_output_*
+set spine_bottom [expr {$core_margin + $slice_height}]
+fence_instances lane_outputs [list \
+  [list $east_left $core_margin [expr {$east_left + $east_region}] [expr {$core_margin + 2 * $slice_height + $spine}]] \
+  [list [expr {$east_left - 36.0}] $spine_bottom $east_left [expr {$spine_bottom + $spine}]]] \
+  {u_lane_output_*.out_* u_lane_output_*.u_out_gate*}
 
 save_stage 1_floorplan
 report_stage 1_floorplan
