@@ -78,8 +78,12 @@ set port_buffer BUFx2_ASAP7_75t_R
 # over the central gap, while M2 stood at 25% use. M6 already loses a strap every
 # 4.32 um to the grid, so it keeps almost all of its tracks. M4 carries the escapes
 # from the key SRAMs' pins, where the route after hold repair still overflowed at
-# 0.2. M2, where the cells' pins are reached, keeps some in hand.
-set layer_adjustments {M2 0.3 M3 0.25 M4 0.15 M5 0.2 M6 0.05}
+# 0.2. M2, where the cells' pins are reached, keeps some in hand. Since the key
+# SRAMs stand beside the probe rings, M6 carries a quarter of its tracks, and the
+# tightest edges are vertical ones in the body gap of banks 0 and 1, where the hit
+# queue's selects run the height of the band. They missed by one track, so M3 and M5
+# keep 0.2 and 0.15.
+set layer_adjustments {M2 0.3 M3 0.2 M4 0.15 M5 0.15 M6 0.05}
 set detail_layers {M2 M6}
 set setup_floor_at_global_route -25
 
