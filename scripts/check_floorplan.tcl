@@ -176,13 +176,20 @@ proc pin_side {bterm} {
   return [list inside 0]
 }
 
+# A group is one prefix or a block of them, named by its prefixes joined with +
 proc group_of {name groups} {
   foreach group $groups {
-    if {[string match "$group*" $name]} {
-      return $group
+    foreach prefix $group {
+      if {[string match "$prefix*" $name]} {
+        return [join $group +]
+      }
     }
   }
   return ""
+}
+
+proc pin_layer {bterm} {
+  return [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
 }
 
 # Each pin group must stand on its edge in one unbroken run
@@ -204,7 +211,7 @@ proc check_pin_groups {edge groups} {
     lappend along [list $position $group]
   }
   verdict [expr {[llength $misplaced] == 0}] "pins-$edge" \
-    "[llength $along] pins of [join $groups {, }]; [llength $misplaced] elsewhere [lrange $misplaced 0 2]"
+    "[llength $along] pins of [join [lmap group $groups {join $group +}] {, }]; [llength $misplaced] elsewhere [lrange $misplaced 0 2]"
   set runs {}
   set previous ""
   foreach entry [lsort -real -index 0 $along] {
@@ -510,8 +517,34 @@ proc check_twe_slice {} {
     verdict 0 "macro key stack" "[llength $stack] instances found"
   }
 
-  # Ports: all on the spine edge, grouped, clock and reset in the middle
-  check_pin_groups top [concat $::west_pin_groups $::middle_pins $::east_pin_groups]
+  # Ports: all on the spine edge in their blocks, clock and reset in the middle
+  check_pin_groups top [concat $::west_pin_blocks $::middle_pins $::east_pin_blocks]
+  set uneven {}
+  set shares {}
+  foreach pin_block [concat $::west_pin_blocks $::east_pin_blocks] {
+    set counts [dict create]
+    foreach layer $::pin_layers {
+      dict set counts $layer 0
+    }
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[group_of [$bterm getName] [list $pin_block]] ne ""} {
+        dict incr counts [pin_layer $bterm]
+      }
+    }
+    set values [dict values $counts]
+    if {[dict size $counts] != [llength $::pin_layers]
+        || [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values] > 1} {
+      lappend uneven [join $pin_block +]
+    }
+    lappend shares "[join $pin_block +] [join $values /]"
+  }
+  foreach name $::middle_pins {
+    if {[pin_layer [[ord::get_db_block] findBTerm $name]] ne $::clock_pin_layer} {
+      lappend uneven $name
+    }
+  }
+  verdict [expr {[llength $uneven] == 0}] pin-layers-spine \
+    "[join $::pin_layers /] by turns: [join $shares {, }]; [join $::middle_pins {, }] on $::clock_pin_layer; off: $uneven"
   set far {}
   foreach name $::middle_pins {
     lassign [pin_side [[ord::get_db_block] findBTerm $name]] side position

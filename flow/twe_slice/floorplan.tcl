@@ -69,14 +69,13 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 
 source $::env(FLOW_DIR)/twe_slice/pdn.tcl
 
-# Ports on the spine edge, grouped by interface, clock and reset in the middle
+# Ports on the spine edge in blocks by bus, clock and reset in the middle. The pins start
+# clear of the key stack and its channel.
 set middle [expr {$die_width / 2.0}]
-set west_ports [ports_by_prefix $west_pin_groups]
-set east_ports [ports_by_prefix $east_pin_groups]
-set stack_east [expr {$core_left + 8.36 + $macro_halo}]
-place_pin_row top $pin_layer $stack_east [expr {$middle - 0.5}] $pin_pitch $west_ports spread
-place_pin_row top $pin_layer [expr {$middle - 0.5}] [expr {$middle + 0.5}] $pin_pitch $middle_pins centre
-place_pin_row top $pin_layer [expr {$middle + 0.5}] $core_right $pin_pitch $east_ports spread
+set stack_east [expr {$core_left + 8.36 + $macro_halo + $pin_channel}]
+place_pin_blocks top $pin_layers $stack_east [expr {$middle - 0.5}] $pin_pitch $pin_block_gap $west_pin_blocks
+place_pin_row top $clock_pin_layer [expr {$middle - 0.5}] [expr {$middle + 0.5}] $pin_pitch $middle_pins centre
+place_pin_blocks top $pin_layers [expr {$middle + 0.5}] $core_right $pin_pitch $pin_block_gap $east_pin_blocks
 
 save_stage 1_floorplan
 report_stage 1_floorplan

@@ -44,12 +44,21 @@ set tap_master TAPCELL_ASAP7_75t_R
 # Layers and pins. Signals leave M1 to the cells' own pins and rails.
 set routing_layers M2-M6
 set clock_layers M4-M6
-set pin_layer M5
-set pin_pitch 0.096
 set supply_pin_layer M6
-set west_pin_groups {scan_en scan_in walk_ miss_ config_ status_}
+
+# Ports stand on the spine edge in one block per bus, in the order in which the top's
+# stations for them follow along the spine: what comes from or goes to the west edge in
+# the west half, the interaction records and the fill broadcast in the east half. Inside
+# a block the pins take M5 and M3 in turn, so that the top's wires turn onto M4 and M6
+# from one half and onto M2 and M4 from the other. The clock and reset keep to M5 in the
+# middle, since the top's clock tree starts at M4.
+set pin_layers {M5 M3}
+set clock_pin_layer M5
+set pin_pitch 0.096
+set pin_block_gap 1.0
+set west_pin_blocks {{scan_en scan_in} walk_ miss_ {config_ status_}}
 set middle_pins {core_clk rst_n}
-set east_pin_groups {interaction_ fill_ scan_out}
+set east_pin_blocks {interaction_ {fill_ scan_out}}
 
 # Placement
 set place_density 0.55

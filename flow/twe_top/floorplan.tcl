@@ -33,9 +33,10 @@ initialize_floorplan -site asap7sc7p5t \
 source $kit/openRoad/make_tracks.tcl
 puts [format "outline %.3f x %.3f um from slices of %.3f x %.3f um" $die_width $die_height $slice_width $slice_height]
 
-# Slices. place_macro rounds up to the 48 nm pin grid, so the column pitch is rounded
+# Slices. place_macro rounds a slice up to the grid on which its pins meet their
+# tracks, 144 nm for pins on M3 (36 nm) and M5 (48 nm), so the column pitch is rounded
 # down to it to keep every channel within its width.
-set pin_grid 0.048
+set pin_grid 0.144
 set column_pitch [expr {floor(($slice_width + $channel) / $pin_grid) * $pin_grid}]
 set first_column [expr {ceil(($core_margin + $west_region) / $pin_grid) * $pin_grid}]
 for {set slice 0} {$slice < 2 * $columns} {incr slice} {
