@@ -44,12 +44,21 @@ set tap_master TAPCELL_ASAP7_75t_R
 # Layers and pins. Signals leave M1 to the cells' own pins and rails.
 set routing_layers M2-M6
 set clock_layers M4-M6
-set pin_layer M5
-set pin_pitch 0.096
 set supply_pin_layer M6
-set west_pin_groups {scan_en scan_in walk_ miss_ config_ status_}
+
+# Ports stand on the spine edge in one block per bus, in the order in which the top's
+# stations for them follow along the spine: what comes from or goes to the west edge in
+# the west half, the interaction records and the fill broadcast in the east half. Inside
+# a block the pins take M5 and M3 in turn, so that the top's wires turn onto M4 and M6
+# from one half and onto M2 and M4 from the other. The clock and reset keep to M5 in the
+# middle, since the top's clock tree starts at M4.
+set pin_layers {M5 M3}
+set clock_pin_layer M5
+set pin_pitch 0.096
+set pin_block_gap 1.0
+set west_pin_blocks {{scan_en scan_in} walk_ miss_ {config_ status_}}
 set middle_pins {core_clk rst_n}
-set east_pin_groups {interaction_ fill_ scan_out}
+set east_pin_blocks {interaction_ {fill_ scan_out}}
 
 # Placement
 set place_density 0.55
@@ -81,8 +90,12 @@ set output_port_buffer BUFx6f_ASAP7_75t_R
 # over the central gap, while M2 stood at 25% use. M6 already loses a strap every
 # 4.32 um to the grid, so it keeps almost all of its tracks. M4 carries the escapes
 # from the key SRAMs' pins, where the route after hold repair still overflowed at
-# 0.2. M2, where the cells' pins are reached, keeps some in hand.
-set layer_adjustments {M2 0.3 M3 0.25 M4 0.15 M5 0.2 M6 0.05}
+# 0.2. M2, where the cells' pins are reached, keeps some in hand. Since the key
+# SRAMs stand beside the probe rings, M6 carries a quarter of its tracks, and the
+# tightest edges are vertical ones in the body gap of banks 0 and 1, where the hit
+# queue's selects run the height of the band. They missed by one track, so M3 and M5
+# keep 0.2 and 0.15.
+set layer_adjustments {M2 0.3 M3 0.2 M4 0.15 M5 0.15 M6 0.05}
 set detail_layers {M2 M6}
 set setup_floor_at_global_route -25
 
