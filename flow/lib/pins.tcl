@@ -115,6 +115,31 @@ proc place_pin_row {edge layer_name from to pitch ports {align start}} {
   }
 }
 
+# Pin blocks along one edge, one block per group of prefixes, each block's share of the
+# span in proportion to its pins and the blocks a gap apart. Inside a block the pins take
+# the layers in turn, each layer's pins spread over the whole block.
+proc place_pin_blocks {edge layers from to pitch gap blocks} {
+  set block_ports [lmap prefixes $blocks {ports_by_prefix $prefixes}]
+  set total 0
+  foreach ports $block_ports {
+    incr total [llength $ports]
+  }
+  set room [expr {$to - $from - $gap * ([llength $blocks] - 1)}]
+  set start $from
+  foreach ports $block_ports {
+    set end [expr {$start + $room * [llength $ports] / double($total)}]
+    set count [llength $layers]
+    for {set index 0} {$index < $count} {incr index} {
+      set share {}
+      for {set position $index} {$position < [llength $ports]} {incr position $count} {
+        lappend share [lindex $ports $position]
+      }
+      place_pin_row $edge [lindex $layers $index] $start $end $pitch $share spread
+    }
+    set start [expr {$end + $gap}]
+  }
+}
+
 # Two ports trade their pin shapes
 proc swap_pins {first second} {
   set block [ord::get_db_block]
@@ -171,28 +196,5 @@ proc place_scan_pins {chain_count kept_ports} {
       error "no pin on the edge of $port to trade places with"
     }
     swap_pins $port $best
-
-# Pin blocks along one edge, one block per group of prefixes, each block's share of the
-# span in proportion to its pins and the blocks a gap apart. Inside a block the pins take
-# the layers in turn, each layer's pins spread over the whole block.
-proc place_pin_blocks {edge layers from to pitch gap blocks} {
-  set block_ports [lmap prefixes $blocks {ports_by_prefix $prefixes}]
-  set total 0
-  foreach ports $block_ports {
-    incr total [llength $ports]
-  }
-  set room [expr {$to - $from - $gap * ([llength $blocks] - 1)}]
-  set start $from
-  foreach ports $block_ports {
-    set end [expr {$start + $room * [llength $ports] / double($total)}]
-    set count [llength $layers]
-    for {set index 0} {$index < $count} {incr index} {
-      set share {}
-      for {set position $index} {$position < [llength $ports]} {incr position $count} {
-        lappend share [lindex $ports $position]
-      }
-      place_pin_row $edge [lindex $layers $index] $start $end $pitch $share spread
-    }
-    set start [expr {$end + $gap}]
   }
 }
