@@ -192,26 +192,34 @@ proc pin_layer {bterm} {
   return [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
 }
 
-# Each pin group must stand on its edge in one unbroken run
-proc check_pin_groups {edge groups} {
+# Each pin group must stand on its edge in one unbroken run. Loose groups need only
+# stand on the edge.
+proc check_pin_groups {edge groups {loose {}}} {
   set along {}
+  set loose_count 0
   set misplaced {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {[[$bterm getNet] isSpecial]} {
       continue
     }
     set group [group_of [$bterm getName] $groups]
-    if {$group eq ""} {
+    set loose_group [group_of [$bterm getName] $loose]
+    if {$group eq "" && $loose_group eq ""} {
       continue
     }
     lassign [pin_side $bterm] side position
     if {$side ne $edge} {
       lappend misplaced "[$bterm getName] on $side"
     }
-    lappend along [list $position $group]
+    if {$group ne ""} {
+      lappend along [list $position $group]
+    } else {
+      incr loose_count
+    }
   }
+  set loose_note [expr {[llength $loose] ? " and $loose_count of [join $loose {, }]" : ""}]
   verdict [expr {[llength $misplaced] == 0}] "pins-$edge" \
-    "[llength $along] pins of [join [lmap group $groups {join $group +}] {, }]; [llength $misplaced] elsewhere [lrange $misplaced 0 2]"
+    "[llength $along] pins of [join [lmap group $groups {join $group +}] {, }]$loose_note; [llength $misplaced] elsewhere [lrange $misplaced 0 2]"
   set runs {}
   set previous ""
   foreach entry [lsort -real -index 0 $along] {
@@ -517,8 +525,22 @@ proc check_twe_slice {} {
     verdict 0 "macro key stack" "[llength $stack] instances found"
   }
 
-  # Ports: all on the spine edge in their blocks, clock and reset in the middle
-  check_pin_groups top [concat $::west_pin_blocks $::middle_pins $::east_pin_blocks]
+  # Ports: all on the spine edge in their blocks, clock and reset in the middle, and each
+  # scan port within 5 um of the centre of the stripe where its chain starts or ends
+  check_pin_groups top [concat $::west_pin_blocks $::middle_pins $::east_pin_blocks] {scan_in scan_out}
+  set stripe [expr {($core_x1 - $core_x0) / (2.0 * $::scan_chains)}]
+  set astray {}
+  for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+    foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] offset {0.5 1.5} {
+      lassign [pin_side [[ord::get_db_block] findBTerm $port]] side position
+      set target [expr {$core_x0 + (2 * $chain + $offset) * $stripe}]
+      if {abs($position - $target) > 5.0} {
+        lappend astray [format "%s at %.1f, stripe centre %.1f" $port $position $target]
+      }
+    }
+  }
+  verdict [expr {[llength $astray] == 0}] scan-pins \
+    "[expr {2 * $::scan_chains}] scan ports over the stripes of their chains; astray: [join $astray {; }]"
   set uneven {}
   set shares {}
   foreach pin_block [concat $::west_pin_blocks $::east_pin_blocks] {

@@ -140,61 +140,51 @@ proc place_pin_blocks {edge layers from to pitch gap blocks} {
   }
 }
 
-# Two ports trade their pin shapes
-proc swap_pins {first second} {
+# Each scan port stands on a free track of the top edge nearest to where its chain
+# meets the edge, clear of the pins already placed, so that no bus pin leaves its block.
+# Chain k runs down stripe 2k of the core, one of 2n stripes of about equal width, and
+# back up stripe 2k + 1, so it starts and ends by their centres. Scan inputs take the
+# first layer and scan outputs the second.
+proc place_scan_pins {layers chain_count pitch} {
   set block [ord::get_db_block]
-  set shapes {}
-  foreach name [list $first $second] {
-    set bpin [lindex [[$block findBTerm $name] getBPins] 0]
-    set box [lindex [$bpin getBoxes] 0]
-    lappend shapes [list $bpin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  foreach own $shapes other [lreverse $shapes] {
-    set bpin [lindex $own 0]
-    foreach box [$bpin getBoxes] {
-      odb::dbBox_destroy $box
-    }
-    lassign $other unused layer x0 y0 x1 y1
-    odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
-  }
-}
-
-# Each scan port takes the place of the pin nearest to where its chain meets the
-# edge. Chain k runs down stripe 2k of the core, one of 2n stripes of about equal
-# width, and back up stripe 2k + 1, so it starts and ends by their centres.
-proc place_scan_pins {chain_count kept_ports} {
-  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
-  set stripe [expr {([$core xMax] - [$core xMin]) / (2.0 * $chain_count)}]
-  set scan_ports {}
+  set die_top [expr {double([[$block getDieArea] yMax]) / $units}]
+  set stripe [expr {double([$core xMax] - [$core xMin]) / $units / (2.0 * $chain_count)}]
+  set core_left [expr {double([$core xMin]) / $units}]
+  set step [expr {round($pitch * $units)}]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
-    lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
-  }
-  set index 0
-  foreach port $scan_ports {
-    set target [expr {[$core xMin] + ($index + 0.5) * $stripe}]
-    incr index
-    set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-    set best ""
-    set best_distance Inf
-    foreach bterm [$block getBTerms] {
-      set name [$bterm getName]
-      if {$name in $scan_ports || $name in $kept_ports || [llength [$bterm getBPins]] == 0} {
-        continue
+    foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] layer_name $layers offset {0.5 1.5} {
+      set target [expr {$core_left + (2 * $chain + $offset) * $stripe}]
+      set layer [[ord::get_db_tech] findLayer $layer_name]
+      set placed {}
+      foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+          foreach box [$bpin getBoxes] {
+            if {[$box getTechLayer] eq $layer} {
+              lappend placed [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+          }
+        }
       }
-      set box [[lindex [$bterm getBPins] 0] getBBox]
-      if {[$box yMin] != [$pin_box yMin]} {
-        continue
+      set best ""
+      foreach track [free_pin_tracks $layer_name [expr {$target - 5.0}] [expr {$target + 5.0}] 0] {
+        set clear 1
+        foreach x $placed {
+          if {abs($track - $x) < $step} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear && ($best eq "" || abs($track - $target * $units) < abs($best - $target * $units))} {
+          set best $track
+        }
       }
-      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $target)}]
-      if {$distance < $best_distance} {
-        set best $name
-        set best_distance $distance
+      if {$best eq ""} {
+        error "no free $layer_name track within 5 um of $target for $port"
       }
+      place_pin -pin_name $port -layer $layer_name -location [list [expr {double($best) / $units}] $die_top] \
+        -force_to_die_boundary
     }
-    if {$best eq ""} {
-      error "no pin on the edge of $port to trade places with"
-    }
-    swap_pins $port $best
   }
 }

@@ -77,7 +77,7 @@ place_pin_blocks top $pin_layers $stack_east [expr {$middle - 0.5}] $pin_pitch $
 place_pin_row top $clock_pin_layer [expr {$middle - 0.5}] [expr {$middle + 0.5}] $pin_pitch $middle_pins centre
 place_pin_blocks top $pin_layers [expr {$middle + 0.5}] $core_right $pin_pitch $pin_block_gap $east_pin_blocks
 
-place_scan_pins $scan_chains [concat $middle_pins scan_en]
+place_scan_pins $scan_pin_layers $scan_chains $pin_pitch
 
 save_stage 1_floorplan
 report_stage 1_floorplan

@@ -51,14 +51,16 @@ set supply_pin_layer M6
 # the west half, the interaction records and the fill broadcast in the east half. Inside
 # a block the pins take M5 and M3 in turn, so that the top's wires turn onto M4 and M6
 # from one half and onto M2 and M4 from the other. The clock and reset keep to M5 in the
-# middle, since the top's clock tree starts at M4.
+# middle, since the top's clock tree starts at M4. Each scan port stands over the
+# stripe where its chain starts or ends.
 set pin_layers {M5 M3}
+set scan_pin_layers {M3 M5}
 set clock_pin_layer M5
 set pin_pitch 0.096
 set pin_block_gap 1.0
-set west_pin_blocks {{scan_en scan_in} walk_ miss_ {config_ status_}}
+set west_pin_blocks {scan_en walk_ miss_ {config_ status_}}
 set middle_pins {core_clk rst_n}
-set east_pin_blocks {interaction_ {fill_ scan_out}}
+set east_pin_blocks {interaction_ fill_}
 
 # Placement
 set place_density 0.55
