@@ -292,6 +292,26 @@ M2 block M3 to M6. The pin plan changed the top's global route little:
      - 356 (0.25 on M3, 0.2 on M5)
      - 263 (0.2 on M3, 0.15 on M5)
 
+Scan ports
+----------
+
+The scan stage now stitches each chain down one stripe of the core and back
+up the next, and the floorplan first placed each scan port by trading its
+shape with the bus pin nearest to its stripe. That left walk, interaction and
+fill pins at the far ends of the edge, in the old scan blocks, and the
+floorplan check failed on the block order. The scan ports now take free
+tracks within 5 um of their stripes' centres, scan inputs on M3 and outputs on
+M5, and no bus pin moves (96a62dd). On the merged flow at 160 x 130 um both
+global routes leave no edge over, where the traded pins left two edges one
+track over, and the slice ends with +28.6 ps of setup, +3.2 ps of hold and no
+router marker. The floorplan check and the early sign-off run pass on it. The
+check failed as it should on a placed slice with scan_in[0] moved 110 um from
+its stripe. The merged top, placed against this slice, routes with no edge
+over at 0.0 and ends with +89.1 ps of setup, +4.9 ps of hold and no router
+marker. Its global route still takes no reserve: 0.05 on M2 to M6 leaves 13
+edges over and 0.1 leaves 161, with the tightest area at the pin edge of
+slice 6, beside the lane output fence, at 121%.
+
 What failed or stays open
 -------------------------
 
@@ -304,6 +324,10 @@ rows gave 303 edges, so the pin edges are themselves the tightest spots and
 take no reserve either. A 2 um channel in front of the slices' pin edges in the
 top made it worse, 37 edges at 0.05 against 6 without it on the same slice. The
 top therefore still routes with no reserve, as before.
+
+On the merged flow the 162 x 132 um probe routes without overflow but ends
+with +3.1 ps of setup and -1.9 ps of hold. That flow keeps 3 ps of hold
+margin instead of 10, and we did not look further into it.
 
 The routed repair in rt-10 at 160 x 130 um left two edges in its congestion
 report, which the detailed router then cleared. At rt-11 and rt-12 that report
