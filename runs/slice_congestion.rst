@@ -28,23 +28,24 @@ front of the pin edge of bank 2's upper key SRAM:
 
 Ten of the fifteen wires over the first edge are on M3 and five on M5. They
 belong to the hit queue, whose registers and write and drain multiplexers the
-placer had packed into the central gap as a column 20 um wide and 90 um tall. The worst spot of the whole slice was elsewhere, though. At both
-outlines the router put its tightest area just inside an SRAM's pin edge (bank
-1's key SRAM, or after repair bank 1's body SRAM), at 119 to 121% of what
-detailed routing can fill, with 6 to 7% of the slice above 100%:
+placer had packed into the central gap as a column 20 um wide and 90 um tall.
 
-::
+The worst spot of the whole slice was elsewhere, though. At both outlines the
+router put its tightest area just inside an SRAM's pin edge (bank 1's key SRAM,
+or after repair bank 1's body SRAM), at 119 to 121% of what detailed routing
+can fill, with 6 to 7% of the slice above 100%. At 160 x 130 um that area was
+the window from (66.1, 6.8) to (68.4, 9.1) um. Above an SRAM only M5 and M6 are
+free, and in that window M6 carried 37 wires at 160 x 130 um (34 at 162 x 132).
+Eighteen were key words from bank 1's key SRAM on their way to registers 35 um
+further west, and most of the rest were body words and their buffers on their
+way from the body registers of banks 0 and 1 to the hit queue in the central
+gap.
 
-    Tightest area (66.1, 6.8) (68.4, 9.1) um: 119% of what detailed routing can fill; 5.8% of the die is above 100%.
-
-Above an SRAM only M5 and M6 are free, and in that window M6 carried 37 wires
-at 160 x 130 um (34 at 162 x 132). Eighteen were key words from bank 1's key
-SRAM on their way to registers 35 um further west, and most of the rest were
-body words and their buffers on their way from the body registers of banks 0
-and 1 to the hit queue in the central gap. Counting the registers of each bank showed why. The
-plan puts the four probe rings (address, memory and decide registers) in the
-central gap, which both key columns face, but the placer had drawn all four
-into the west gap beside the scheduler, which issues to them:
+Counting the registers of each bank showed why. The plan puts the four probe
+rings (address, memory and decide registers) in the central gap, which both key
+columns face, but the placer had drawn all four into the west gap beside the
+scheduler, which issues to them. The rt-4 layout here is the flow of 0c9c0d0
+rebuilt, whose DEF is identical to rt-4's:
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +112,8 @@ The slice's 645 ports were on M5 alone, spread over each half of the spine
 edge. They now stand in one block per bus (32896a2), in the order in which
 the top's stations for them follow along the spine: scan inputs, walk, miss,
 configuration and status in the west half, core_clk and rst_n in the middle,
-then interaction records and fill with the scan outputs in the east half.
+then interaction records and fill with the scan outputs in the east half
+(the scan ports have since moved, as below).
 Blocks are 1 um apart, and inside a block the pins take M5 and M3 in turn, each
 layer's pins spread over the whole block. The two rows of the top see the same
 plan, since MX keeps every x. The clock and reset stay on M5, because the
@@ -256,14 +258,11 @@ Top
 ---
 
 The top was placed and routed at rt-12 with the slice's new views and the
-layer adjustment at 0.0. Its first global route had no edge over, the tightest
-area (from the route run again on 4_cts) was still at a slice pin edge, and
-the top reached its final stage with +16.6 ps of setup, +13.3 ps of hold and no
-router marker:
-
-::
-
-    Tightest area (389.9, 128.8) (392.2, 131.1) um: 118% of what detailed routing can fill; 0.5% of the die is above 100%.
+layer adjustment at 0.0. Its first global route had no edge over, and the top
+reached its final stage with +16.6 ps of setup, +13.3 ps of hold and no router
+marker. Run again on 4_cts, its route put the tightest area at the pin edge of
+slice 2, from (389.9, 128.8) to (392.2, 131.1) um, at 118% of what detailed
+routing can fill, with 0.5% of the die above 100%.
 
 On the layout of dc61c11, with all pins still on M5, the same first route had
 stopped on one edge with no track at all, where a hold buffer and the scan flop
@@ -333,5 +332,5 @@ The routed repair in rt-10 at 160 x 130 um left two edges in its congestion
 report, which the detailed router then cleared. At rt-11 and rt-12 that report
 is empty. The plan still describes the old band order and a central gap with
 the four decide loops, and the floorplan picture in the documents is of the
-old slice. The sign-off command, flat timing, IR drop and the hand-off views
-were not run on these layouts.
+old slice. Apart from the early run on the placed slice, the sign-off command,
+flat timing, IR drop and the hand-off views were not run on these layouts.
