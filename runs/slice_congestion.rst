@@ -45,7 +45,8 @@ Counting the registers of each bank showed why. The plan puts the four probe
 rings (address, memory and decide registers) in the central gap, which both key
 columns face, but the placer had drawn all four into the west gap beside the
 scheduler, which issues to them. The rt-4 layout here is the flow of 0c9c0d0
-rebuilt, whose DEF is identical to rt-4's:
+rebuilt, whose DEF after the clock tree is identical to that of the slice in
+rt-7:
 
 .. list-table::
    :header-rows: 1
