@@ -28,23 +28,25 @@ front of the pin edge of bank 2's upper key SRAM:
 
 Ten of the fifteen wires over the first edge are on M3 and five on M5. They
 belong to the hit queue, whose registers and write and drain multiplexers the
-placer had packed into the central gap as a column 20 um wide and 90 um tall. The worst spot of the whole slice was elsewhere, though. At both
-outlines the router put its tightest area just inside an SRAM's pin edge (bank
-1's key SRAM, or after repair bank 1's body SRAM), at 119 to 121% of what
-detailed routing can fill, with 6 to 7% of the slice above 100%:
+placer had packed into the central gap as a column 20 um wide and 90 um tall.
 
-::
+The worst spot of the whole slice was elsewhere, though. At both outlines the
+router put its tightest area just inside an SRAM's pin edge (bank 1's key SRAM,
+or after repair bank 1's body SRAM), at 119 to 121% of what detailed routing
+can fill, with 6 to 7% of the slice above 100%. At 160 x 130 um that area was
+the window from (66.1, 6.8) to (68.4, 9.1) um. Above an SRAM only M5 and M6 are
+free, and in that window M6 carried 37 wires at 160 x 130 um (34 at 162 x 132).
+Eighteen were key words from bank 1's key SRAM on their way to registers 35 um
+further west, and most of the rest were body words and their buffers on their
+way from the body registers of banks 0 and 1 to the hit queue in the central
+gap.
 
-    Tightest area (66.1, 6.8) (68.4, 9.1) um: 119% of what detailed routing can fill; 5.8% of the die is above 100%.
-
-Above an SRAM only M5 and M6 are free, and in that window M6 carried 37 wires
-at 160 x 130 um (34 at 162 x 132). Eighteen were key words from bank 1's key
-SRAM on their way to registers 35 um further west, and most of the rest were
-body words and their buffers on their way from the body registers of banks 0
-and 1 to the hit queue in the central gap. Counting the registers of each bank showed why. The
-plan puts the four probe rings (address, memory and decide registers) in the
-central gap, which both key columns face, but the placer had drawn all four
-into the west gap beside the scheduler, which issues to them:
+Counting the registers of each bank showed why. The plan puts the four probe
+rings (address, memory and decide registers) in the central gap, which both key
+columns face, but the placer had drawn all four into the west gap beside the
+scheduler, which issues to them. The rt-4 layout here is the flow of 0c9c0d0
+rebuilt, whose DEF after the clock tree is identical to that of the slice in
+rt-7:
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +113,8 @@ The slice's 645 ports were on M5 alone, spread over each half of the spine
 edge. They now stand in one block per bus (32896a2), in the order in which
 the top's stations for them follow along the spine: scan inputs, walk, miss,
 configuration and status in the west half, core_clk and rst_n in the middle,
-then interaction records and fill with the scan outputs in the east half.
+then interaction records and fill with the scan outputs in the east half
+(the scan ports have since moved, as below).
 Blocks are 1 um apart, and inside a block the pins take M5 and M3 in turn, each
 layer's pins spread over the whole block. The two rows of the top see the same
 plan, since MX keeps every x. The clock and reset stay on M5, because the
@@ -256,14 +259,11 @@ Top
 ---
 
 The top was placed and routed at rt-12 with the slice's new views and the
-layer adjustment at 0.0. Its first global route had no edge over, the tightest
-area (from the route run again on 4_cts) was still at a slice pin edge, and
-the top reached its final stage with +16.6 ps of setup, +13.3 ps of hold and no
-router marker:
-
-::
-
-    Tightest area (389.9, 128.8) (392.2, 131.1) um: 118% of what detailed routing can fill; 0.5% of the die is above 100%.
+layer adjustment at 0.0. Its first global route had no edge over, and the top
+reached its final stage with +16.6 ps of setup, +13.3 ps of hold and no router
+marker. Run again on 4_cts, its route put the tightest area at the pin edge of
+slice 2, from (389.9, 128.8) to (392.2, 131.1) um, at 118% of what detailed
+routing can fill, with 0.5% of the die above 100%.
 
 On the layout of dc61c11, with all pins still on M5, the same first route had
 stopped on one edge with no track at all, where a hold buffer and the scan flop
@@ -292,6 +292,26 @@ M2 block M3 to M6. The pin plan changed the top's global route little:
      - 356 (0.25 on M3, 0.2 on M5)
      - 263 (0.2 on M3, 0.15 on M5)
 
+Scan ports
+----------
+
+The scan stage now stitches each chain down one stripe of the core and back
+up the next, and the floorplan first placed each scan port by trading its
+shape with the bus pin nearest to its stripe. That left walk, interaction and
+fill pins at the far ends of the edge, in the old scan blocks, and the
+floorplan check failed on the block order. The scan ports now take free
+tracks within 5 um of their stripes' centres, scan inputs on M3 and outputs on
+M5, and no bus pin moves (96a62dd). On the merged flow at 160 x 130 um both
+global routes leave no edge over, where the traded pins left two edges one
+track over, and the slice ends with +28.6 ps of setup, +3.2 ps of hold and no
+router marker. The floorplan check and the early sign-off run pass on it. The
+check failed as it should on a placed slice with scan_in[0] moved 110 um from
+its stripe. The merged top, placed against this slice, routes with no edge
+over at 0.0 and ends with +89.1 ps of setup, +4.9 ps of hold and no router
+marker. Its global route still takes no reserve: 0.05 on M2 to M6 leaves 13
+edges over and 0.1 leaves 161, with the tightest area at the pin edge of
+slice 6, beside the lane output fence, at 121%.
+
 What failed or stays open
 -------------------------
 
@@ -305,9 +325,13 @@ take no reserve either. A 2 um channel in front of the slices' pin edges in the
 top made it worse, 37 edges at 0.05 against 6 without it on the same slice. The
 top therefore still routes with no reserve, as before.
 
+On the merged flow the 162 x 132 um probe routes without overflow but ends
+with +3.1 ps of setup and -1.9 ps of hold. That flow keeps 3 ps of hold
+margin instead of 10, and we did not look further into it.
+
 The routed repair in rt-10 at 160 x 130 um left two edges in its congestion
 report, which the detailed router then cleared. At rt-11 and rt-12 that report
 is empty. The plan still describes the old band order and a central gap with
 the four decide loops, and the floorplan picture in the documents is of the
-old slice. The sign-off command, flat timing, IR drop and the hand-off views
-were not run on these layouts.
+old slice. Apart from the early run on the placed slice, the sign-off command,
+flat timing, IR drop and the hand-off views were not run on these layouts.
