@@ -36,7 +36,7 @@ set port_budget(walk_done) {output {walk_done} func {770 0} shift {4500 0}}
 # Fill broadcast from the broadcast register, or the fill station, to the far column
 set port_budget(fill) {input {fill_valid fill_data[*]} func {880 15} shift {4500 15}}
 # Credit pulse to the broadcast counter or the fill-credit station
-set port_budget(fill_credit) {output {fill_credit} func {680 0} shift {4500 0}}
+set port_budget(fill_credit) {output {fill_credit} func {720 0} shift {4500 0}}
 # Miss key into the coalescer queue or the miss station, whose gated registers clock late
 set port_budget(miss) {output {miss_key[*]} func {700 -50} shift {4500 -50}}
 # miss_valid and interaction_valid are captured by clock gate latches in the top, not by

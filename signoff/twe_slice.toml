@@ -59,7 +59,7 @@ input_ns = [0.015, 0.88]
 [[timing.port]]
 name = ["fill_credit"]
 modes = ["func"]
-output_ns = [0, 0.68]
+output_ns = [0, 0.72]
 
 [[timing.port]]
 name = ["miss_key*"]
