@@ -118,7 +118,9 @@ if {$master eq "NULL"} {
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set width [expr {double([$master getWidth]) / $units}]
 set height [expr {double([$master getHeight]) / $units}]
-set sections [dict create west $west_pin_groups middle $middle_pins east $east_pin_groups]
+# Bus blocks by side, the clock and reset in the middle, scan ports over their chains
+set sections [dict create west [concat {*}$west_pin_blocks] middle $middle_pins \
+  east [concat {*}$east_pin_blocks] scan {scan_in scan_out}]
 
 set rows {}
 set faults {}
