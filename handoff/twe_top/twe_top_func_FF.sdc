@@ -40,15 +40,15 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_coalescer.response_data[55]$_DFF_P_/CLK: 242.303 ps early, 278.259 ps late
-#   cfg_clk at u_register_port.core_address[8]$_DFFE_PP_/CLK: 65.366 ps early, 75.453 ps late
+#   core_clk at u_merge_1.g_queue[0].u_queue.g_entry[2].entry_data[149]$_DFF_P_/CLK: 243.965 ps early, 282.630 ps late
+#   cfg_clk at u_register_port.reg_rdata[28]$_DFFE_PP_/CLK: 51.664 ps early, 59.918 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 242.303
-set core_late 278.259
+set core_early 243.965
+set core_late 282.630
 set cfg {-clock cfg_clk}
-set cfg_early 65.366
-set cfg_late 75.453
+set cfg_early 51.664
+set cfg_late 59.918
 
 # West edge: tree-memory interface
 set west_inputs [get_ports {walk_valid walk_data* resp_valid resp_data* req_ready}]

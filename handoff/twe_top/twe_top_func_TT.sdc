@@ -40,15 +40,15 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_lane_output_0.out_data[22]$_DFF_P_/CLK: 297.253 ps early, 343.933 ps late
-#   cfg_clk at u_register_port.core_address[9]$_DFFE_PP_/CLK: 81.939 ps early, 95.044 ps late
+#   core_clk at u_broadcast.bus_data[64]$_DFF_P_/CLK: 300.376 ps early, 347.437 ps late
+#   cfg_clk at u_register_port.reg_rdata[18]$_DFFE_PP_/CLK: 65.419 ps early, 76.166 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 297.253
-set core_late 343.933
+set core_early 300.376
+set core_late 347.437
 set cfg {-clock cfg_clk}
-set cfg_early 81.939
-set cfg_late 95.044
+set cfg_early 65.419
+set cfg_late 76.166
 
 # West edge: tree-memory interface
 set west_inputs [get_ports {walk_valid walk_data* resp_valid resp_data* req_ready}]

@@ -41,15 +41,15 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_register_file.opening[10][25]$_DFFE_PP_/CLK: 302.542 ps early, 345.892 ps late
-#   cfg_clk at u_register_port.core_address[9]$_DFFE_PP_/CLK: 81.939 ps early, 95.044 ps late
+#   core_clk at u_coalescer.request_key[1]$_DFFE_PP_/CLK: 303.427 ps early, 349.264 ps late
+#   cfg_clk at u_register_port.reg_rdata[18]$_DFFE_PP_/CLK: 65.419 ps early, 76.166 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 302.542
-set core_late 345.892
+set core_early 303.427
+set core_late 349.264
 set cfg {-clock cfg_clk}
-set cfg_early 81.939
-set cfg_late 95.044
+set cfg_early 65.419
+set cfg_late 76.166
 
 # West edge: tree-memory interface
 set west_inputs [get_ports {walk_valid walk_data* resp_valid resp_data* req_ready}]
