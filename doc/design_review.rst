@@ -134,9 +134,10 @@ milestone.
        fixed at freeze from 52% of the placed area with scan and SRAM hold
        buffers, and the die is derived again.
      - floorplan_check in CI (cell area per region on the placed slice) and
-       utilization, which holds the routed slice to 52% and each region at
-       placement to 60%. It fails on the trial outline (56.2%), and the 52%
-       outline of 164 x 133 um waits for the limits.
+       utilization, which holds the placed slice to 52% within a point and
+       each region at placement to 60%. The frozen 160 x 130 um outline
+       was set from 51.7% on rt-4. On the closing layout the placed slice
+       fills 50.5%, half a point under the band, and the item stays open.
    * - 11
      - Sign-off's shift mode holds ``scan_en`` at 1 and was taken to time no
        scan flop behind a clock gate, so that a hold violation between two

@@ -490,6 +490,14 @@ through the slices. Chains 16 to 19 hold the top's core_clk flops and chain 20
 its cfg_clk flops, which makes 21 in all. In shift mode ``test_mode`` holds the
 reset synchronizers released so that scan controls every flop.
 
+The chains are stitched once the flops are placed, so that no scan net pulls on
+the placement, and the flops of one clock gate stay together on a chain, so that
+a hop crosses from one gated subtree to another only where a group ends. The
+slice takes its groups in stripes from north to south and back, two stripes a
+chain, and the top in bands from west to east and back. On the closing layout 66
+of the slice's 8,525 hops and 115 of the top's 13,951 cross between clock gates
+(4,412 and 7,127 on rt-4 and rt-7). The chains of a level have equal lengths.
+
 Clock gates are the ``twe_clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R``,
 with ``scan_en`` as test enable. The gated groups are the contexts, the bank
 data registers, the test pipeline stages, the FIFOs and the stations. The
@@ -515,6 +523,13 @@ functional crossing bound, because both clocks come from the tester in shift.
 
 Floorplan
 ---------
+
+The lane output registers and their clock gates are fenced into the east region
+and the east end of the spine, next to the lane ports. Left free, the placer
+drew lane 0's output registers 550 um west towards the merge station that fills
+them, and the lanes missed their 420 ps budget by 370 ps. The FIFOs stay
+outside the fence, because with them inside 4,181 nets had to enter the 24 um
+strip, which the slices leave 2,551 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -546,12 +561,22 @@ The SRAMs are ``fakeram_256x64`` (16.72 by 42.0 um), ``fakeram_256x128``
 (16.72 by 84.0 um) and ``fakeregfile_128x64`` (8.36 by 33.6 um), with their
 pins on one long edge. A slice holds 8,708 um^2 of SRAM. With the spine edge at
 the top (R0), the eight cache SRAMs stand in a band along the far edge in six
-columns: B0, B1, K0 over K1, K2 over K3, B2, B3, where B is a body SRAM and K a
+columns: K0 over K1, K2 over K3, B0, B1, B2, B3, where B is a body SRAM and K a
 key SRAM. The columns are paired back to back so that each of the three gaps is
-faced by two pin edges. B0 and B1 face the west gap, the two key columns face
-the central gap, which holds all four decide loops, and B2 and B3 face the east
-gap. Six columns take 100.3 um of the 148 um, which leaves about 15 um per
-gap, and the band is about 148 by 86 um.
+faced by two pin edges. The key columns face the west gap, which holds the four
+probe rings beside the scheduler that issues to them, B0 and B1 face the centre
+gap and B2 and B3 the east gap. Every pin edge keeps a 1.5 um routing channel
+beyond its halo. With the keys in the middle, as first planned, the placer still
+drew the probe rings west, every key word and probe address crossed two SRAM
+columns on M6, and the global route reached 120% of what detailed routing can
+fill in front of the key SRAMs' pins (run record slice_congestion.rst). Six
+columns take 100.3 um of the 160 um, and the band is about 160 by 86 um.
+
+The ports stand on the spine edge in one block per bus, in the order of the top's
+stations along the spine, with each block's pins on M5 and M3 by turns. The clock
+and reset are on M5 in the middle. Each scan port stands over the stripe of the
+slice where its chain starts or ends (see Scan and clock gating), so that both
+ends of every chain are short.
 
 The scheduler, the key stack SRAM and the port registers fill the 34 um strip
 along the spine edge. We put the test pipeline at the middle of the strip
@@ -712,15 +737,16 @@ Timing
    * - One spine hop of 350 um with repeaters
      - about 0.5 ns
 
-The slice's port budgets are written once and met by each instance in both
-orientations. Each slice port is registered just inside the spine edge, and
-the top's station for it sits in the spine within about 250 um. We give the
-outside 45% of the period as input and output delay, 0.529 ns in func and
-4.5 ns in shift. That leaves the slice 0.647 ns less the 25 ps uncertainty for
-a path that crosses only the strip, and the outside enough for the station's
-clock-to-output and the spine wire to the farthest pin of the 148 um edge. The
-pins stay on the spine edge in both rows, so the one set of budgets holds for
-every instance, in R0 and in MX.
+The slice's port budgets are written once, per port group, and met by each
+instance in both orientations. The first plan gave the outside 45% of the period
+in both directions with a minimum of 0, on the reasoning that a station sits
+within about 250 um of every slice port. The top as built drives slices 0 to 3
+straight from the west region and slices 4 to 7 from one mid-die station, so
+the far columns need up to 850 ps on the walk bus. Each group's maximum and
+minimum now come from the real driver, the wire to the farthest instance and
+the clock offset between the levels, as derived in the Slice Port Budgets
+document, and a budget check times the top's side of every slice pin against
+them.
 
 Latencies
 ~~~~~~~~~

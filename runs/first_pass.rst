@@ -35,7 +35,7 @@ reached. The second run, with the rows removed and the figures recorded in
      - +41.3 ps and +12.6 ps
    * - Shift setup and hold at SS
      - +5.13 ns and +41.3 ps
-   * - Clock insertion and skew at SS
+   * - Mean register clock latency and skew at SS (sign-off figures)
      - 222 ps and 20 ps, port skew 11 ps
    * - Static IR drop
      - 0.28%
@@ -154,11 +154,12 @@ route:
 
 Both edges lie at the pin edge of the upper key SRAM of banks 0 and 1, where
 its escapes leave for the centre gap. We did not tune the layer adjustments
-for one trial. The utilization check counts the routed slice instead, which
+for one trial. The utilization check then counted the routed slice, which
 also holds the clock tree and the other repair buffers (6,653 um2), and that
-gives 164 by 133 um. The layouts stay on the trial outline until the frozen
-one enters the limits, and the next layout at that outline will show whether
-the key SRAM's pin edge needs more room.
+gave 164 by 133 um. The plan's rule counts the placed slice before the tree and
+hold repair, which fills 51.7% on 160 by 130 um, so the frozen outline is
+160 by 130 um, and the check now follows that rule (own_checks.rst). The key
+SRAM's pin edge was then given room at its cause (slice_congestion.rst).
 
 Flat timing and port skew
 -------------------------

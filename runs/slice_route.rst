@@ -103,9 +103,12 @@ at FF). Hold repair keeps 10 ps in hand at both corners, and in rt-3 it added
 about 5,100 buffers: 2,600 after the tree, 1,350 on the global routes and 1,200
 on extracted wires. Most sit on scan paths between gated groups and on the
 input ports, whose registers are clocked later than the mean. The clock tree
-has 545 buffers and the nine SRAM clock buffers, with 232 to 245 ps of
-insertion at SS and 12 ps of skew at the registers by the tree builder's own
-count.
+has 545 buffers and the nine SRAM clock buffers. The tree builder's own
+report on rt-3's placement, before routing, gives 232 to 245 ps from the clock
+port to the registers at SS and 12 ps of skew. These are placement estimates,
+and they differ from the sign-off command's mean register latency on the routed
+slice (222 ps in rt-4) and from the views' earliest and latest clock tree paths
+(184 to 219 ps in rt-4, top_route.rst).
 
 With rt-3 every layout check of the sign-off command passes:
 

@@ -10,8 +10,9 @@ with 5% derates, on extracted wires at 6_final.
 Clock tree against the slices
 -----------------------------
 
-Each slice's view gives core_clk a clock tree path of 184 to 219 ps (earliest
-and latest register, at SS), so the tree builder balances the slice pins
+Each slice's SS view of rt-4 gives core_clk a clock tree path of 184 to 219 ps
+(earliest and latest register, at the view's slew index; the sign-off command's
+mean register latency of the same slice is 222 ps), so the tree builder balances the slice pins
 against the top's registers with that insertion delay. The stage compares the
 two after the tree, taking the mean of the two view values at the slew on the
 pin:

@@ -1,0 +1,112 @@
+Hold repair at its cause
+========================
+
+The first full pass carried 5,153 hold buffers in each slice (rt-4) and 9,554 at
+the top (rt-7), about 50,000 across the die. The flow now reports every hold
+endpoint under the margin before each repair, grouped by launch and capture
+(``scripts/hold_report.tcl``, written to ``4_cts.hold.rpt`` and
+``5_route.hold.rpt`` of each level), and the area report of every stage counts
+the hold buffers. This record gives what those reports showed, the four causes
+and their fixes, and the counts before and after.
+
+What the reports showed
+-----------------------
+
+On the rt-4 slice, after the tree and before hold repair, the endpoints under
+the old 10 ps margin were these (capture is the mean clock arrival at the
+capturing registers, skew the mean of capture less launch):
+
+::
+
+    SS: 370 endpoints
+    group                   endpoints  worst ps  deficit ps   capture ps    skew ps
+    input>data                    367     -40.8       13045        253.9     -261.9
+    input>scan                      3     -34.3          89        251.5     -259.5
+    FF: 495 endpoints
+    input>data                    380     -33.7       12419        147.5     -155.5
+    register>sram                  86     -33.4        1340        149.7      -19.7
+    input>scan                      3     -27.7          91        146.3     -154.3
+    register>scan_other_gate       26     -10.2         322        148.0      -32.7
+
+The top had 6 such endpoints at FF and none at SS. So the scan hops between
+clock-gating groups were a minor share, and the chains were not the main cause.
+The logs of the same runs show where the rest came from:
+
+* The slice's input ports carried a minimum input delay of 0, below any real
+  arrival, and gave 367 of the 370 endpoints at SS.
+* The SRAMs were clocked about 24 ps after the registers feeding them, so 86
+  SRAM inputs missed hold at FF.
+* Setup repair resized every cell for slack and area even where setup met the
+  margin, 12,356 cells of the slice after the tree (9,751 of them threshold
+  swaps) and 11,141 on global routes. Hold then failed at 1,685 and 286 new
+  endpoints, which took 2,556 and 1,310 buffers.
+* Hold repair also padded ends that already met the margin. On extracted wires
+  the slice had 4 endpoints under it, and the repair added 1,191 buffers. At
+  the top the same step added 2,798 for 12 endpoints.
+
+Fixes
+-----
+
+* Slice port minimums from the real drivers (doc/budgets.rst): 15 ps for the
+  inputs (the top drivers' fastest clock-to-output and shortest wire, less the
+  largest clock offset between the levels and 5 ps), 0 on ``scan_in``, which a
+  top port drives.
+* Each SRAM's clock buffer is driven from one level up the tree.
+* Setup repair runs only where the worst slack misses the margin.
+* Hold repair pads only the ends under the margin (a hook in ``tools/``).
+* The hold margin is 3 ps at both levels, from what rt-7 measured beyond the
+  flow's own figure at FF: sign-off read the slice 0.5 ps worse on the same
+  wires, and flat timing read the top 0.4 ps worse than the top alone. SS hold
+  ends over 20 ps clear, so only FF binds. The routed repair extracts every net
+  exactly, since its quick extraction read the slice 3.8 ps better than the
+  final one.
+* Scan chains are grouped by the clock gate that clocks each flop, taken in
+  serpentine order, and stitched only on the final placement. Stitched after a
+  rough placement, as before, the chains pulled bank 2's read registers across
+  two SRAMs and the global route overflowed there.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice, rt-4
+     - Slice, closing layout
+     - Top, rt-7
+     - Top, closing layout
+   * - Hold buffers after the tree
+     - 2,611
+     - 664
+     - not counted
+     - 1,188
+   * - Hold buffers at the end
+     - 5,153
+     - 691
+     - 9,554
+     - 1,331
+   * - Scan hops between clock gates
+     - 4,412 of 8,297
+     - 66 of 8,525
+     - 7,127 of 13,611
+     - 115 of 13,951
+   * - Flow's final hold at FF
+     - +13.0 ps
+     - +1.8 ps
+     - +13.8 ps
+     - +2.6 ps
+   * - Placed and routed cell area
+     - 6,482 and 6,574 um2
+     - 5,980 and 6,251 um2
+     - as in rt-7
+     - 8,232 and 9,181 um2
+
+The closing layout is the one that ``make signoff`` rebuilt at 8574c2a. The
+endpoints left before hold repair there are the slice's 330 input ports at FF
+(up to 16.8 ps short with the 15 ps minimum) and the top's 386 input ports,
+whose minimum of 0 the specification sets. The sign-off figures of hold at SS
+and FF on that layout are in release-1.0.rst.
+
+Not done: the top's east-edge buffers for wire length (about 11,000 inserted on
+global routes, most of them for edges over the slices) were not looked at.
