@@ -712,6 +712,17 @@ which gives about 80 sites per rail over the die and about 10 mA each at
 0.7 V. Each bump goes to sign-off as several source points on the M9 straps
 under its pad, and the M8 and M9 straps under the bumps are sized for it.
 
+The slice's grid has the kit's rails on M1 and M2, straps of 0.12 um every
+2.16 um on M5 and of 0.288 um every 4.32 um on M6, which carries its supply
+pins. A slice draws about 110 mA (76.9 mW in the workload at 0.7 V, run rt-4),
+71 mW of it in the SRAMs, whose own rails run on M4 under the M5 straps. The
+top's M7 straps cross the slice every 5.4 um and join each M6 strap they
+cross, so no point of an M6 strap is more than about 2.7 um from a feed, and
+no rail point is more than about 1.1 um from an M5 strap. Most of the slice's
+drop is therefore in the rails and the via stacks down to them. The M6 pitch
+is twice the M5 pitch, so every second M5 strap meets an M6 strap of its own
+net, and the slice read 0.28% against its 0.5% share (rt-4).
+
 Budgets
 -------
 

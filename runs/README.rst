@@ -189,9 +189,64 @@ otherwise. The records beside this file give the cause and the fix.
      - 0
      - as rt-7
      - 624 mW, IR 1.93% VDD and 2.05% VSS
+   * - rt-9
+     - 0c9c0d0
+     - slice, 162 x 132 um probe
+     - stopped at global route
+     - -22.8 at global route
+     - not timed
+     - not timed
+     - 2 edges
+     - not run
+     - not recorded
+   * - rt-10
+     - dc61c11
+     - slice, 160 x 130 and 162 x 132 um, new band
+     - GDS (flow timing, extracted)
+     - +36.2 and +54.9
+     - 0
+     - +8.5 and +10.3 (FF)
+     - 0
+     - 0
+     - not recorded
+   * - rt-11
+     - 0ecdc06
+     - slice, both outlines, M3 and M5 reserves lowered
+     - GDS (flow timing, extracted)
+     - +29.7 and +57.5
+     - 0
+     - +9.8 and +13.5 (FF)
+     - 0
+     - 0
+     - not recorded
+   * - rt-12
+     - 32896a2
+     - slice both outlines and top, pin blocks
+     - GDS (flow timing, extracted)
+     - +43.5 and +41.0, top +16.6
+     - 0
+     - +13.0 and +12.9, top +13.3 (FF)
+     - 0
+     - 0
+     - not recorded
+   * - rt-13
+     - 8574c2a
+     - slice 160 x 130 um and top 761 x 312 um, closing layout
+     - GDS (flow timing, extracted); sign-off in release-1.0.rst
+     - slice +12.2, top +121.2
+     - 0
+     - slice +1.8, top +2.6 (FF)
+     - slice 3 edges by one track, top 1
+     - 0 and 0
+     - slice 6,251 um2, top 9,181 um2 of cells; 691 and 1,331 hold buffers
 
-The hold column at placement is with ideal clocks and says little. The routed
+Runs rt-10 to rt-13 give the flow's own timing on extracted wires at 6_final,
+not the sign-off command's. The hold column at placement is with ideal clocks and says little. The routed
 runs are timed by the sign-off command on extracted parasitics, with hold at SS
 and FF. The slice's route is recorded in slice_route.rst, the top's in
 top_route.rst, and the first full pass at both levels (rt-4 to rt-8), with flat
-timing and the own checks, in first_pass.rst.
+timing and the own checks, in first_pass.rst. The slice's congestion and pin plan
+(rt-9 to rt-12) are in slice_congestion.rst, the hold repair's cause and the
+closing layout (rt-13) in hold_cause.rst, the own checks on their settled rules
+in own_checks.rst, the traffic weighting of the floorplan in
+floorplan_traffic.rst, and the release run in release-1.0.rst.
