@@ -28,25 +28,26 @@ The constraints set one maximum and one minimum per port group and mode.
 .. csv-table:: Slice port budgets (ps, from the slice's mean clock arrival)
    :header: Group, Ports, Direction, "func max", "func min", "shift max", "shift min"
 
-   walk, "walk_valid, walk_data", input, 790, 20, 4500, 20
+   walk, "walk_valid, walk_data", input, 880, 15, 4500, 15
    walk_done, walk_done, output, 770, 0, 4500, 0
-   fill, "fill_valid, fill_data", input, 830, 20, 4500, 20
-   fill_credit, fill_credit, output, 680, 0, 4500, 0
-   miss, miss_key, output, 680, -50, 4500, -50
+   fill, "fill_valid, fill_data", input, 880, 15, 4500, 15
+   fill_credit, fill_credit, output, 720, 0, 4500, 0
+   miss, miss_key, output, 700, -50, 4500, -50
    miss_valid, miss_valid, output, 740, -30, 4500, -30
-   miss_credit, miss_credit, input, 740, 20, 4500, 20
+   miss_credit, miss_credit, input, 740, 15, 4500, 15
    interaction, interaction_data, output, 660, -32, 4500, -32
    interaction_valid, interaction_valid, output, 700, -30, 4500, -30
-   interaction_credit, interaction_credit, input, 600, 20, 4500, 20
-   config, "config_valid, config_addr, config_data", input, 830, 20, 4500, 20
+   interaction_credit, interaction_credit, input, 600, 15, 4500, 15
+   config, "config_valid, config_addr, config_data", input, 830, 15, 4500, 15
    status, "status_ready, status_idle", output, 780, -20, 4500, -20
-   reset, rst_n, input, 650, 20, 4500, 20
+   reset, rst_n, input, 650, 15, 4500, 15
    scan_en, scan_en, input, 530, 0, 4500, 0
-   scan_in, scan_in, input, 860, 15, 5000, 15
+   scan_in, scan_in, input, 900, 0, 5000, 0
    scan_out, scan_out, output, 920, 0, 5000, 0
 
 Every input is driven in the slice's timing by a ``BUFx4_ASAP7_75t_R``, and
-every output carries 4 fF. The top's real drive and load differ, as the table
+every output carries 16 fF, ``scan_out`` 32 fF, the largest loads that the top
+presents. The top's real drive and load differ, as the table
 below shows for the layout of run rt-7 at SS. The last buffers before the far
 slice pins are ``BUFx2`` to ``BUFx6f`` at the end of long wires, so the input
 transition reaches 124 ps. Some outputs see three times the assumed load,
@@ -157,7 +158,7 @@ The minimum of an input is the earliest the top can deliver. At FF the fastest
 driver's clock-to-output is 38.5 ps (``u_register_file.config_data[12]``, which
 drives ``u_slice_1``), the shortest wire is 8.8 ps (``miss_credit`` of
 ``u_slice_3``), and the top's registers clock up to 26.8 ps before the slice's
-mean arrival. That gives 20.5 ps, so the minimum is 20 ps. A minimum of 0 was
+mean arrival. That gives 20.5 ps, and 5 ps less for the offset to move between layouts gives the minimum of 15 ps. A minimum of 0 was
 below any real arrival and left the slice's hold repair to cover delay that the
 top always gives. ``scan_in`` of the even slices comes straight from the top's
 scan ports, which have a minimum input delay of 0 at the top. It keeps only the
@@ -230,96 +231,135 @@ FF), so it serves as the origin. Input pins that the view does not time are not
 judged: ``scan_en``, and the 11 bits of ``fill_data`` and 5 bits of
 ``walk_data`` that the slice does not read, in every instance.
 
-On the routed layouts of run rt-7 (commit 91d5129), the top and the slice that
-it places, every session passes on both sides. The top's tables below are as
-``make budget-table`` prints them, and the slice's three tables are joined into
-one. Margins are the distance to the budget at the worst instance.
+The figures below are from the closing layout (run rt-13, commit 8574c2a,
+which ``make signoff`` rebuilt byte for byte in the release run), as
+``make budget-table`` prints them for func mode. Every session passes on both
+sides, in func and shift. Margins are the distance to the budget at the worst
+instance. Shift mode passes with every share far inside its 4.5 to 5 ns.
+
+On this layout the top needed more than the first set gave at the far columns,
+so four groups moved before it closed: walk from 790 to 880 ps (the top needed
+850 ps at ``u_slice_3``), fill from 830 to 880 ps (841 ps at ``u_slice_7``), miss
+from 680 to 700 ps and fill_credit from 680 to 720 ps (709 ps at ``u_slice_7``).
+The slice kept at least 78 ps on each. scan_in's minimum fell to 0, since a top
+port, whose own minimum is 0, drives the first slice of each column chain, and
+the input minimums fell from 20 to 15 ps to leave 5 ps for the clock offset
+between the levels to move from layout to layout.
 
 .. csv-table:: Top side, func mode, setup at SS: outside share at the worst pin (ps)
    :header: Group, Budget, u_slice_0 (R0), u_slice_1 (MX), u_slice_2 (R0), u_slice_3 (MX), u_slice_4 (R0), u_slice_5 (MX), u_slice_6 (R0), u_slice_7 (MX), Margin
 
-   walk (input), 790, 399, 441, 711, 740, 479, 492, 726, 729, +50
-   walk_done (output), 770, 499, 495, 257, 260, 282, 207, 542, 575, +195
-   fill (input), 830, 472, 488, 759, 756, 523, 509, 735, 733, +71
-   fill_credit (output), 680, 404, 344, 398, 403, 380, 385, 521, 585, +95
-   miss (output), 680, 518, 446, 154, 184, 169, 129, 477, 486, +162
-   miss_valid (output), 740, 661, 539, 372, 399, 306, 265, 516, 535, +79
-   miss_credit (input), 740, 270, 211, 194, 174, 206, 220, 417, 536, +204
-   interaction (output), 660, 442, 265, 232, 201, 358, 278, 314, 238, +218
-   interaction_valid (output), 700, 508, 432, 541, 376, 406, 358, 379, 364, +159
-   interaction_credit (input), 600, 209, 246, 183, 244, 240, 264, 235, 221, +336
-   config (input), 830, 281, 298, 718, 622, 444, 356, 744, 736, +86
-   status (output), 780, 287, 174, 197, 218, 485, 281, 678, 419, +102
-   reset (input), 650, 218, 222, 252, 252, 242, 242, 355, 354, +295
-   scan_in (input), 860, 799, 490, 775, 509, 700, 542, 783, 451, +61
-   scan_out (output), 920, 504, 803, 532, 688, 555, 890, 461, 825, +30
+   walk (input), 880, 432, 474, 716, 813, 543, 560, 796, 809, +67
+   walk_done (output), 770, 448, 478, 283, 285, 428, 318, 588, 543, +182
+   fill (input), 880, 401, 398, 760, 750, 567, 549, 825, 800, +55
+   fill_credit (output), 720, 382, 301, 363, 375, 469, 493, 655, 671, +49
+   miss (output), 700, 484, 438, 190, 199, 191, 218, 692, 545, +8
+   miss_valid (output), 740, 583, 540, 446, 469, 484, 502, 694, 726, +14
+   miss_credit (input), 740, 296, 390, 184, 227, 356, 230, 431, 468, +272
+   interaction (output), 660, 457, 331, 212, 150, 447, 227, 288, 180, +203
+   interaction_valid (output), 700, 488, 400, 526, 458, 423, 372, 436, 428, +174
+   interaction_credit (input), 600, 188, 159, 181, 180, 178, 170, 180, 147, +412
+   config (input), 830, 327, 292, 697, 609, 449, 445, 753, 749, +77
+   status (output), 780, 264, 228, 340, 251, 579, 485, 672, 648, +108
+   reset (input), 650, 313, 316, 179, 237, 158, 213, 240, 241, +334
+   scan_in (input), 900, 832, 230, 813, 230, 800, 248, 837, 229, +63
+   scan_out (output), 920, 156, 802, 156, 772, 193, 752, 153, 764, +118
 
 .. csv-table:: Top side, func mode, hold at SS: outside share at the worst pin (ps)
    :header: Group, Budget, u_slice_0 (R0), u_slice_1 (MX), u_slice_2 (R0), u_slice_3 (MX), u_slice_4 (R0), u_slice_5 (MX), u_slice_6 (R0), u_slice_7 (MX), Margin
 
-   walk (input), 20, 93, 129, 150, 146, 121, 90, 323, 321, +70
-   walk_done (output), 0, 290, 281, 77, 75, 167, 90, 392, 407, +75
-   fill (input), 20, 110, 126, 195, 220, 130, 124, 369, 356, +90
-   fill_credit (output), 0, 211, 173, 211, 194, 250, 253, 379, 423, +173
-   miss (output), -50, 210, 182, -37, -32, -24, -26, 165, 139, +13
-   miss_valid (output), -30, 311, 101, 92, 86, 53, 18, 341, 232, +48
-   miss_credit (input), 20, 181, 123, 109, 90, 123, 134, 300, 422, +70
-   interaction (output), -32, -20, 23, -24, -27, 20, 17, 24, 25, +5
-   interaction_valid (output), -30, 56, 44, 56, 0, 84, 20, 74, 58, +30
-   interaction_credit (input), 20, 119, 153, 98, 156, 151, 176, 148, 131, +78
-   config (input), 20, 86, 81, 347, 347, 131, 128, 405, 401, +61
-   status (output), -20, 56, 89, 88, 33, 23, 20, 183, 276, +40
-   reset (input), 20, 125, 128, 153, 153, 152, 153, 260, 260, +105
-   scan_in (input), 15, 160, 319, 128, 327, 57, 256, 159, 286, +42
-   scan_out (output), 0, 367, 170, 349, 47, 296, 168, 335, 156, +47
+   walk (input), 15, 130, 155, 136, 159, 81, 114, 294, 303, +66
+   walk_done (output), 0, 241, 255, 107, 111, 278, 190, 418, 387, +107
+   fill (input), 15, 85, 86, 196, 213, 207, 204, 430, 417, +70
+   fill_credit (output), 0, 174, 119, 195, 184, 311, 337, 482, 497, +119
+   miss (output), -50, 185, 126, -12, -18, -13, -9, 176, 231, +32
+   miss_valid (output), -30, 61, 62, 124, 156, 222, 224, 441, 418, +91
+   miss_credit (input), 15, 198, 274, 100, 138, 253, 146, 316, 350, +85
+   interaction (output), -32, -11, -9, -20, -20, -13, -19, -18, -18, +12
+   interaction_valid (output), -30, 33, 26, 82, 24, 73, 29, 88, 84, +54
+   interaction_credit (input), 15, 104, 76, 94, 98, 101, 95, 101, 70, +55
+   config (input), 15, 85, 73, 331, 306, 182, 210, 434, 431, +58
+   status (output), -20, 26, 14, 81, 65, 128, 88, 278, 289, +34
+   reset (input), 15, 205, 209, 89, 137, 75, 121, 153, 154, +60
+   scan_in (input), 0, 182, 117, 102, 119, 83, 121, 175, 113, +83
+   scan_out (output), 0, 63, 168, 70, 38, 64, 91, 64, 157, +38
+
+.. csv-table:: Slice side, func mode, setup at SS: worst slack of each group (ps)
+   :header: Group, Budget, Worst slack, Port
+
+   walk (input), 880, +78.4, walk_data[60]
+   walk_done (output), 770, +173.6, walk_done
+   fill (input), 880, +102.8, fill_data[78]
+   fill_credit (output), 720, +185.6, fill_credit
+   miss (output), 700, +144.1, miss_key[17]
+   miss_valid (output), 740, +189.7, miss_valid
+   miss_credit (input), 740, +234.3, miss_credit
+   interaction (output), 660, +203.3, interaction_data[58]
+   interaction_valid (output), 700, +195.3, interaction_valid
+   interaction_credit (input), 600, +419.7, interaction_credit
+   config (input), 830, +139.4, config_data[27]
+   status (output), 780, +118.6, status_ready
+   reset (input), 650, +368.6, rst_n
+   scan_in (input), 900, +62.1, scan_in[2]
+   scan_out (output), 920, +7.5, scan_out[0]
+
+.. csv-table:: Slice side, func mode, hold at SS: worst slack of each group (ps)
+   :header: Group, Budget, Worst slack, Port
+
+   walk (input), 15, +8.8, walk_data[151]
+   walk_done (output), 0, +104.3, walk_done
+   fill (input), 15, +34.8, fill_valid
+   fill_credit (output), 0, +138.8, fill_credit
+   miss (output), -50, +46.1, miss_key[31]
+   miss_valid (output), -30, +88.3, miss_valid
+   miss_credit (input), 15, +53.0, miss_credit
+   interaction (output), -32, +48.1, interaction_data[124]
+   interaction_valid (output), -30, +115.5, interaction_valid
+   interaction_credit (input), 15, +16.5, interaction_credit
+   config (input), 15, +15.0, config_data[12]
+   status (output), -20, +99.0, status_idle
+   reset (input), 15, +18.0, rst_n
+   scan_in (input), 0, +38.1, scan_in[3]
+   scan_out (output), 0, +108.1, scan_out[2]
 
 .. csv-table:: Top side, func mode, hold at FF: outside share at the worst pin (ps)
    :header: Group, Budget, u_slice_0 (R0), u_slice_1 (MX), u_slice_2 (R0), u_slice_3 (MX), u_slice_4 (R0), u_slice_5 (MX), u_slice_6 (R0), u_slice_7 (MX), Margin
 
-   walk (input), 20, 36, 57, 63, 62, 62, 38, 160, 158, +16
-   walk_done (output), 0, 148, 143, 38, 36, 78, 39, 201, 205, +36
-   fill (input), 20, 42, 51, 99, 110, 70, 66, 190, 183, +22
-   fill_credit (output), 0, 104, 84, 100, 93, 124, 120, 190, 214, +84
-   miss (output), -50, 118, 106, -13, -13, -7, -8, 98, 87, +37
-   miss_valid (output), -30, 156, 52, 42, 42, 25, 8, 168, 128, +38
-   miss_credit (input), 20, 86, 51, 47, 38, 54, 58, 137, 196, +18
-   interaction (output), -32, -3, 20, -5, -5, 19, 16, 18, 19, +27
-   interaction_valid (output), -30, 28, 21, 22, -5, 44, 12, 34, 25, +25
-   interaction_credit (input), 20, 48, 66, 41, 72, 68, 76, 67, 60, +21
-   config (input), 20, 38, 35, 175, 172, 67, 63, 202, 198, +15
-   status (output), -20, 26, 46, 44, 18, 12, 10, 101, 144, +30
-   reset (input), 20, 52, 55, 68, 69, 65, 66, 120, 120, +32
-   scan_in (input), 15, 94, 152, 76, 158, 26, 127, 85, 136, +11
-   scan_out (output), 0, 177, 112, 167, 26, 149, 101, 161, 107, +26
+   walk (input), 15, 60, 75, 63, 72, 37, 53, 145, 147, +22
+   walk_done (output), 0, 119, 126, 48, 50, 136, 89, 214, 195, +48
+   fill (input), 15, 32, 34, 97, 104, 99, 100, 209, 206, +17
+   fill_credit (output), 0, 88, 55, 92, 88, 153, 167, 237, 254, +55
+   miss (output), -50, 106, 77, -4, -7, -4, -3, 102, 126, +43
+   miss_valid (output), -30, 27, 27, 61, 72, 104, 103, 217, 213, +57
+   miss_credit (input), 15, 85, 124, 40, 64, 118, 66, 148, 166, +25
+   interaction (output), -32, -0, 2, -8, -11, -7, -13, -5, -5, +19
+   interaction_valid (output), -30, 21, 15, 42, 13, 33, 11, 46, 42, +41
+   interaction_credit (input), 15, 41, 31, 40, 45, 49, 42, 40, 27, +12
+   config (input), 15, 37, 32, 169, 158, 87, 99, 210, 208, +17
+   status (output), -20, 11, 4, 37, 34, 60, 38, 148, 147, +24
+   reset (input), 15, 89, 93, 39, 62, 33, 54, 70, 71, +18
+   scan_in (input), 0, 94, 57, 46, 58, 40, 60, 92, 54, +40
+   scan_out (output), 0, 31, 101, 35, 23, 31, 47, 31, 96, +23
 
-In shift mode the top's hold figures at SS and FF are the same as in func, and
-its setup figures differ only on the scan ports, where they are 4670 to 4861 ps
-against 5000 (margins +230 on ``scan_in`` and +139 on ``scan_out``).
+.. csv-table:: Slice side, func mode, hold at FF: worst slack of each group (ps)
+   :header: Group, Budget, Worst slack, Port
 
-.. csv-table:: Slice side, func mode: worst slack of each group (ps)
-   :header: Group, "Setup at SS", "Hold at SS", "Hold at FF"
+   walk (input), 15, +6.0, walk_data[148]
+   walk_done (output), 0, +52.1, walk_done
+   fill (input), 15, +16.0, fill_data[6]
+   fill_credit (output), 0, +72.1, fill_credit
+   miss (output), -50, +5.9, miss_key[2]
+   miss_valid (output), -30, +34.3, miss_valid
+   miss_credit (input), 15, +27.5, miss_credit
+   interaction (output), -32, +5.7, interaction_data[124]
+   interaction_valid (output), -30, +44.7, interaction_valid
+   interaction_credit (input), 15, +8.1, interaction_credit
+   config (input), 15, +7.5, config_data[12]
+   status (output), -20, +41.3, status_idle
+   reset (input), 15, +5.9, rst_n
+   scan_in (input), 0, +10.0, scan_in[3]
+   scan_out (output), 0, +47.0, scan_out[2]
 
-   walk (input), +45.4, +83.1, +37.2
-   walk_done (output), +188.8, +95.8, +51.6
-   fill (input), +75.7, +86.0, +39.6
-   fill_credit (output), +95.1, +283.2, +116.1
-   miss (output), +158.6, +73.3, +10.4
-   miss_valid (output), +82.9, +201.0, +64.1
-   miss_credit (input), +203.3, +93.9, +45.3
-   interaction (output), +215.7, +39.9, +4.3
-   interaction_valid (output), +153.0, +160.0, +64.2
-   interaction_credit (input), +340.0, +102.7, +48.9
-   config (input), +96.2, +89.7, +41.0
-   status (output), +103.9, +143.6, +45.2
-   reset (input), +286.4, +109.7, +49.5
-   scan_in (input), +68.3, +90.3, +38.1
-   scan_out (output), +33.9, +80.9, +31.0
-
-The slice's worst setup slack at SS becomes +33.9 ps (``scan_out``) against
-+50.7 ps for its inner paths, and its worst hold at FF +4.3 ps
-(``interaction_data[52]``) against +13.0 ps under the old budgets. In shift
-mode the slice's hold figures are within 1.1 ps of these, and its setup slack
-on the scan ports is +4752 ps.
 
 The check was seen to fail. With the fill maximum at 700 ps and the interaction
 minimum at -20 ps, the top's side missed at slices 2, 3, 6 and 7 on ``fill``
@@ -335,15 +375,8 @@ To refresh the figures on a new layout, run ``make budget-check`` and then
 Open items
 ----------
 
-* The slice was routed under the old budgets. The new ones take effect when the
-  slice is laid out again, and the figures above must then be measured again on
-  the new slice and its views.
-* The slice's sign-off configuration still asks for every input minimum to be
-  at most 0 and every maximum to be at least 529 ps. Its constraint check
-  therefore fails on the new input minimums until the configuration takes the
-  figures of this set.
-* The output load and input drive of the slice constraints are below what the
-  top presents, as described under Budgets. The slice's inputs were not timed
-  under the top's input transition of up to 124 ps.
+* The slice's inputs were not timed under the top's input transition of up to
+  124 ps. The views carry the slice's own port buffers, so the top's flat timing
+  covers the real transition, and it passes (release-1.0.rst).
 * The figures inside the slice rest on SRAM views that are typical only, so
   they are estimates.
