@@ -13,10 +13,10 @@ the four force pipelines at its east edge. The ports, records and registers are
 specified in the interface specification, and the floorplan, clocking and
 budgets in the plan.
 
-Every figure on this page comes from the layouts of run rt-7 (the top of
-commit 91d5129, with the slice of run rt-4), unless the text names another
-run. The layouts are still on the trial outline: the slice is 160 x 130 um
-and the top 761.184 x 311.580 um.
+Every figure on this page comes from the closing layouts of run rt-13 (commit
+8574c2a, rebuilt by the release run), unless the text names another
+run. The slice is 160 x 130 um, the outline frozen in the limits, and the top
+761.184 x 311.580 um.
 
 Hand-off views
 --------------
@@ -139,17 +139,17 @@ delivered file and fails if any port's setup or hold slack moves by more than
      - TT (early, late)
      - FF (early, late)
    * - twe_top, core_clk
-     - 397.1 ps, 459.3 ps
-     - 297.3 ps, 343.9 ps
-     - 242.3 ps, 278.3 ps
+     - 400.3 ps, 464.2 ps
+     - 300.4 ps, 347.4 ps
+     - 244.0 ps, 282.6 ps
    * - twe_top, cfg_clk
-     - 112.1 ps, 130.5 ps
-     - 81.9 ps, 95.0 ps
-     - 65.4 ps, 75.5 ps
+     - 90.8 ps, 106.4 ps
+     - 65.4 ps, 76.2 ps
+     - 51.7 ps, 59.9 ps
    * - twe_slice, core_clk
-     - 202.7 ps, 243.7 ps
-     - 148.3 ps, 175.1 ps
-     - 117.7 ps, 138.9 ps
+     - 210.2 ps, 249.3 ps
+     - 153.5 ps, 178.2 ps
+     - 120.8 ps, 141.3 ps
 
 In ``shift`` the registers that count differ a little, and the figures move by
 up to 5.2 ps. Note that the arrivals follow the layout, so the delivered files
@@ -243,8 +243,10 @@ Clocks and resets
 
 The top's tree brings core_clk to the slices' clock pins earlier than to its
 own registers, by about the 220 ps that the slice's own tree takes at SS, so
-the port registers on both sides of a slice boundary are clocked together
-(406 to 437 ps at SS, rt-7).
+the port registers on both sides of a slice boundary are clocked together.
+The flow stops when a slice's registers are more than 30 ps from the mean of
+the top registers at its ports. On the closing layout they are 7.6 to 15.1 ps
+after them at SS, by the flow's estimate after the tree.
 
 The resets follow these rules:
 
