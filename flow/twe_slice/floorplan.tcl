@@ -27,8 +27,9 @@ set core_top [expr {double([$core yMax]) / $units}]
 # rings sit between their pins in the west gap, beside the scheduler that issues to them.
 # With the keys in the middle, the placer still drew the rings west, and every key word and
 # probe address crossed two SRAM columns on M6, the one horizontal layer above them.
-set body_width 16.72
-set key_height 42.0
+set db [ord::get_db]
+set body_width [expr {double([[$db findMaster fakeram_256x128] getWidth]) / $units}]
+set key_height [expr {double([[$db findMaster fakeram_256x64] getHeight]) / $units}]
 # The key gap holds the four probe rings, so it gets a larger share
 set band_free [expr {$core_right - $core_left - 6 * $body_width}]
 set key_gap [expr {0.36 * $band_free}]
@@ -56,7 +57,9 @@ foreach {bank kind column row orientation} $band {
 # Key stack in the west end of the spine strip, pins facing the scheduler.
 # place_macro rounds up to the 48 nm pin grid, so we ask one step lower to stay inside the core.
 set stack [one_instance fakeregfile_128x64 "*u_scheduler*u_stack*u_macro"]
-set stack_height 33.6
+set stack_master [$db findMaster fakeregfile_128x64]
+set stack_width [expr {double([$stack_master getWidth]) / $units}]
+set stack_height [expr {double([$stack_master getHeight]) / $units}]
 place_macro -macro_name [$stack getName] -location [list $core_left [expr {$core_top - $stack_height - 0.048}]] -orientation $stack_orientation
 $stack setPlacementStatus FIRM
 
@@ -72,7 +75,7 @@ source $::env(FLOW_DIR)/twe_slice/pdn.tcl
 # Ports on the spine edge in blocks by bus, clock and reset in the middle. The pins start
 # clear of the key stack and its channel.
 set middle [expr {$die_width / 2.0}]
-set stack_east [expr {$core_left + 8.36 + $macro_halo + $pin_channel}]
+set stack_east [expr {$core_left + $stack_width + $macro_halo + $pin_channel}]
 place_pin_blocks top $pin_layers $stack_east [expr {$middle - 0.5}] $pin_pitch $pin_block_gap $west_pin_blocks
 place_pin_row top $clock_pin_layer [expr {$middle - 0.5}] [expr {$middle + 0.5}] $pin_pitch $middle_pins centre
 place_pin_blocks top $pin_layers [expr {$middle + 0.5}] $core_right $pin_pitch $pin_block_gap $east_pin_blocks
