@@ -128,7 +128,7 @@ outputs, which is how the timer treats a reference register. The mode file and
 the common file are joined into one file per mode and corner, which also sets
 the clocks as propagated. The generator then times the block again under the
 delivered file and fails if any port's setup or hold slack moves by more than
-0.005 ps. On the rt-7 layouts the largest difference was 0.001 ps.
+0.005 ps. On the closing layouts the largest difference was 0.001 ps (make handoff, 8574c2a).
 
 .. list-table:: Clock arrivals written into the delivered ``func`` constraints
    :header-rows: 1
@@ -337,12 +337,12 @@ map and have the IR drop run again.
      - VDD
      - VSS
      - Limit
-   * - Slice grid (rt-4)
+   * - Slice grid (release run)
      - 0.28%
      - 0.28%
      - 0.5%
-   * - Top grid with slices as loads (rt-8)
-     - 1.93% (13.5 mV)
+   * - Top grid with slices as loads (release run)
+     - 1.92% (13.5 mV)
      - 2.05% (14.3 mV)
      - 2.5%
    * - Both levels added
@@ -350,8 +350,8 @@ map and have the IR drop run again.
      - 2.33%
      - 3%
 
-The top draws 623.9 mW in the workload at TT (rt-8). Each slice draws
-76.9 mW, 71.1 mW of it in its SRAMs (rt-4). These figures rest on the SRAMs'
+The top draws 623.2 mW in the workload at TT (release run). Each slice draws
+76.8 mW, 71.1 mW of it in its SRAMs. These figures rest on the SRAMs'
 assumed power and are estimates.
 
 Corners and derates
@@ -382,16 +382,17 @@ delivered constraints carry all of these.
 Limitations and open items
 --------------------------
 
-* The top is not signed off. Its last whole run (rt-7) passed every check but
-  levels, and only power, IR drop and levels were run again after that (rt-8,
-  all passing).
-* The layouts are on the trial outline. At RTL freeze the slice is to grow to
-  164 x 133 um and the top to about 777 x 317 um, because the slice's cells
-  fill 56.2% of its core after routing and 51.7% after placement (rt-4)
-  against 52%. Every view, pin position and clock arrival on this page will
-  change with the new outline.
-* The slice's pin plan is being reworked, which will change the slice's pin
-  map and the slice abstract.
+* The design is not signed off. In the release run every check of the
+  sign-off command that judges a layout passed at both levels, but the run
+  ended FAIL at both, because the own utilization check misses (next item) and
+  its fault entry then fails the slice's faults check, which fails the top's
+  levels check (runs/release-1.0.rst).
+* The placed slice fills 50.5% of its core outside the SRAMs against 52%
+  within a point, on the frozen 160 x 130 um outline.
+* Port skew across the slice boundary is over the project's own 25 ps: the
+  clock-gate pairs reach 141.2 ps at SS, since those gates are clocked ahead of
+  the registers by design, and data pairs exceed 25 ps at SS. The budget check,
+  which times every slice port with the clock arrivals at both ends, passes.
 * The SRAMs are the kit's example memories, with typical-only timing, no
   layout and assumed power. Every timing, power and IR figure that rests on
   them is an estimate, and the GDS holds them as black boxes.
@@ -400,8 +401,5 @@ Limitations and open items
 * The delivered constraints are checked on the flow's extraction. The
   sign-off command extracts its own parasitics, so its clock arrivals can
   differ from the delivered ones by a few picoseconds.
-* The clock skew across the slice boundary at the port registers is 28.6 ps at
-  SS and 17.1 ps at FF (``make port-skew``, rt-7), close to our own limit of
-  30 ps.
 * The scan shift simulation has no delays, so shift timing rests on the
   sign-off and flat timing runs in shift mode.
