@@ -126,3 +126,6 @@ Own checks
 
 What was not run: the sign-off runs were not repeated with the pending list
 that this run led to, so their verdicts above are FAIL rather than OPEN.
+
+CI (``.ci/run`` on a clean clone with an empty home folder) passed 16 of 16
+steps in 14 min 56 s at 8211022, the commit that records this run.
