@@ -89,8 +89,8 @@ estimate_parasitics -placement
 
 # The tree builder balances each slice by the late end of its view's clock tree paths,
 # so a slice leads the top's registers at its ports. Each slice that leads them by
-# more than the tolerance gets the buffer on its clock pin that brings it closest to
-# them, at a clock slew within the limit, or none if none is closer.
+# more than the target gets the buffer on its clock pin that brings it closest to the
+# target, at a clock slew within the limit, or none if none is closer.
 set ::clock_tree_built 1
 proc slice_offset {name} {
   return [lindex [dict get [slice_offsets $name] $name] end]
@@ -98,7 +98,7 @@ proc slice_offset {name} {
 set index 0
 dict for {name figures} [slice_offsets] {
   set offset [lindex $figures end]
-  if {$offset >= -$slice_lead_tolerance} {
+  if {$offset >= $slice_balance_target} {
     puts [format "%s %+.1f ps from the top's port registers: clock pin left as built" $name $offset]
     continue
   }
@@ -123,7 +123,7 @@ dict for {name figures} [slice_offsets] {
     set trial [slice_offset $name]
     set slew [get_property $pin slew_max_rise]
     puts [format "%s with %s: %+.1f ps, clock slew %.1f ps" $name $master_name $trial $slew]
-    if {$slew <= $slice_clock_slew_limit && abs($trial) < abs($best_offset)} {
+    if {$slew <= $slice_clock_slew_limit && abs($trial - $slice_balance_target) < abs($best_offset - $slice_balance_target)} {
       set best_offset $trial
       set best_master $master_name
     }
@@ -141,6 +141,48 @@ dict for {name figures} [slice_offsets] {
   }
   estimate_parasitics -placement
 }
+
+# Finer steps: each slice has a leaf buffer of its own, and its size and threshold
+# move the slice by a few picoseconds
+dict for {name figures} [slice_offsets] {
+  set offset [lindex $figures end]
+  set pin [get_pins $name/core_clk]
+  set net [[[$block findInst $name] findITerm core_clk] getNet]
+  set driver [[$net getFirstOutput] getInst]
+  if {[string match slice_clock_buffer_* [$driver getName]]} {
+    set net [[$driver findITerm A] getNet]
+  }
+  if {[llength [$net getITerms]] != 2} {
+    puts [format "%s %+.1f ps: its leaf net %s has other loads and keeps its buffer" $name $offset [$net getName]]
+    continue
+  }
+  set leaf [[$net getFirstOutput] getInst]
+  set load_pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set best_offset $offset
+  set best_master [[$leaf getMaster] getName]
+  foreach master_name $slice_clock_buffers {
+    $leaf swapMaster [[ord::get_db] findMaster $master_name]
+    estimate_parasitics -placement
+    set trial [slice_offset $name]
+    set slew [get_property $pin slew_max_rise]
+    foreach load $load_pins {
+      set slew [expr {max($slew, [get_property $load slew_max_rise])}]
+    }
+    if {$slew <= $slice_clock_slew_limit && abs($trial - $slice_balance_target) < abs($best_offset - $slice_balance_target)} {
+      set best_offset $trial
+      set best_master $master_name
+    }
+  }
+  $leaf swapMaster [[ord::get_db] findMaster $best_master]
+  puts [format "%s from %+.1f ps: leaf %s as %s, now %+.1f ps" $name $offset [$leaf getName] $best_master $best_offset]
+  estimate_parasitics -placement
+}
+
 detailed_placement
 estimate_parasitics -placement
 
