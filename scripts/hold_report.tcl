@@ -48,7 +48,7 @@ proc report_hold_endpoints {path margin_ps corners} {
     set groups [dict create]
     set count 0
     foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 \
-        -endpoint_path_count 1 -slack_max [expr {$margin_ps * 1e-12}]] {
+        -endpoint_path_count 1 -slack_max $margin_ps] {
       set start [get_property $path_end startpoint]
       set end [get_property $path_end endpoint]
       set end_kind [hold_end_kind $end]
