@@ -40,15 +40,15 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_merge_1.g_queue[0].u_queue.g_entry[3].entry_data[74]$_DFF_P_/CLK: 251.788 ps early, 290.703 ps late
-#   cfg_clk at u_register_port.reg_rdata[31]$_DFFE_PP_/CLK: 50.302 ps early, 58.433 ps late
+#   core_clk at u_merge_2.g_queue[1].u_queue.g_entry[2].entry_data[77]$_DFF_P_/CLK: 247.988 ps early, 286.250 ps late
+#   cfg_clk at u_register_port.core_write_data[26]$_DFFE_PP_/CLK: 50.207 ps early, 58.435 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 251.788
-set core_late 290.703
+set core_early 247.988
+set core_late 286.250
 set cfg {-clock cfg_clk}
-set cfg_early 50.302
-set cfg_late 58.433
+set cfg_early 50.207
+set cfg_late 58.435
 
 # West edge: tree-memory interface
 set west_inputs [get_ports {walk_valid walk_data* resp_valid resp_data* req_ready}]

@@ -40,15 +40,15 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_merge_3.g_queue[1].u_queue.g_entry[0].entry_data[81]$_DFF_P_/CLK: 305.008 ps early, 354.196 ps late
-#   cfg_clk at u_register_port.core_write_data[19]$_DFFE_PP_/CLK: 63.235 ps early, 73.858 ps late
+#   core_clk at u_merge_1.g_queue[1].u_queue.g_entry[2].entry_data[92]$_DFF_P_/CLK: 300.937 ps early, 349.652 ps late
+#   cfg_clk at u_register_port.core_write_data[19]$_DFFE_PP_/CLK: 63.182 ps early, 73.800 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 305.008
-set core_late 354.196
+set core_early 300.937
+set core_late 349.652
 set cfg {-clock cfg_clk}
-set cfg_early 63.235
-set cfg_late 73.858
+set cfg_early 63.182
+set cfg_late 73.800
 
 # West edge: tree-memory interface
 set west_inputs [get_ports {walk_valid walk_data* resp_valid resp_data* req_ready}]

@@ -41,15 +41,15 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_register_file.opening[14][12]$_DFFE_PP_/CLK: 255.171 ps early, 292.610 ps late
-#   cfg_clk at u_register_port.reg_rdata[31]$_DFFE_PP_/CLK: 50.302 ps early, 58.433 ps late
+#   core_clk at u_register_file.opening[8][23]$_DFFE_PP_/CLK: 251.544 ps early, 287.991 ps late
+#   cfg_clk at u_register_port.core_write_data[26]$_DFFE_PP_/CLK: 50.207 ps early, 58.435 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 255.171
-set core_late 292.610
+set core_early 251.544
+set core_late 287.991
 set cfg {-clock cfg_clk}
-set cfg_early 50.302
-set cfg_late 58.433
+set cfg_early 50.207
+set cfg_late 58.435
 
 # West edge: tree-memory interface
 set west_inputs [get_ports {walk_valid walk_data* resp_valid resp_data* req_ready}]

@@ -41,15 +41,15 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_broadcast.credit[6][1]$_DFFE_PP_/CLK: 307.285 ps early, 354.355 ps late
-#   cfg_clk at u_register_port.core_write_data[19]$_DFFE_PP_/CLK: 63.235 ps early, 73.858 ps late
+#   core_clk at u_walk_station.out_valid[3]$_DFF_P_/CLK: 304.734 ps early, 348.336 ps late
+#   cfg_clk at u_register_port.core_write_data[19]$_DFFE_PP_/CLK: 63.182 ps early, 73.800 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 307.285
-set core_late 354.355
+set core_early 304.734
+set core_late 348.336
 set cfg {-clock cfg_clk}
-set cfg_early 63.235
-set cfg_late 73.858
+set cfg_early 63.182
+set cfg_late 73.800
 
 # West edge: tree-memory interface
 set west_inputs [get_ports {walk_valid walk_data* resp_valid resp_data* req_ready}]
