@@ -141,9 +141,9 @@ $(TOP_DIR)/3_place.func.rpt: $(TOP_DIR)/3_place.odb $(TOP_FUNC_SDC) flow/lib/rep
 place-top: $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.func.rpt $(TOP_DIR)/1_floorplan.png $(TOP_DIR)/3_place.png
 
 $(eval $(call layout_stage,twe_top,4_cts,flow/twe_top/cts.tcl,\
-  $(TOP_COMMON) $(TOP_DIR)/3_place.odb flow/twe_top/cts.tcl $(HOLD_SCRIPTS),$(TOP_SETTINGS)))
+  $(TOP_COMMON) $(TOP_DIR)/3_place.odb flow/twe_top/cts.tcl flow/twe_top/balance.tcl $(HOLD_SCRIPTS),$(TOP_SETTINGS)))
 $(eval $(call layout_stage,twe_top,5_route,flow/twe_top/route.tcl,\
-  $(TOP_COMMON) $(TOP_DIR)/4_cts.odb flow/twe_top/route.tcl $(HOLD_SCRIPTS),$(TOP_SETTINGS)))
+  $(TOP_COMMON) $(TOP_DIR)/4_cts.odb flow/twe_top/route.tcl flow/twe_top/balance.tcl $(HOLD_SCRIPTS),$(TOP_SETTINGS)))
 $(eval $(call layout_stage,twe_top,6_final,flow/twe_top/final.tcl,\
   $(TOP_COMMON) $(TOP_DIR)/5_route.odb flow/twe_top/final.tcl,$(TOP_SETTINGS)))
 

@@ -8,7 +8,9 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 1.0
+# Narrow M7 straps: their via stacks down to the rails block M3 and M5 under them, and
+# M7 carries current only about 3 um to the next M8 strap
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.48 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $upper_strap_width -spacing $upper_strap_spacing -pitch $m8_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -spacing $upper_strap_spacing -pitch $m9_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -3,16 +3,14 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/twe_top/setup.tcl
 source $::env(SCRIPTS_DIR)/hold_report.tcl
+source $::env(FLOW_DIR)/twe_top/balance.tcl
 
-# Global routing sees the full tracks. The top uses only about 11% of them, but the
-# slices' pins on the spine edges crowd every layer up to M5 in small spots. With
-# the slice's adjustments (0.15 on M4) the route overflowed on 228 edges there, and
-# still on 3 with only 0.1 on M2, each by a track, while the detailed router has
-# room around each spot. With the slice's pins in blocks on M3 and M5 and the lane
-# output registers fenced by the east edge, the slice's adjustments overflowed 591
-# edges by up to 5 tracks where the lane FIFOs' wires enter the fence, so the top
-# still keeps none.
-set layer_adjustments {M2 0.0 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
+# The vertical layers carry the access to the slice pins along the spine, and keep the
+# slice's reserve (0.2 on M3, 0.15 on M5). The via stacks under the M7 straps left one
+# or two vertical tracks per strap before the straps were narrowed, and any reserve
+# overflowed there. The horizontal layers carry the spine's buses across those stacks
+# and keep none: 0.05 left 14 edges over.
+set layer_adjustments {M2 0.0 M3 0.2 M4 0.0 M5 0.15 M6 0.0 M7 0.0}
 
 # The one edge that the route leaves a track over holds cell pins under the via
 # stack of an M7 strap, with no free track left; detailed routing reaches them on M1
@@ -77,6 +75,15 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
   -output_drc $stage_dir/5_route.drc.rpt -verbose 1
 
 run_hook routed_repair
+
+# The slices once more on extracted wires, where the estimates were 4 to 15 ps off.
+# Only thresholds change, so no wire moves.
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $stage_dir/5_route.spef
+foreach corner $repair_corners {
+  read_spef -corner $corner $stage_dir/5_route.spef
+}
+balance_slice_thresholds $slice_balance_target_routed
 
 save_stage 5_route
 report_stage 5_route

@@ -66,20 +66,19 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 set slice_balance_limit 30
-# Slice balance. The slice's registers at its ports span about -17 to +21 ps of clock
-# arrival around their mean (run rt-15), so the pairs across its ports stay within the
-# 25 ps of the port skew limit only while the slice ends within a few picoseconds of the
-# top's port registers. Extracted wires put the slices about 6 ps later than the tree's
-# estimate (run rt-14), so the estimate aims at -3 ps. Every size and threshold of
-# buffer is tried, on the clock pin and as the slice's own leaf buffer, since one size
-# step alone moves a slice by about 16 ps.
+# Slice balance. The slice's registers at its ports span about 35 ps of clock arrival,
+# and the top's registers at them about 25 ps, so the pairs across the ports stay within
+# the 25 ps of the port skew limit only while the slice sits within a few picoseconds of
+# the middle of the top's range. The tree's estimate was 4 to 15 ps early against the
+# extracted wires (run rt-17), so the tree aims at -8 ps with buffers of the two faster
+# thresholds, and the routed slice is set to 0 by the thresholds of those buffers, which
+# move it in steps of 2 to 10 ps without moving a wire.
 set slice_clock_buffers {}
 foreach size {x2 x3 x4 x5 x6f x8 x10 x12 x12f} {
-  foreach vt {SL L R} {
-    lappend slice_clock_buffers BUF${size}_ASAP7_75t_$vt
-  }
+  lappend slice_clock_buffers BUF${size}_ASAP7_75t_SL BUF${size}_ASAP7_75t_L
 }
-set slice_balance_target -3
+set slice_balance_target_placed -8
+set slice_balance_target_routed 0
 set slice_clock_slew_limit 50
 
 # Repair after the tree and after routing, at both corners. Only FF binds hold, since
