@@ -40,15 +40,15 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_merge_2.g_queue[1].u_queue.g_entry[2].entry_data[77]$_DFF_P_/CLK: 247.988 ps early, 286.250 ps late
-#   cfg_clk at u_register_port.core_write_data[26]$_DFFE_PP_/CLK: 50.207 ps early, 58.435 ps late
+#   core_clk at u_lane_output_1.u_queue.g_entry[2].entry_data[57]$_DFF_P_/CLK: 241.304 ps early, 277.696 ps late
+#   cfg_clk at u_register_port.core_address[7]$_DFFE_PP_/CLK: 57.535 ps early, 67.578 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 247.988
-set core_late 286.250
+set core_early 241.304
+set core_late 277.696
 set cfg {-clock cfg_clk}
-set cfg_early 50.207
-set cfg_late 58.435
+set cfg_early 57.535
+set cfg_late 67.578
 
 # West edge: tree-memory interface
 set west_inputs [get_ports {walk_valid walk_data* resp_valid resp_data* req_ready}]

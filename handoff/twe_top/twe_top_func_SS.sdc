@@ -40,15 +40,15 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_coalescer.g_queue[4].u_queue.g_entry[2].entry_data[4]$_DFF_P_/CLK: 395.189 ps early, 462.112 ps late
-#   cfg_clk at u_register_port.core_request$_DFFE_PP_/CLK: 87.423 ps early, 102.227 ps late
+#   core_clk at u_coalescer.entry_key[15][0]$_DFFE_PP_/CLK: 390.048 ps early, 450.690 ps late
+#   cfg_clk at u_register_port.core_address[5]$_DFFE_PP_/CLK: 87.575 ps early, 104.437 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 395.189
-set core_late 462.112
+set core_early 390.048
+set core_late 450.690
 set cfg {-clock cfg_clk}
-set cfg_early 87.423
-set cfg_late 102.227
+set cfg_early 87.575
+set cfg_late 104.437
 
 # West edge: tree-memory interface
 set west_inputs [get_ports {walk_valid walk_data* resp_valid resp_data* req_ready}]

@@ -40,15 +40,15 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_merge_1.g_queue[1].u_queue.g_entry[2].entry_data[92]$_DFF_P_/CLK: 300.937 ps early, 349.652 ps late
-#   cfg_clk at u_register_port.core_write_data[19]$_DFFE_PP_/CLK: 63.182 ps early, 73.800 ps late
+#   core_clk at u_merge_3.g_queue[1].u_queue.g_entry[3].entry_data[122]$_DFF_P_/CLK: 293.476 ps early, 340.089 ps late
+#   cfg_clk at u_register_port.core_write_data[12]$_DFFE_PP_/CLK: 67.970 ps early, 80.651 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 300.937
-set core_late 349.652
+set core_early 293.476
+set core_late 340.089
 set cfg {-clock cfg_clk}
-set cfg_early 63.182
-set cfg_late 73.800
+set cfg_early 67.970
+set cfg_late 80.651
 
 # West edge: tree-memory interface
 set west_inputs [get_ports {walk_valid walk_data* resp_valid resp_data* req_ready}]

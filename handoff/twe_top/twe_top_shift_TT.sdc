@@ -41,15 +41,15 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_walk_station.out_valid[3]$_DFF_P_/CLK: 304.734 ps early, 348.336 ps late
-#   cfg_clk at u_register_port.core_write_data[19]$_DFFE_PP_/CLK: 63.182 ps early, 73.800 ps late
+#   core_clk at u_register_file.opening[9][15]$_DFFE_PP_/CLK: 296.404 ps early, 342.489 ps late
+#   cfg_clk at u_register_port.core_write_data[12]$_DFFE_PP_/CLK: 67.970 ps early, 80.651 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 304.734
-set core_late 348.336
+set core_early 296.404
+set core_late 342.489
 set cfg {-clock cfg_clk}
-set cfg_early 63.182
-set cfg_late 73.800
+set cfg_early 67.970
+set cfg_late 80.651
 
 # West edge: tree-memory interface
 set west_inputs [get_ports {walk_valid walk_data* resp_valid resp_data* req_ready}]
