@@ -12,9 +12,12 @@ and their fixes, and the counts before and after.
 What the reports showed
 -----------------------
 
-On the rt-4 slice, after the tree and before hold repair, the endpoints under
-the old 10 ps margin were these (capture is the mean clock arrival at the
-capturing registers, skew the mean of capture less launch):
+On the rt-4 slice, after the tree and before hold repair, the endpoints with
+negative hold slack were these (capture is the mean clock arrival at the
+capturing registers, skew the mean of capture less launch). The report was
+meant to list the endpoints under the margin, but it passed the margin in
+seconds to a timer that counts picoseconds, so every report before commit
+ee34fd8 lists only the endpoints under 0 ps:
 
 ::
 
@@ -110,3 +113,66 @@ and FF on that layout are in release-1.0.rst.
 
 Not done: the top's east-edge buffers for wire length (about 11,000 inserted on
 global routes, most of them for edges over the slices) were not looked at.
+
+Hold buffers of the top
+-----------------------
+
+We traced every hold buffer of the rt-14 top to the registers that it
+protects, on extracted wires. All 1,795 end at registers of the top, and none
+serves a slice pin. 1,383 of them (117 um2) sit on the walk inputs, whose 193
+ports each feed two registers of ``u_walk_input`` (386 endpoints), 300 on the
+response inputs, and 104 on register paths and scan hops inside the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints protected
+     - Buffers
+     - After the tree
+     - Added at routing
+   * - walk inputs to their registers
+     - 1,383
+     - 1,361
+     - 22
+   * - response inputs to their registers
+     - 300
+     - 140
+     - 160
+   * - registers to registers in the top
+     - 59
+     - 25
+     - 34
+   * - scan hops
+     - 45
+     - 16
+     - 29
+   * - ``test_mode`` and lane ready inputs
+     - 8
+     - 8
+     - 0
+
+The west inputs have a minimum input delay of 0, counted from the top's
+reference register. In the hold check the port launches at that register's
+early clock arrival and the input register captures at its own late arrival,
+and no common path is credited, so the 5% derates on the whole clock latency
+and the 8 ps of uncertainty stand against a path of one port buffer. For
+``walk_data[48]`` the two arrivals are 41 ps apart at FF and 63 ps at SS, and
+before repair the walk endpoints were down to -37.0 ps at FF. The slice clock
+pin buffers of rt-14 did not add to the count: hold into a slice is +35.1 ps
+at FF at worst (``interaction_credit`` of ``u_slice_7``) and out of one
++21.0 ps (``interaction_data`` of ``u_slice_0``).
+
+The input endpoints under 0 ps went only from 386 (rt-13) to 392 (rt-14), while
+the buffers after the tree went from 1,188 to 1,550, so the growth is in chain
+depth rather than in endpoints. The repair also overshoots: every walk
+endpoint ends at least 16.4 ps clear at FF, about one buffer more than the
+3 ps margin needs. Since the rt-13 database no longer exists, we could not show
+which of the two changed between the runs. At routing, 140 of the 245 added
+buffers serve only endpoints that already met the margin, most of them from
+the hold step inside setup repair on the global routes, which the hold hook
+does not limit. Those figures rest on placement estimates of the delay that
+the buffers add, so they are estimates.
+
+Not done: a top whose west input registers are clocked early would need fewer
+of these buffers. That is a change to the top's tree that we did not try.
+

@@ -152,5 +152,6 @@ Open
   picoseconds for the balance itself, against a buffer step of about 16 ps. A
   finer step needs another tap point in the tree, which was not tried.
 * The top's hold buffers grew by 464. Before repair the report at FF holds 392
-  endpoints of the top's input ports (386 at rt-13) and 6 others; where the
-  additional buffers went was not looked at.
+  endpoints of the top's input ports (386 at rt-13) and 6 others, all of them
+  under 0 ps, since the report then filtered at 0 ps instead of the margin.
+  Where the buffers went is traced in hold_cause.rst (Hold buffers of the top).
