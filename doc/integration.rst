@@ -330,7 +330,9 @@ The design has one supply pair, VDD and VSS, at 0.7 V nominal. Inside the
 slice the rails run on M1 and M2 with straps on M5 and M6, and the slice's
 supply pins are on M6. The top has its own rails, M7 straps that meet the
 slices' M6 pins, and M8 and M9 for power only. Its supply pins are the M9
-straps. The M8 and M9 straps are 2 um wide at a 6 um pitch.
+straps. The M7 straps are 0.288 um wide at a 5.4 um pitch, narrow so that their
+via stacks leave room for routing on M3 and M5, and the M8 and M9 straps are
+2 um wide at a 6 um pitch.
 
 The top is fed from the chip's bump array. The bumps of each rail are 50 um
 apart, and the two rails are offset by half a pitch. Each bump's 16 um pad

@@ -716,8 +716,8 @@ The slice's grid has the kit's rails on M1 and M2, straps of 0.12 um every
 2.16 um on M5 and of 0.288 um every 4.32 um on M6, which carries its supply
 pins. A slice draws about 110 mA (76.9 mW in the workload at 0.7 V, run rt-4),
 71 mW of it in the SRAMs, whose own rails run on M4 under the M5 straps. The
-top's M7 straps cross the slice every 5.4 um and join each M6 strap they
-cross, so no point of an M6 strap is more than about 2.7 um from a feed, and
+top's M7 straps, 0.288 um wide, cross the slice every 5.4 um and join each M6
+strap they cross, so no point of an M6 strap is more than about 2.7 um from a feed, and
 no rail point is more than about 1.1 um from an M5 strap. Most of the slice's
 drop is therefore in the rails and the via stacks down to them. The M6 pitch
 is twice the M5 pitch, so every second M5 strap meets an M6 strap of its own

@@ -259,6 +259,26 @@ otherwise. The records beside this file give the cause and the fix.
      - top 1 edge by one track
      - 0
      - 1,825 hold buffers; 83 port pairs over 25 ps at SS in func, 2 in shift
+   * - rt-16
+     - 7a8b5f6
+     - top on the rt-13 slice, slice balance in steps of every buffer size and threshold (not released)
+     - GDS (flow timing, extracted) and port skew
+     - top +53.6
+     - 0
+     - top +3.1 (FF)
+     - top 2 edges by one track
+     - 0
+     - 1,787 hold buffers; no register pair over 25 ps at SS, 52 gate pairs
+   * - rt-17
+     - 6a3bd7e's grid and reserve, balance on global routes (trial, not taken)
+     - top with M7 straps of 0.288 um and 0.2 and 0.15 on M3 and M5
+     - GDS (flow timing, extracted), port skew and the IR check alone
+     - top +135.4
+     - 0
+     - top +5.4 (FF)
+     - none
+     - 0
+     - 3,982 port pairs over 25 ps at SS; IR 2.09% VDD, 2.23% VSS
    * - pl-6
      - 989b449, setup repaired at placement to the 10 ps margin
      - slice 160 x 130 um
@@ -287,8 +307,9 @@ and FF. The slice's route is recorded in slice_route.rst, the top's in
 top_route.rst, and the first full pass at both levels (rt-4 to rt-8), with flat
 timing and the own checks, in first_pass.rst. The slice's congestion and pin plan
 (rt-9 to rt-12) are in slice_congestion.rst, the hold repair's cause and the
-closing layout (rt-13) in hold_cause.rst, the slice clock balance of rt-14 and the trial rt-15
-in slice_balance.rst, the trials against the slice's utilization figure (pl-6,
+closing layout (rt-13) and the top's hold buffers in hold_cause.rst, the slice
+clock balance of rt-14 to rt-18 and the trial rt-15 in slice_balance.rst, the
+top's routing reserve (rt-17, rt-18) in slice_congestion.rst, the trials against the slice's utilization figure (pl-6,
 pl-7) in utilization.rst, the own checks on their settled rules
 in own_checks.rst, the traffic weighting of the floorplan in
 floorplan_traffic.rst, and the release runs in release-1.0.rst and

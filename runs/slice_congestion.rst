@@ -315,15 +315,14 @@ slice 6, beside the lane output fence, at 121%.
 What failed or stays open
 -------------------------
 
-The top's layer adjustment stays at 0.0. Every nonzero setting we tried left
-edges over, and they were not at the slice pins. They were vertical edges of
-1 to 8 tracks in the via stack columns under the M7 straps and horizontal
-edges crowded by clock leaf nets, where cutting one track in ten already
-exceeds the capacity. A reserve of 0.1 in a band 2.28 um deep along both slice
-rows gave 303 edges, so the pin edges are themselves the tightest spots and
-take no reserve either. A 2 um channel in front of the slices' pin edges in the
-top made it worse, 37 edges at 0.05 against 6 without it on the same slice. The
-top therefore still routes with no reserve, as before.
+The top's layer adjustment stayed at 0.0 through release 1.1. Every nonzero
+setting we tried then left edges over, and they were not at the slice pins.
+They were vertical edges of 1 to 8 tracks in the via stack columns under the M7
+straps and horizontal edges crowded by clock leaf nets, where cutting one track
+in ten already exceeds the capacity. A reserve of 0.1 in a band 2.28 um deep
+along both slice rows gave 303 edges, and a 2 um channel in front of the slices'
+pin edges in the top made it worse, 37 edges at 0.05 against 6 without it on
+the same slice. How the top's reserve was restored is told below.
 
 On the merged flow the 162 x 132 um probe routes without overflow but ends
 with +3.1 ps of setup and -1.9 ps of hold. That flow keeps 3 ps of hold
@@ -335,3 +334,32 @@ is empty. The plan still describes the old band order and a central gap with
 the four decide loops, and the floorplan picture in the documents is of the
 old slice. Apart from the early run on the placed slice, the sign-off command,
 flat timing, IR drop and the hand-off views were not run on these layouts.
+
+
+Top reserve restored (rt-17, rt-18)
+-----------------------------------
+
+Global routes of the ``4_cts`` databases of the rt-14 and rt-16 tops, which take
+seconds, showed where a reserve fails. With 0.05 on M2 to M6 the route left 10
+edges over, and with 0.1 on every layer 76. The horizontal ones lie in the
+spine, most of them in columns under the M7 straps near the lower row's pin edge
+(x about 287, 341 and 423 um), where the spine's buses cross the via stacks. A
+reserve on the vertical layers alone came close: 0.2 on M3 and M5 left one edge,
+two tracks over, in a column where a leaf clock buffer of the tree and the walk
+station's clock gate stood one row apart under a strap, with one vertical track
+left between them. Moving every clock cell out of the strap columns cleared that
+edge, but other nets took its place under other straps, and the route stage at
+0.15 on both layers stopped on 6 edges.
+
+The cause is the via stacks. Each M7 strap was 0.544 um wide, and its stacks
+down to the M2 rails, every 0.54 um along the strap, block M3 to M6 across that
+width. M7 carries current only about 3 um to the next M8 strap, so we narrowed
+the straps to 0.288 um. That gave M3 and M5 11% more tracks over the die, and
+with the slice's reserve on them (0.2 on M3, 0.15 on M5) neither global route of
+the top leaves an edge over, and detailed routing ends with no marker (rt-17 and
+rt-18). The horizontal layers keep no reserve: 0.05 on every layer left 14 edges
+over, all of them horizontal, again where the buses cross the stacks. The
+sign-off command's static drop of the rt-17 top rose from 1.92% to 2.09% on VDD
+and from 2.05% to 2.23% on VSS, under the top's 2.5% (a run of its IR check
+alone on that layout).
+
