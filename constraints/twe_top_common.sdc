@@ -29,29 +29,37 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set cfg [at_mean_arrival cfg_clk]
 
+# The minimum port delays are 0. The layout flow's hold repair alone sets
+# ::flow_port_min_delay below 0, as a margin of its own (the top's flow settings say why);
+# sign-off, the views and every other reading keep 0.
+set port_min_delay 0
+if {[info exists ::flow_port_min_delay]} {
+  set port_min_delay $::flow_port_min_delay
+}
+
 # West edge: tree-memory interface
 set west_inputs [get_ports {walk_valid walk_data* resp_valid resp_data* req_ready}]
 set west_outputs [get_ports {walk_ready resp_ready req_valid req_data*}]
 set_input_delay {*}$core -max 530 $west_inputs
-set_input_delay {*}$core -min 0 $west_inputs
+set_input_delay {*}$core -min $port_min_delay $west_inputs
 set_output_delay {*}$core -max 530 $west_outputs
-set_output_delay {*}$core -min 0 $west_outputs
+set_output_delay {*}$core -min $port_min_delay $west_outputs
 
 # East edge: interaction lanes
 set east_inputs [get_ports lane*_ready]
 set east_outputs [get_ports {lane*_valid lane*_data*}]
 set_input_delay {*}$core -max 420 $east_inputs
-set_input_delay {*}$core -min 0 $east_inputs
+set_input_delay {*}$core -min $port_min_delay $east_inputs
 set_output_delay {*}$core -max 420 $east_outputs
-set_output_delay {*}$core -min 0 $east_outputs
+set_output_delay {*}$core -min $port_min_delay $east_outputs
 
 # West edge: register port on cfg_clk
 set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set register_outputs [get_ports {reg_ack reg_rdata*}]
 set_input_delay {*}$cfg -max 2500 $register_inputs
-set_input_delay {*}$cfg -min 0 $register_inputs
+set_input_delay {*}$cfg -min $port_min_delay $register_inputs
 set_output_delay {*}$cfg -max 2500 $register_outputs
-set_output_delay {*}$cfg -min 0 $register_outputs
+set_output_delay {*}$cfg -min $port_min_delay $register_outputs
 
 # Test controls and scan chains. Chains 0 to 19 run through core_clk registers and
 # are timed on core_clk like the slices' own scan ports; chain 20 holds the cfg_clk
@@ -67,13 +75,13 @@ for {set chain 0} {$chain < 20} {incr chain} {
 }
 set test_inputs [concat [get_ports {scan_en test_mode}] $core_chain_inputs]
 set_input_delay {*}$core -max [expr {0.45 * $core_period}] $test_inputs
-set_input_delay {*}$core -min 0 $test_inputs
+set_input_delay {*}$core -min $port_min_delay $test_inputs
 set_output_delay {*}$core -max [expr {0.45 * $core_period}] $core_chain_outputs
-set_output_delay {*}$core -min 0 $core_chain_outputs
+set_output_delay {*}$core -min $port_min_delay $core_chain_outputs
 set_input_delay {*}$cfg -max [expr {0.45 * $cfg_period}] $cfg_chain_inputs
-set_input_delay {*}$cfg -min 0 $cfg_chain_inputs
+set_input_delay {*}$cfg -min $port_min_delay $cfg_chain_inputs
 set_output_delay {*}$cfg -max [expr {0.45 * $cfg_period}] $cfg_chain_outputs
-set_output_delay {*}$cfg -min 0 $cfg_chain_outputs
+set_output_delay {*}$cfg -min $port_min_delay $cfg_chain_outputs
 
 # Both resets assert asynchronously and meet a clock only at their synchronizers.
 # We bound their wires to one core period instead of timing them to a clock, and

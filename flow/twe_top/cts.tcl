@@ -29,9 +29,10 @@ estimate_parasitics -placement
 # A buffer or inverter at every switching port, kept through the repairs
 keep_port_cells $port_buffer $output_port_buffer
 
-# Port budgets now count from the tree's mean arrival
+# Port budgets now count from the tree's mean arrival, and the ports' hold from 10 ps
+# below their minimum delays (setup.tcl)
 set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
+read_constraints_for_hold
 estimate_parasitics -placement
 
 repair_design

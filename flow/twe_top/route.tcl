@@ -37,7 +37,9 @@ set congestion_report $stage_dir/5_route.congestion.rpt
 file delete $stage_dir/5_route.global.rpt
 global_route_without_overflow $congestion_report $congestion_tolerance -congestion_iterations 150
 estimate_parasitics -global_routing
-read_constraints $::env(FLOW_SDC)
+# The ports' hold from 10 ps below their minimum delays, through the repair on extracted
+# wires (setup.tcl); the final stage reads them as sign-off does
+read_constraints_for_hold
 estimate_parasitics -global_routing
 report_global $stage_dir/5_route.global.rpt
 

@@ -88,6 +88,19 @@ set slice_clock_slew_limit 50
 set repair_corners {SS FF}
 set setup_margin 10
 set hold_margin 3
+
+# The port delays count from the register nearest the clock's mean arrival, which the
+# flow picks with both corners loaded and sign-off with one corner a session, so the
+# two can name different registers. On the rt-18 layout, sign-off timed resp_data[61]
+# from a reference whose early arrival at FF lay 8 ps from the flow's, and read hold
+# -3.6 ps where the flow read +3.3 ps. Hold repair therefore reads the ports' minimum
+# delays 10 ps below the 0 that sign-off reads, inputs and outputs alike; placement,
+# setup repair and the final report keep 0.
+set port_hold_margin 10
+proc read_constraints_for_hold {} {
+  set ::flow_port_min_delay [expr {-$::port_hold_margin}]
+  read_constraints $::env(FLOW_SDC)
+}
 set port_buffer BUFx2_ASAP7_75t_R
 set output_port_buffer BUFx6f_ASAP7_75t_R
 
