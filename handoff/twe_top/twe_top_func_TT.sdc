@@ -40,39 +40,47 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_merge_3.g_queue[1].u_queue.g_entry[3].entry_data[122]$_DFF_P_/CLK: 293.476 ps early, 340.089 ps late
-#   cfg_clk at u_register_port.core_write_data[12]$_DFFE_PP_/CLK: 67.970 ps early, 80.651 ps late
+#   core_clk at u_response_input.skid_data[78]$_DFF_P_/CLK: 292.352 ps early, 340.293 ps late
+#   cfg_clk at u_register_port.core_write_data[24]$_DFFE_PP_/CLK: 69.907 ps early, 82.721 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 293.476
-set core_late 340.089
+set core_early 292.352
+set core_late 340.293
 set cfg {-clock cfg_clk}
-set cfg_early 67.970
-set cfg_late 80.651
+set cfg_early 69.907
+set cfg_late 82.721
+
+# The minimum port delays are 0. The layout flow's hold repair alone sets
+# ::flow_port_min_delay below 0, as a margin of its own (the top's flow settings say why);
+# sign-off, the views and every other reading keep 0.
+set port_min_delay 0
+if {[info exists ::flow_port_min_delay]} {
+  set port_min_delay $::flow_port_min_delay
+}
 
 # West edge: tree-memory interface
 set west_inputs [get_ports {walk_valid walk_data* resp_valid resp_data* req_ready}]
 set west_outputs [get_ports {walk_ready resp_ready req_valid req_data*}]
 set_input_delay {*}$core -max [expr {530 + $core_late}] $west_inputs
-set_input_delay {*}$core -min [expr {0 + $core_early}] $west_inputs
+set_input_delay {*}$core -min [expr {$port_min_delay + $core_early}] $west_inputs
 set_output_delay {*}$core -max [expr {530 - $core_late}] $west_outputs
-set_output_delay {*}$core -min [expr {0 - $core_early}] $west_outputs
+set_output_delay {*}$core -min [expr {$port_min_delay - $core_early}] $west_outputs
 
 # East edge: interaction lanes
 set east_inputs [get_ports lane*_ready]
 set east_outputs [get_ports {lane*_valid lane*_data*}]
 set_input_delay {*}$core -max [expr {420 + $core_late}] $east_inputs
-set_input_delay {*}$core -min [expr {0 + $core_early}] $east_inputs
+set_input_delay {*}$core -min [expr {$port_min_delay + $core_early}] $east_inputs
 set_output_delay {*}$core -max [expr {420 - $core_late}] $east_outputs
-set_output_delay {*}$core -min [expr {0 - $core_early}] $east_outputs
+set_output_delay {*}$core -min [expr {$port_min_delay - $core_early}] $east_outputs
 
 # West edge: register port on cfg_clk
 set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set register_outputs [get_ports {reg_ack reg_rdata*}]
 set_input_delay {*}$cfg -max [expr {2500 + $cfg_late}] $register_inputs
-set_input_delay {*}$cfg -min [expr {0 + $cfg_early}] $register_inputs
+set_input_delay {*}$cfg -min [expr {$port_min_delay + $cfg_early}] $register_inputs
 set_output_delay {*}$cfg -max [expr {2500 - $cfg_late}] $register_outputs
-set_output_delay {*}$cfg -min [expr {0 - $cfg_early}] $register_outputs
+set_output_delay {*}$cfg -min [expr {$port_min_delay - $cfg_early}] $register_outputs
 
 # Test controls and scan chains. Chains 0 to 19 run through core_clk registers and
 # are timed on core_clk like the slices' own scan ports; chain 20 holds the cfg_clk
@@ -88,13 +96,13 @@ for {set chain 0} {$chain < 20} {incr chain} {
 }
 set test_inputs [concat [get_ports {scan_en test_mode}] $core_chain_inputs]
 set_input_delay {*}$core -max [expr {0.45 * $core_period + $core_late}] $test_inputs
-set_input_delay {*}$core -min [expr {0 + $core_early}] $test_inputs
+set_input_delay {*}$core -min [expr {$port_min_delay + $core_early}] $test_inputs
 set_output_delay {*}$core -max [expr {0.45 * $core_period - $core_late}] $core_chain_outputs
-set_output_delay {*}$core -min [expr {0 - $core_early}] $core_chain_outputs
+set_output_delay {*}$core -min [expr {$port_min_delay - $core_early}] $core_chain_outputs
 set_input_delay {*}$cfg -max [expr {0.45 * $cfg_period + $cfg_late}] $cfg_chain_inputs
-set_input_delay {*}$cfg -min [expr {0 + $cfg_early}] $cfg_chain_inputs
+set_input_delay {*}$cfg -min [expr {$port_min_delay + $cfg_early}] $cfg_chain_inputs
 set_output_delay {*}$cfg -max [expr {0.45 * $cfg_period - $cfg_late}] $cfg_chain_outputs
-set_output_delay {*}$cfg -min [expr {0 - $cfg_early}] $cfg_chain_outputs
+set_output_delay {*}$cfg -min [expr {$port_min_delay - $cfg_early}] $cfg_chain_outputs
 
 # Both resets assert asynchronously and meet a clock only at their synchronizers.
 # We bound their wires to one core period instead of timing them to a clock, and
