@@ -279,6 +279,26 @@ otherwise. The records beside this file give the cause and the fix.
      - none
      - 0
      - 3,982 port pairs over 25 ps at SS; IR 2.09% VDD, 2.23% VSS
+   * - rt-18
+     - a436304
+     - top with the narrowed M7 straps and the reserve of rt-17, slices balanced on extracted wires (not released)
+     - GDS (flow timing, extracted), sign-off timing, port skew, budget and flat timing
+     - top +134.9
+     - 0
+     - top +3.3 (FF, flow); sign-off -3.6 (FF) on an earlier machine
+     - none
+     - 0
+     - 1,549 and 1,864 hold buffers; no register pair over 25 ps at SS, 52 gate pairs
+   * - rt-19
+     - fe11025, the ports' hold repaired 10 ps below their minimum delays
+     - top as rt-18
+     - GDS (flow timing, extracted), sign-off timing, port skew, budget and flat timing; sign-off in release-1.2.rst
+     - top +119.3
+     - 0
+     - top +3.2 (FF, flow, ports 10 ps stricter)
+     - none
+     - 0
+     - 1,713 and 2,090 hold buffers; 3 register pairs over 25 ps at SS (26.6 ps), 52 gate pairs
    * - pl-6
      - 989b449, setup repaired at placement to the 10 ps margin
      - slice 160 x 130 um
@@ -300,7 +320,7 @@ otherwise. The records beside this file give the cause and the fix.
      - not run
      - 6,024 um2 placed, 50.9% utilization
 
-Runs rt-10 to rt-14 give the flow's own timing on extracted wires at 6_final,
+Runs rt-10 to rt-17 give the flow's own timing on extracted wires at 6_final, and rt-18 and rt-19 the figures that the repair on extracted wires kept,
 not the sign-off command's. The hold column at placement is with ideal clocks and says little. The routed
 runs are timed by the sign-off command on extracted parasitics, with hold at SS
 and FF. The slice's route is recorded in slice_route.rst, the top's in
@@ -308,9 +328,9 @@ top_route.rst, and the first full pass at both levels (rt-4 to rt-8), with flat
 timing and the own checks, in first_pass.rst. The slice's congestion and pin plan
 (rt-9 to rt-12) are in slice_congestion.rst, the hold repair's cause and the
 closing layout (rt-13) and the top's hold buffers in hold_cause.rst, the slice
-clock balance of rt-14 to rt-18 and the trial rt-15 in slice_balance.rst, the
+clock balance of rt-14 to rt-19 and the trial rt-15 in slice_balance.rst, the port hold margin (rt-18, rt-19) in hold_cause.rst, the
 top's routing reserve (rt-17, rt-18) in slice_congestion.rst, the trials against the slice's utilization figure (pl-6,
 pl-7) in utilization.rst, the own checks on their settled rules
 in own_checks.rst, the traffic weighting of the floorplan in
-floorplan_traffic.rst, and the release runs in release-1.0.rst and
-release-1.1.rst.
+floorplan_traffic.rst, and the release runs in release-1.0.rst,
+release-1.1.rst and release-1.2.rst.

@@ -176,3 +176,80 @@ the buffers add, so they are estimates.
 Not done: a top whose west input registers are clocked early would need fewer
 of these buffers. That is a change to the top's tree that we did not try.
 
+
+Port hold margin (rt-18, rt-19)
+-------------------------------
+
+Every port delay of the top counts from one reference register, the one nearest
+the clock's mean arrival, so that a budget follows the tree. The flow picks it
+with the slow and the fast corner loaded in one session and takes the register
+nearest the mean at both; the sign-off command times one corner a session and
+takes the register nearest the mean at that corner. The two can name different
+registers, whose early arrivals at FF differ by a few picoseconds, and the hold
+of every input and output port moves with them.
+
+A ``make signoff`` run of a436304 (the rt-18 layout) on an earlier machine read
+the top's hold at FF at -3.6 ps in both modes, on five paths from
+``resp_data[61]`` to ``u_response_input.skid_data[61]``, where the flow had
+read +3.3 ps and flat timing +1.01 ps. Its reference register at FF was
+``u_lane_output_1.u_queue.g_entry[2].entry_data[57]``. That machine was
+replaced before the run ended, so its logs are gone and only these noted
+figures remain. Rebuilt on this machine from the same commit, with the same
+hold buffer counts (1,549 after the tree, 1,864 at the end), the sign-off
+command's timing alone (``signoff run signoff/twe_top.toml --only slack``)
+failed the same way:
+
+::
+
+    FAIL  slack        37 of 39 items passed, 2271 s
+            fail hold/func/FF: -0.003558 ns (at least 0), resp_data[61] to u_response_input.skid_data[61]$_DFF_P_/D; 9 of 31319 endpoints miss, by 0.01389 ns in all
+            fail hold/shift/FF: -0.003558 ns (at least 0), resp_data[61] to u_response_input.skid_data[61]$_DFF_P_/D; 9 of 31319 endpoints miss, by 0.01389 ns in all
+
+Its reference register at FF was
+``u_lane_output_0.u_queue.g_entry[2].entry_data[144]``, and all nine misses are
+``resp_data`` inputs into ``u_response_input``. Sign-off read the worst port
+6.9 ps below the flow, more than the flow's 3 ps hold margin.
+
+Run rt-19 (commit fe11025) therefore repairs the ports' hold as if their minimum
+delays were 10 ps below the 0 that the constraints give: the top's constraints
+take a flow-only offset, which the flow sets for the repairs after the tree and
+on the routes alone, while placement, setup repair, the final report, the views
+and sign-off read 0. The margin is the 6.9 ps measured above with a few picoseconds for
+a reference that differs more; no target changes. The same timing alone passed
+on rt-19, with the ports at FF no lower than +10.5 ps (``resp_data[114]``) and the
+worst hold a scan hop inside the top at +3.0 ps:
+
+::
+
+    PASS  slack        39 of 39 items passed, 2268 s
+    figures: period_ns=1.176 setup_slack_ns=0.11121 hold_slack_ns=0.003004
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rt-18
+     - rt-19
+   * - Hold endpoints under the margin after the tree, FF (input ports among them)
+     - 449 (427)
+     - 529 (507), the ports counted 10 ps stricter
+   * - Hold buffers after the tree and at the end
+     - 1,549 and 1,864
+     - 1,713 and 2,090
+   * - Timing repair buffers at the end, all causes
+     - 19,982
+     - 21,209
+   * - Top's setup at SS, flow, after the routed repair
+     - +134.9 ps
+     - +119.3 ps
+   * - Top's setup at SS, sign-off command
+     - +143.4 ps (this machine)
+     - +111.2 ps
+   * - Top's hold at FF, sign-off command
+     - -3.6 ps (earlier machine), -3.56 ps (this machine)
+     - +3.0 ps (a scan hop; ports +10.5 ps)
+   * - Flat timing, hold at FF
+     - +1.01 ps (``resp_data[61]``)
+     - +3.43 ps
+
+The margin costs 226 hold buffers and 81 um2 of timing repair buffers.

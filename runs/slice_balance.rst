@@ -155,3 +155,114 @@ Open
   endpoints of the top's input ports (386 at rt-13) and 6 others, all of them
   under 0 ps, since the report then filtered at 0 ps instead of the margin.
   Where the buffers went is traced in hold_cause.rst (Hold buffers of the top).
+
+Balance on extracted wires (rt-16 to rt-19)
+-------------------------------------------
+
+The balance of rt-14 had a step of about 16 ps and judged the slices on
+estimated wires, which put them 5 to 12 ps early. Four runs followed, each on
+the unchanged rt-13 slice.
+
+Run rt-16 (commit 7a8b5f6) tried every buffer size in all three thresholds on
+the clock pin and then on the slice's own leaf buffer of the tree, which drives
+that slice alone, aimed at -3 ps on estimated wires. The slices ended -0.7 to
+-4.7 ps on that estimate, and no register pair across the slice ports was over
+25 ps on extracted wires (23.5 ps at most at SS). It was not released, because
+the grid change below came first.
+
+Run rt-17 narrowed the top's M7 straps to give the global route a reserve
+(slice_congestion.rst, Top reserve restored). The top's tree changed with the
+grid, and the same balance left 181 register pairs over 25 ps. Judged against
+the middle of the range of the top's port register arrivals instead of their
+mean, and balanced again on the global routes, the slices ended 15 to 22 ps
+late on extracted wires, and 3,982 pairs were over. Measured on that layout,
+the placement estimate put each slice 4.1 to 14.9 ps earlier than the
+extracted wires did, differently for each slice, and the global routes 15 to
+22 ps earlier. No target on either estimate can place every slice within
+the few picoseconds that the pairs allow.
+
+Run rt-18 (commit 6a3bd7e) therefore keeps the estimate for a first step and
+finishes on extracted wires. The tree puts a buffer on every slice clock pin
+and sizes it and the leaf buffer in the two faster thresholds, aimed at -8 ps
+on estimated wires. After routing and the routed repair, the flow extracts the
+wires and sets the two buffers of each slice to the thresholds, out of nine
+pairs, that bring the slice nearest the middle of the top's range. A threshold
+moves a slice by 2 to 10 ps and shares the cell's layout, so no wire moves. From
+the route stage's log of rt-18 (rebuilt from a436304 with ``make route-top``):
+
+::
+
+    u_slice_0 on extracted wires from +2.8 ps: BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL, now +2.8 ps
+    u_slice_1 on extracted wires from +1.9 ps: BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL, now +1.9 ps
+    u_slice_2 on extracted wires from +3.7 ps: BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL, now +3.7 ps
+    u_slice_3 on extracted wires from +5.4 ps: BUFx12f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL, now +5.4 ps
+    u_slice_4 on extracted wires from +2.4 ps: BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL, now +1.9 ps
+    u_slice_5 on extracted wires from +3.0 ps: BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL, now -1.4 ps
+    u_slice_6 on extracted wires from -1.0 ps: BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL, now -1.0 ps
+    u_slice_7 on extracted wires from -1.2 ps: BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL, now -1.2 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rt-14
+     - rt-18
+     - rt-19
+   * - Register pairs over 25 ps across the slice ports, SS
+     - 105 of 9,472
+     - none
+     - 3 of 9,472
+   * - Largest register pair, SS
+     - 27.0 ps
+     - 20.4 ps
+     - 26.6 ps
+   * - Largest clock gate pair, SS and FF
+     - 124.7 and 70.3 ps
+     - 117.9 and 65.7 ps
+     - 117.3 and 65.7 ps
+   * - Top's flow timing after the routed repair (setup SS, hold FF)
+     - +120.3 and +3.3 ps
+     - +134.9 and +3.3 ps
+     - +119.3 and +3.2 ps (ports read 10 ps below their minimum delays)
+   * - Top's hold buffers (after the tree, at the end)
+     - 1,550 and 1,795
+     - 1,549 and 1,864
+     - 1,713 and 2,090
+   * - Tightest margin of the budget check, top's side
+     - +11 ps (interaction_credit, hold at FF)
+     - +2.9 ps (interaction output, hold at SS, u_slice_5)
+     - +7.0 ps (interaction output, hold at SS, u_slice_5)
+   * - Flat timing, hold at FF
+     - +3.28 ps
+     - +1.01 ps
+     - +3.43 ps
+
+The gate pairs stay over 25 ps: their gates sit upstream of the registers that
+they feed and are clocked ahead by design. The flat hold at FF of rt-18 is the
+response input ``resp_data[61]`` into ``u_response_input``, a path of the top
+alone, where flat timing read 2.3 ps less than the top's flow. The sign-off
+command read that path at -3.6 ps in a run of the same commit, so rt-18 was not
+released; hold_cause.rst (Port hold margin) gives the cause and run rt-19, which
+repairs the ports' hold with a margin of its own.
+
+On rt-19 the top's tree and hold buffers moved the middle of the top's port
+register arrivals, and the thresholds left every slice 2.5 to 5.2 ps late on
+extracted wires, the four slices that were already on the fastest pair of buffers
+among them:
+
+::
+
+    u_slice_0 on extracted wires from +4.7 ps: BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL, now +4.7 ps
+    u_slice_1 on extracted wires from +2.8 ps: BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL, now +2.8 ps
+    u_slice_2 on extracted wires from +2.5 ps: BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL, now +2.5 ps
+    u_slice_3 on extracted wires from +4.0 ps: BUFx12f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL, now +4.0 ps
+    u_slice_4 on extracted wires from +8.6 ps: BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL, now +3.9 ps
+    u_slice_5 on extracted wires from +9.1 ps: BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL, now +4.5 ps
+    u_slice_6 on extracted wires from +4.3 ps: BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL, now +4.3 ps
+    u_slice_7 on extracted wires from +5.2 ps: BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL, now +5.2 ps
+
+Three register pairs are then over 25 ps at SS (26.6 ps at most, u_slice_5 to
+u_slice_7), beside the 52 gate pairs at up to 117.3 ps (65.7 ps at FF). A slice
+that is late on the fastest pair needs an earlier tap of the top's tree, which
+the balance does not yet try; the port skew row in the list of open items keeps
+these figures.
