@@ -238,12 +238,13 @@ balanced by the same midpoint. Input pins that the view does not time are not
 judged: ``scan_en``, and the 11 bits of ``fill_data`` and 5 bits of
 ``walk_data`` that the slice does not read, in every instance.
 
-The figures below are from the closing layout (run rt-14), as
-``make budget-table`` prints them for func mode. Every session passes on both
-sides, in func and shift. Margins are the distance to the budget at the worst
-instance. The tightest on the top's side are +17 ps on ``miss_valid`` for
-setup, +16 ps on ``interaction`` for hold at SS and +11 ps on
-``interaction_credit`` for hold at FF. On rt-13, counted from the early
+The figures below are from the closing layout (run rt-19, commit fe11025, the
+layout that the release 1.2 run rebuilt byte for byte), as ``make budget-table``
+prints them for func mode. Every session passes on both sides, in func and
+shift. Margins are the distance to the budget at the worst instance. The
+tightest on the top's side are +40 ps on ``miss_valid`` for setup, +7 ps on
+``interaction`` for hold at SS and +10 ps on ``interaction_credit`` for hold at
+FF. On rt-14 they were +17, +16 and +11 ps, and on rt-13, counted from the early
 origin, ``miss`` had the least, +8 ps. Shift mode passes with every share far
 inside its 4.5 to 5 ns.
 
@@ -259,40 +260,40 @@ between the levels to move from layout to layout.
 .. csv-table:: Top side, func mode, setup at SS: outside share at the worst pin (ps)
    :header: Group, Budget, u_slice_0 (R0), u_slice_1 (MX), u_slice_2 (R0), u_slice_3 (MX), u_slice_4 (R0), u_slice_5 (MX), u_slice_6 (R0), u_slice_7 (MX), Margin
 
-   walk (input), 880, 496, 546, 740, 820, 549, 565, 803, 832, +48
-   walk_done (output), 770, 499, 472, 229, 285, 258, 279, 547, 493, +223
-   fill (input), 880, 398, 384, 728, 714, 568, 559, 790, 794, +86
-   fill_credit (output), 720, 334, 330, 362, 357, 312, 332, 672, 595, +48
-   miss (output), 700, 467, 415, 202, 203, 183, 203, 474, 544, +156
-   miss_valid (output), 740, 618, 569, 424, 480, 461, 424, 723, 676, +17
-   miss_credit (input), 740, 349, 180, 191, 179, 241, 188, 525, 516, +215
-   interaction (output), 660, 333, 357, 206, 135, 186, 267, 238, 190, +303
-   interaction_valid (output), 700, 515, 406, 509, 373, 409, 370, 445, 426, +185
-   interaction_credit (input), 600, 188, 154, 196, 167, 201, 192, 185, 153, +399
-   config (input), 830, 311, 319, 640, 644, 436, 438, 745, 727, +85
-   status (output), 780, 269, 278, 250, 281, 546, 427, 676, 317, +104
-   reset (input), 650, 250, 252, 189, 252, 181, 235, 167, 220, +398
-   scan_in (input), 900, 827, 208, 804, 215, 786, 211, 826, 226, +73
-   scan_out (output), 920, 172, 817, 183, 761, 172, 818, 214, 809, +102
+   walk (input), 880, 516, 459, 793, 807, 528, 529, 791, 799, +73
+   walk_done (output), 770, 486, 503, 271, 269, 319, 272, 627, 551, +143
+   fill (input), 880, 393, 409, 771, 722, 543, 509, 784, 786, +94
+   fill_credit (output), 720, 354, 294, 345, 386, 290, 278, 514, 442, +206
+   miss (output), 700, 455, 409, 197, 216, 138, 211, 467, 544, +156
+   miss_valid (output), 740, 537, 540, 472, 505, 405, 393, 700, 631, +40
+   miss_credit (input), 740, 290, 162, 178, 200, 312, 221, 662, 543, +78
+   interaction (output), 660, 452, 377, 179, 141, 296, 279, 235, 189, +208
+   interaction_valid (output), 700, 479, 399, 540, 370, 428, 376, 391, 393, +160
+   interaction_credit (input), 600, 216, 170, 205, 175, 178, 148, 181, 159, +384
+   config (input), 830, 345, 328, 695, 621, 442, 449, 772, 768, +58
+   status (output), 780, 308, 244, 245, 244, 426, 416, 675, 322, +105
+   reset (input), 650, 253, 256, 172, 227, 167, 220, 211, 268, +382
+   scan_in (input), 900, 827, 206, 816, 204, 799, 207, 838, 207, +62
+   scan_out (output), 920, 172, 817, 176, 774, 171, 779, 172, 831, +89
 
 .. csv-table:: Top side, func mode, hold at SS: outside share at the worst pin (ps)
    :header: Group, Budget, u_slice_0 (R0), u_slice_1 (MX), u_slice_2 (R0), u_slice_3 (MX), u_slice_4 (R0), u_slice_5 (MX), u_slice_6 (R0), u_slice_7 (MX), Margin
 
-   walk (input), 15, 118, 140, 129, 124, 86, 122, 319, 317, +71
-   walk_done (output), 0, 283, 261, 58, 105, 143, 164, 392, 345, +58
-   fill (input), 15, 78, 69, 232, 216, 116, 178, 370, 372, +54
-   fill_credit (output), 0, 140, 150, 193, 170, 201, 211, 503, 434, +140
-   miss (output), -50, 190, 138, -4, -13, -2, 2, 162, 227, +37
-   miss_valid (output), -30, 48, 78, 101, 134, 236, 147, 448, 355, +78
-   miss_credit (input), 15, 242, 98, 107, 90, 147, 101, 401, 381, +75
-   interaction (output), -32, -9, -5, -16, -15, -8, -11, -7, -10, +16
-   interaction_valid (output), -30, 38, 42, 38, 23, 31, 31, 87, 89, +53
-   interaction_credit (input), 15, 104, 72, 108, 82, 116, 106, 98, 69, +54
-   config (input), 15, 75, 73, 310, 314, 158, 161, 360, 357, +58
-   status (output), -20, 65, 43, 32, 31, 37, 27, 231, 192, +47
-   reset (input), 15, 151, 154, 99, 153, 91, 136, 74, 120, +59
-   scan_in (input), 0, 190, 94, 117, 104, 74, 94, 121, 104, +74
-   scan_out (output), 0, 82, 180, 89, 47, 83, 88, 86, 207, +47
+   walk (input), 15, 138, 156, 121, 147, 86, 118, 276, 322, +71
+   walk_done (output), 0, 283, 294, 92, 111, 198, 157, 457, 388, +92
+   fill (input), 15, 81, 86, 230, 200, 159, 207, 423, 430, +66
+   fill_credit (output), 0, 168, 124, 164, 181, 180, 157, 371, 303, +124
+   miss (output), -50, 178, 130, -9, -14, -16, -5, 150, 235, +34
+   miss_valid (output), -30, 60, 66, 129, 186, 157, 132, 487, 354, +90
+   miss_credit (input), 15, 196, 77, 96, 112, 215, 130, 524, 406, +62
+   interaction (output), -32, -15, -17, -19, -13, -23, -25, -24, -23, +7
+   interaction_valid (output), -30, 17, 22, 71, 26, 69, 24, 80, 81, +47
+   interaction_credit (input), 15, 129, 88, 121, 93, 101, 71, 97, 77, +56
+   config (input), 15, 90, 68, 327, 295, 172, 173, 396, 393, +53
+   status (output), -20, 41, 31, 27, 35, 28, 26, 239, 201, +46
+   reset (input), 15, 150, 153, 82, 128, 83, 128, 123, 172, +67
+   scan_in (input), 0, 156, 96, 112, 97, 73, 95, 135, 95, +73
+   scan_out (output), 0, 84, 214, 84, 84, 83, 83, 86, 187, +83
 
 .. csv-table:: Slice side, func mode, setup at SS: worst slack of each group (ps)
    :header: Group, Budget, Worst slack, Port
@@ -335,21 +336,21 @@ between the levels to move from layout to layout.
 .. csv-table:: Top side, func mode, hold at FF: outside share at the worst pin (ps)
    :header: Group, Budget, u_slice_0 (R0), u_slice_1 (MX), u_slice_2 (R0), u_slice_3 (MX), u_slice_4 (R0), u_slice_5 (MX), u_slice_6 (R0), u_slice_7 (MX), Margin
 
-   walk (input), 15, 52, 62, 53, 55, 37, 54, 159, 157, +22
-   walk_done (output), 0, 148, 136, 32, 52, 80, 86, 204, 183, +32
-   fill (input), 15, 32, 28, 105, 102, 57, 86, 188, 190, +13
-   fill_credit (output), 0, 73, 71, 94, 85, 100, 101, 243, 209, +71
-   miss (output), -50, 110, 81, 3, -4, 2, 4, 94, 120, +46
-   miss_valid (output), -30, 21, 36, 47, 59, 120, 71, 231, 177, +51
-   miss_credit (input), 15, 107, 41, 40, 40, 64, 42, 189, 179, +25
-   interaction (output), -32, -1, 2, -1, -3, 1, -2, 1, -2, +29
-   interaction_valid (output), -30, 20, 22, 14, 7, 17, 16, 46, 45, +37
-   interaction_credit (input), 15, 42, 29, 44, 33, 50, 45, 37, 26, +11
-   config (input), 15, 36, 33, 158, 162, 75, 74, 178, 176, +18
-   status (output), -20, 35, 23, 18, 17, 20, 11, 114, 93, +31
-   reset (input), 15, 69, 72, 40, 68, 37, 58, 30, 50, +15
-   scan_in (input), 0, 101, 44, 53, 52, 30, 44, 71, 51, +30
-   scan_out (output), 0, 39, 106, 46, 27, 40, 50, 43, 123, +27
+   walk (input), 15, 62, 74, 53, 66, 38, 55, 140, 164, +23
+   walk_done (output), 0, 140, 147, 44, 49, 98, 78, 239, 195, +44
+   fill (input), 15, 32, 34, 118, 100, 74, 95, 204, 208, +17
+   fill_credit (output), 0, 79, 57, 71, 81, 92, 78, 188, 161, +57
+   miss (output), -50, 105, 75, 0, -3, -7, 2, 82, 121, +43
+   miss_valid (output), -30, 23, 26, 54, 81, 80, 67, 239, 173, +53
+   miss_credit (input), 15, 87, 34, 39, 51, 103, 54, 247, 195, +19
+   interaction (output), -32, -6, -5, -3, -3, -7, -10, -9, -7, +22
+   interaction_valid (output), -30, 6, 8, 37, 14, 34, 14, 43, 41, +36
+   interaction_credit (input), 15, 60, 40, 52, 39, 43, 25, 39, 31, +10
+   config (input), 15, 45, 35, 172, 156, 74, 76, 188, 186, +20
+   status (output), -20, 20, 13, 11, 17, 12, 12, 122, 104, +31
+   reset (input), 15, 70, 72, 35, 58, 33, 52, 50, 73, +18
+   scan_in (input), 0, 96, 45, 50, 48, 31, 44, 71, 46, +31
+   scan_out (output), 0, 41, 126, 43, 43, 39, 44, 43, 108, +39
 
 .. csv-table:: Slice side, func mode, hold at FF: worst slack of each group (ps)
    :header: Group, Budget, Worst slack, Port
