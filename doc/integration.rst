@@ -13,9 +13,9 @@ the four force pipelines at its east edge. The ports, records and registers are
 specified in the interface specification, and the floorplan, clocking and
 budgets in the plan.
 
-Every figure on this page comes from the closing layouts of run rt-14 (commit
-989b449, rebuilt by the release 1.1 run), unless the text names another
-run. The slice's layout is that of run rt-13. The slice is 160 x 130 um, the outline frozen in the limits, and the top
+Every figure on this page comes from the closing layouts of run rt-19 (commit
+fe11025, rebuilt byte for byte by the release 1.2 run), unless the text names
+another run. The slice's layout is that of run rt-13. The slice is 160 x 130 um, the outline frozen in the limits, and the top
 761.184 x 311.580 um.
 
 Hand-off views
@@ -255,8 +255,8 @@ view gives, and not by the view's clock tree paths: their midpoint is 19.9 ps
 lower at SS and 9.9 ps lower at FF, because the slice's SRAMs are clocked
 ahead of its registers. Our flow stops when a slice's registers are more than
 30 ps from the mean of the top registers at its ports. On the closing layout
-they are 4.9 to 12.4 ps after them at SS, measured on extracted wires (run
-rt-14).
+they are 2.5 to 5.2 ps after the middle of the top's port register arrivals at
+SS, measured on extracted wires (run rt-19).
 
 The resets follow these rules:
 
@@ -403,11 +403,18 @@ Limitations and open items
   within a point, on the frozen 160 x 130 um outline. Three flows were
   measured against the figure, and none reached it (runs/utilization.rst).
 * Port skew across the slice boundary is over the project's own 25 ps: the
-  clock-gate pairs reach 124.7 ps at SS, since those gates are clocked ahead of
-  the registers by design, and register pairs of slices 0 to 2 reach 27.0 ps
-  at SS, where those slices are clocked 5 to 12 ps after the top's port
-  registers. The budget check, which times every slice port with the clock
-  arrivals at both ends, passes.
+  clock-gate pairs reach 117.3 ps at SS, since those gates are clocked ahead of
+  the registers by design, and three register pairs of slices 5 to 7 reach
+  26.6 ps at SS, where those slices are clocked 2.5 to 5.2 ps after the middle
+  of the top's port register arrivals. The budget check, which times every
+  slice port with the clock arrivals at both ends, passes.
+* Every port delay of the top counts from one reference register near the
+  clock's mean arrival, and a timer that loads one corner at a time can pick a
+  different register from one that loads several. On the same layout that
+  moved the top's worst input hold at FF by 6.9 ps (runs/hold_cause.rst, Port
+  hold margin), so the flow repairs the ports' hold 10 ps beyond their minimum
+  delays. A chip timer that picks the reference otherwise may read the port
+  hold figures a few picoseconds apart from ours.
 * The SRAMs are the kit's example memories, with typical-only timing, no
   layout and assumed power. Every timing, power and IR figure that rests on
   them is an estimate, and the GDS holds them as black boxes.

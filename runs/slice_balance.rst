@@ -247,8 +247,8 @@ repairs the ports' hold with a margin of its own.
 
 On rt-19 the top's tree and hold buffers moved the middle of the top's port
 register arrivals, and the thresholds left every slice 2.5 to 5.2 ps late on
-extracted wires, the four slices that were already on the fastest pair of buffers
-among them:
+extracted wires, each with both its buffers already in the fastest threshold
+(SLVT), so that no threshold could move it earlier:
 
 ::
 
@@ -263,6 +263,6 @@ among them:
 
 Three register pairs are then over 25 ps at SS (26.6 ps at most, u_slice_5 to
 u_slice_7), beside the 52 gate pairs at up to 117.3 ps (65.7 ps at FF). A slice
-that is late on the fastest pair needs an earlier tap of the top's tree, which
-the balance does not yet try; the port skew row in the list of open items keeps
+that is late in the fastest threshold needs a smaller first step on estimated
+wires or an earlier tap of the top's tree, which the balance does not yet try; the port skew row in the list of open items keeps
 these figures.
