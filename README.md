@@ -4,43 +4,43 @@ Crossbill-TWE is the hashed oct-tree walk engine of an N-body tree-code accelera
 
 ![The routed top: eight slices in two rows about the spine, the upper row mirrored](doc/images/twe_top.png)
 
-The picture is the routed top of the closing layout (run rt-14), drawn by `make pictures` with the placement density shown, since a cell is under a pixel at this scale. The routed slice is in `doc/images/twe_slice.png`.
+The picture is the routed top of the closing layout (run rt-19), drawn by `make pictures` with the placement density shown, since a cell is under a pixel at this scale. The routed slice is in `doc/images/twe_slice.png`.
 
 ## Status
 
-The RTL is frozen at commit 1097910, and the closure needed no RTL change. Both levels are laid out on the frozen outline that the limits lock: the slice at 160 x 130 um (20,800 um2) and the top at 761.2 x 311.6 um (237,170 um2). The release 1.1 run (`runs/release-1.1.rst`) rebuilt both levels from a clean clone of 989b449 with `make signoff`, the layout of run rt-14, and ran the sign-off command whole at each level and every own check. A rebuild at 742b139 gave the same DEF and GDS of both levels byte for byte.
+The RTL is frozen at commit 1097910, and the closure needed no RTL change. Both levels are laid out on the frozen outline that the limits lock: the slice at 160 x 130 um (20,800 um2) and the top at 761.2 x 311.6 um (237,170 um2). The release 1.2 run (`runs/release-1.2.rst`) rebuilt both levels from a clean clone of f4beb7c with `make signoff`, the layout of run rt-19, and ran the sign-off command whole at each level and every own check; its DEF of both levels and the top's GDS are byte for byte those of the rt-19 build. Against release 1.1, the top repairs its ports' hold with a 10 ps margin, since a run of the rt-18 layout failed sign-off hold at FF by 3.6 ps on the response inputs where the flow's own figure passed (`runs/hold_cause.rst`, Port hold margin), its M7 straps are narrower so that the global route keeps a reserve, and the slices are balanced on extracted wires.
 
-**The design is not signed off.** Every check that the sign-off command makes on the layouts passed at both levels in the release 1.1 run: timing in both modes at every corner, electrical limits, clocks, crossings, equivalence, gate-level simulation, LVS, DRC, routing, the grid and static IR drop, power, coverage and mutants. The run ended `SIGNOFF OPEN` at both levels all the same, for one cause. The project's own utilization check misses its band (50.5% placed against 52% within a point), so its fault entry cannot show the check failing on a bad input, which leaves the slice's `faults` check open. The top's `levels` check then does not pass on the slice's report, and the own IR split, which reads the top's report, with it. Three flows were measured against the utilization figure and none reached it (`runs/utilization.rst`), so it stays open with its best figure and cause, and the hand-off and the release went on from the closing layout. The port skew check is the other own miss. Every open item stands in `signoff/pending` with its figure. Release 1.1 is the tag `v1.1` on 989b449, and release 1.0 the tag `v1.0` (`runs/release-1.0.rst`).
+**The design is not signed off.** Every check that the sign-off command makes on the layouts passed at both levels in the release 1.2 run: timing in both modes at every corner, electrical limits, clocks, crossings, equivalence, gate-level simulation, LVS, DRC, routing, the grid and static IR drop, power, coverage and mutants. The run ended `SIGNOFF OPEN` at both levels all the same, for one cause. The project's own utilization check misses its band (50.5% placed against 52% within a point), so its fault entry cannot show the check failing on a bad input, which leaves the slice's `faults` check open. The top's `levels` check then does not pass on the slice's report, and the own IR split, which reads the top's report, with it. Three flows were measured against the utilization figure and none reached it (`runs/utilization.rst`), so it stays open with its best figure and cause, and the hand-off and the release went on from the closing layout. The port skew check is the other own miss. Every open item stands in `signoff/pending` with its figure. Release 1.2 is the tag `v1.2` on f4beb7c, release 1.1 the tag `v1.1` on 989b449 (`runs/release-1.1.rst`), and release 1.0 the tag `v1.0` (`runs/release-1.0.rst`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Tests per cycle on the all-local workload | at least 4 (4000 per 1000 cycles) | 4046 per 1000 cycles | sign-off bench, release 1.1 run, 989b449 |
-| Slice setup at SS, extracted, func and shift | no violation at 1.176 ns and 10 ns | +38.0 ps and +4.78 ns | release 1.1 run, 989b449 |
-| Slice hold at SS and FF, both modes | no violation | +8.2 ps and +2.6 ps | release 1.1 run, 989b449 |
-| Slice static IR drop | 0.5% per rail | 0.28% VDD, 0.28% VSS | release 1.1 run, 989b449 |
-| Slice DRC, LVS, router markers | clean | 0, clean, 0 | release 1.1 run, 989b449 |
-| Slice outline | 20,590 to 21,010 um2 | 160 x 130 um, 20,800 um2 | release 1.1 run, 989b449 |
-| Slice port budgets, both orientations | one set for every instance, met on both sides | per port group, met at all eight instances in R0 and MX, tightest margin +11 ps (interaction_credit, hold at FF, at u_slice_7) | make budget-check, release 1.1 run, 989b449 |
-| Top setup at SS, extracted, func and shift | no violation at 1.176 ns and 10 ns | +103.5 ps and +904.5 ps | release 1.1 run, 989b449 |
-| Top hold at SS and FF, both modes | no violation | +23.4 ps and +1.7 ps | release 1.1 run, 989b449 |
-| Top static IR drop | 2.5% per rail | 1.92% VDD, 2.05% VSS | release 1.1 run, 989b449 |
-| Top DRC, LVS, router markers | clean | 0, clean, 0 | release 1.1 run, 989b449 |
-| Top die | 234,800 to 239,700 um2 | 761.2 x 311.6 um, 237,170 um2 (2.44 to 1) | release 1.1 run, 989b449 |
-| Static IR drop of slice and top by the sign-off command, added | 3% per rail | 2.21% VDD, 2.33% VSS (the own check fails on the top's levels check, see pending) | release 1.1 run, 989b449 |
-| Setup and hold flat across both levels, func and shift | no violation | setup +48.0 ps at SS, hold +21.0 ps at SS and +3.3 ps at FF | make flat-timing, release 1.1 run, 989b449 |
-| Port register skew across the levels | 25 ps (own limit, derived in the plan's check table) | fails: 157 of 9,472 pairs over 25 ps at SS, the 52 clock-gate pairs up to 124.7 ps (70.3 ps at FF) and register pairs of slices 0 to 2 up to 27.0 ps | make port-skew, release 1.1 run, 989b449 |
-| Returned cell to the wake of a parked walk in the farthest slice | at most 8 cycles | 6 cycles | make wake-latency, release 1.1 run |
-| Westmost slice's output register to the east output register | at most 6 cycles | 3 cycles | make interaction-latency, release 1.1 run |
-| SLVT share | at most 35% of cells | 7.3% slice, 8.1% top, 7.4% in all | make slvt-share, release 1.1 run |
-| No control output unknown after reset | none | none | make x-after-reset, release 1.1 run |
-| Scan shift through every chain | every chain | 4 slice chains and 21 top chains, each bit back after its traced length | make scan-shift, release 1.1 run |
-| Slice utilization | 52% within a point, placed | fails: 50.5% placed (5,980 of 11,836 um2); 52.8% routed, reported; three flows measured, none reaches it (runs/utilization.rst) | make utilization, release 1.1 run |
-| Hold buffers | none set | 691 a slice and 1,795 at the top, against 5,153 and 9,554 in the first pass | runs/hold_cause.rst (rt-13), runs/slice_balance.rst (rt-14) |
-| Slice size | about 24,000 cells (ceiling 48,000) | 30,914 at synthesis, 36,239 placed after routing | release 1.1 run |
-| Top's own logic | about 18,000 cells (ceiling 36,000) | 32,551 at synthesis | release 1.1 run |
-| Coverage (lines, branches) | 90% each | slice 100%, 100%; top 98.8%, 97.4% | sign-off coverage, release 1.1 run |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 93% and 95%; top 93% and 100% | sign-off mutants, release 1.1 run |
-| Power in the workload | estimate | 76.8 mW a slice, 623.4 mW the top with its slices | sign-off power, release 1.1 run |
+| Tests per cycle on the all-local workload | at least 4 (4000 per 1000 cycles) | 4046 per 1000 cycles | sign-off bench, release 1.2 run, f4beb7c |
+| Slice setup at SS, extracted, func and shift | no violation at 1.176 ns and 10 ns | +38.0 ps and +4.78 ns | release 1.2 run, f4beb7c |
+| Slice hold at SS and FF, both modes | no violation | +8.2 ps and +2.6 ps | release 1.2 run, f4beb7c |
+| Slice static IR drop | 0.5% per rail | 0.28% VDD, 0.28% VSS | release 1.2 run, f4beb7c |
+| Slice DRC, LVS, router markers | clean | 0, clean, 0 | release 1.2 run, f4beb7c |
+| Slice outline | 20,590 to 21,010 um2 | 160 x 130 um, 20,800 um2 | release 1.2 run, f4beb7c |
+| Slice port budgets, both orientations | one set for every instance, met on both sides | per port group, met at all eight instances in R0 and MX, tightest margin +7 ps (interaction, hold at SS, at u_slice_5) | make budget-check, release 1.2 run, f4beb7c |
+| Top setup at SS, extracted, func and shift | no violation at 1.176 ns and 10 ns | +111.2 ps and +935.2 ps | release 1.2 run, f4beb7c |
+| Top hold at SS and FF, both modes | no violation | +21.4 ps and +3.0 ps | release 1.2 run, f4beb7c |
+| Top static IR drop | 2.5% per rail | 2.09% VDD, 2.23% VSS | release 1.2 run, f4beb7c |
+| Top DRC, LVS, router markers | clean | 0, clean, 0 | release 1.2 run, f4beb7c |
+| Top die | 234,800 to 239,700 um2 | 761.2 x 311.6 um, 237,170 um2 (2.44 to 1) | release 1.2 run, f4beb7c |
+| Static IR drop of slice and top by the sign-off command, added | 3% per rail | 2.38% VDD, 2.51% VSS (the own check fails on the top's levels check, see pending) | release 1.2 run, f4beb7c |
+| Setup and hold flat across both levels, func and shift | no violation | setup +48.0 ps at SS, hold +21.0 ps at SS and +3.4 ps at FF | make flat-timing, release 1.2 run, f4beb7c |
+| Port register skew across the levels | 25 ps (own limit, derived in the plan's check table) | fails: 55 of 9,472 pairs over 25 ps at SS, the 52 clock-gate pairs up to 117.3 ps (65.7 ps at FF) and 3 register pairs of slices 5 to 7 up to 26.6 ps | make port-skew, release 1.2 run, f4beb7c |
+| Returned cell to the wake of a parked walk in the farthest slice | at most 8 cycles | 6 cycles | make wake-latency, release 1.2 run |
+| Westmost slice's output register to the east output register | at most 6 cycles | 3 cycles | make interaction-latency, release 1.2 run |
+| SLVT share | at most 35% of cells | 7.3% slice, 7.6% top, 7.3% in all | make slvt-share, release 1.2 run |
+| No control output unknown after reset | none | none | make x-after-reset, release 1.2 run |
+| Scan shift through every chain | every chain | 4 slice chains and 21 top chains, each bit back after its traced length | make scan-shift, release 1.2 run |
+| Slice utilization | 52% within a point, placed | fails: 50.5% placed (5,980 of 11,836 um2); 52.8% routed, reported; three flows measured, none reaches it (runs/utilization.rst) | make utilization, release 1.2 run |
+| Hold buffers | none set | 691 a slice and 2,090 at the top (226 of them for the port hold margin), against 5,153 and 9,554 in the first pass | runs/hold_cause.rst (rt-13, rt-19) |
+| Slice size | about 24,000 cells (ceiling 48,000) | 30,914 at synthesis, 36,239 placed after routing | release 1.2 run |
+| Top's own logic | about 18,000 cells (ceiling 36,000) | 32,551 at synthesis | release 1.2 run |
+| Coverage (lines, branches) | 90% each | slice 100%, 100%; top 98.8%, 97.4% | sign-off coverage, release 1.2 run |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 93% and 95%; top 93% and 100% | sign-off mutants, release 1.2 run |
+| Power in the workload | estimate | 76.8 mW a slice, 623.2 mW the top with its slices | sign-off power, release 1.2 run |
 
 Timing figures are at SS with 5% derates and 10% on the SRAMs, whose views are typical only, so every figure that rests on them, power and IR drop included, is an estimate. The slice is larger than the plan's estimate: eight slices and the top come to about 343,000 placed cells against the requirements' estimate of about 210,000 (runs/contexts.rst).
 
