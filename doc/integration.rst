@@ -349,20 +349,20 @@ map and have the IR drop run again.
      - VDD
      - VSS
      - Limit
-   * - Slice grid (release 1.1 run)
+   * - Slice grid (release 1.2 run)
      - 0.28%
      - 0.28%
      - 0.5%
-   * - Top grid with slices as loads (release 1.1 run)
-     - 1.92% (13.5 mV)
-     - 2.05% (14.3 mV)
+   * - Top grid with slices as loads (release 1.2 run)
+     - 2.09% (14.7 mV)
+     - 2.23% (15.6 mV)
      - 2.5%
    * - Both levels added
-     - 2.21%
-     - 2.33%
+     - 2.38%
+     - 2.51%
      - 3%
 
-The top draws 623.4 mW in the workload at TT (release 1.1 run). Each slice draws
+The top draws 623.2 mW in the workload at TT (release 1.2 run). Each slice draws
 76.8 mW, 71.1 mW of it in its SRAMs. These figures rest on the SRAMs'
 assumed power and are estimates.
 
@@ -394,11 +394,11 @@ delivered constraints carry all of these.
 Limitations and open items
 --------------------------
 
-* The design is not signed off. In the release 1.1 run every check of the
+* The design is not signed off. In the release 1.2 run every check of the
   sign-off command that judges a layout passed at both levels, but the run
   ended OPEN at both, because the own utilization check misses (next item) and
   its fault entry then leaves the slice's faults check open, on which the
-  top's levels check does not pass (runs/release-1.1.rst).
+  top's levels check does not pass (runs/release-1.2.rst).
 * The placed slice fills 50.5% of its core outside the SRAMs against 52%
   within a point, on the frozen 160 x 130 um outline. Three flows were
   measured against the figure, and none reached it (runs/utilization.rst).
