@@ -68,12 +68,13 @@ transition reaches 124 ps. Some outputs see three times the assumed load,
    "miss_valid, interaction_valid, walk_done", , 4.8, u_slice_3/interaction_valid
 
 The top's timing reads the slice's view at the real transition and load, so the
-top's side is measured right. The slice's timing is optimistic on its outputs.
-With 16 fF on every output and 32 fF on ``scan_out``, the slice's worst setup
-slack at SS falls to +1.7 ps on ``miss_valid``, +12.1 ps on ``fill_credit`` and
--50.3 ps on ``scan_out`` in func mode. The load in the slice constraints should
-therefore rise to about 16 fF, and ``scan_out`` wants a buffer beside the slice
-in the top. Neither is done yet.
+top's side is measured right. The slice's own timing sees only the load that its
+constraints set. On the rt-7 layout they set 4 fF, and with 16 fF on every
+output and 32 fF on ``scan_out`` the slice's worst setup slack at SS fell to
++1.7 ps on ``miss_valid``, +12.1 ps on ``fill_credit`` and -50.3 ps on
+``scan_out`` in func mode. The slice constraints have carried 16 fF and 32 fF
+since then (commit a769af9), the slice's layouts are repaired against them,
+and the slice passed its sign-off timing in the release 1.2 run.
 
 Derivation
 ----------
