@@ -97,3 +97,60 @@ $(eval $(call scan_shift_rules,top,twe_top,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETL
 
 .PHONY: scan-shift
 scan-shift: scan-shift-slice scan-shift-top
+
+# Scan shift with the final layout's delays: the same bench and chains, in the simulator
+# with each level's SDF from the extracted parasitics, the largest delays at SS and the
+# smallest at FF, the cell models' timing checks on, and a violation turning the
+# flop's output unknown. It fails unless the SDF matched every cell with no parse
+# error or unresolved wire, the simulator ran every timing check and reported no
+# violation, and every chain shifted. $(1) level, $(2) design, $(3) netlists,
+# $(4) flops allowed off the chains, $(5) corner, $(6) min or max, $(7) SDF
+SCAN_DELAY_TESTBENCH_SCOPE_twe_slice = twe_scan_tb.g_slice.dut
+SCAN_DELAY_TESTBENCH_SCOPE_twe_top = twe_scan_tb.g_top.dut
+SCAN_SDF_twe_slice_SS ?= $(SDF_DIR)/twe_slice_SS.sdf
+SCAN_SDF_twe_slice_FF ?= $(SDF_DIR)/twe_slice_FF.sdf
+SCAN_SDF_twe_top_SS ?= $(SDF_DIR)/twe_top_SS.sdf
+SCAN_SDF_twe_top_FF ?= $(SDF_DIR)/twe_top_FF.sdf
+# Set to nothing to simulate an SDF as it stands, without writing it again
+SCAN_SDF_WRITE ?= yes
+define scan_delay_rules
+.PHONY: scan-shift-delays-$(1)-$(5)
+scan-shift-delays-$(1)-$(5): $(SCAN_CELL_DIR)/models.done $(if $(SCAN_SDF_WRITE),sdf-$(2))
+	@mkdir -p $(SCAN_SHIFT_DIR)/$(1)_$(5)
+	@rm -f $(SCAN_SHIFT_DIR)/$(1)_$(5)/scan_chains.svh $(SCAN_SHIFT_DIR)/$(1)_$(5)/run.log $(SCAN_SHIFT_DIR)/$(1)_$(5)/violations.rpt
+	@test -s $(7) || { echo "scan_shift_delays $(1) $(5): FAIL, no SDF at $(7)"; exit 1; }
+	@python3 scripts/scan_chains.py --design $(2) $(addprefix --netlist ,$(3)) \
+	  --cells $(SCAN_CELLS) $(SCAN_MACRO_MODELS) --unscanned $(4) \
+	  --include $(SCAN_SHIFT_DIR)/$(1)_$(5)/scan_chains.svh > $(SCAN_SHIFT_DIR)/$(1)_$(5)/chains.log 2>&1 \
+	  || { cat $(SCAN_SHIFT_DIR)/$(1)_$(5)/chains.log; exit 1; }
+	@printf '%s\n' $(abspath $(SCAN_CELLS) $(SCAN_MACRO_MODELS) $(3) tb/scan/twe_scan_tb.sv) > $(SCAN_SHIFT_DIR)/$(1)_$(5)/files.f
+	@echo "scan_shift_delays $(1) $(5): $(6) delays of $(7)"
+	@cd $(SCAN_SHIFT_DIR)/$(1)_$(5) && poppy sim --threads $(THREADS) -I . -f files.f --top twe_scan_tb \
+	  -sdf $(6):$(SCAN_DELAY_TESTBENCH_SCOPE_$(2))=$(abspath $(7)) -tchk_xgen -tchk_report violations.rpt \
+	  > run.log 2>&1 || { grep -E '^\[(sdf|tchk)\]' run.log; tail -n 30 run.log; echo "scan_shift_delays $(1) $(5): FAIL"; exit 1; }
+	@grep -E '^\[(sdf|tchk)\]' $(SCAN_SHIFT_DIR)/$(1)_$(5)/run.log | cut -c1-400
+	@grep -E '^(chain|$(2):)' $(SCAN_SHIFT_DIR)/$(1)_$(5)/run.log
+	@log=$(SCAN_SHIFT_DIR)/$(1)_$(5)/run.log; failed=0; \
+	  grep -qE '^\[sdf\] .*cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\)' $$$$log \
+	    || { echo "scan_shift_delays $(1) $(5): FAIL, the SDF did not match every cell"; failed=1; }; \
+	  grep -qE '^\[sdf\] .*INTERCONNECT/PORT [0-9]+ \([0-9]+ applied, 0 unresolved\)' $$$$log \
+	    || { echo "scan_shift_delays $(1) $(5): FAIL, wires of the SDF unresolved"; failed=1; }; \
+	  grep -qE '^\[sdf\] .*TIMINGCHECK ([0-9]+) \(\1 applied\)' $$$$log \
+	    || { echo "scan_shift_delays $(1) $(5): FAIL, timing checks of the SDF not applied"; failed=1; }; \
+	  grep -qE '^\[sdf\] .*parse errors 0' $$$$log \
+	    || { echo "scan_shift_delays $(1) $(5): FAIL, the SDF did not parse"; failed=1; }; \
+	  grep -qE '^\[tchk\] .*: 0 violation\(s\)' $$$$log \
+	    || { echo "scan_shift_delays $(1) $(5): FAIL, timing check violations (violations.rpt)"; head -n 6 $(SCAN_SHIFT_DIR)/$(1)_$(5)/violations.rpt; failed=1; }; \
+	  { grep -qx 'BENCH PASS' $$$$log && ! grep -q 'BENCH FAIL' $$$$log; } \
+	    || { echo "scan_shift_delays $(1) $(5): FAIL, the chains did not shift"; failed=1; }; \
+	  [ $$$$failed -eq 0 ] && echo "scan_shift_delays $(1) $(5): every chain shifts with the layout's delays, no timing check violated"; \
+	  exit $$$$failed
+endef
+
+$(eval $(call scan_delay_rules,slice,twe_slice,$(SCAN_SLICE_NETLIST),,SS,max,$$(SCAN_SDF_twe_slice_SS)))
+$(eval $(call scan_delay_rules,slice,twe_slice,$(SCAN_SLICE_NETLIST),,FF,min,$$(SCAN_SDF_twe_slice_FF)))
+$(eval $(call scan_delay_rules,top,twe_top,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST),$(foreach pattern,$(SCAN_TOP_UNSCANNED),'$(pattern)'),SS,max,$$(SCAN_SDF_twe_top_SS)))
+$(eval $(call scan_delay_rules,top,twe_top,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST),$(foreach pattern,$(SCAN_TOP_UNSCANNED),'$(pattern)'),FF,min,$$(SCAN_SDF_twe_top_FF)))
+
+.PHONY: scan-shift-delays
+scan-shift-delays: scan-shift-delays-slice-SS scan-shift-delays-slice-FF scan-shift-delays-top-SS scan-shift-delays-top-FF
