@@ -62,3 +62,25 @@ port-skew: $(FLAT_INPUTS) $(FLAT_FUNC_SDC) $(FLAT_SHIFT_SDC) scripts/port_skew.t
 	    $(PNR_RUN) -log $$log scripts/port_skew.tcl > /dev/null 2>&1 || failed=1; \
 	  grep -h '^port skew' $$log || { echo "port skew $$mode $$corner: no verdict"; grep -h '^Error' $$log; failed=1; }; \
 	done; done; exit $$failed
+
+# Delays of the final layouts for the scan shift with delays, one session per level and
+# corner, from the netlists and parasitics that flat timing reads, under the shift
+# constraints. They are written again on every call, so they follow the layout.
+SDF_DIR := $(BUILD)/sdf
+SDF_CORNERS ?= SS FF
+SDF_ENV = $(FLAT_ENV) STAGE_DIR=$(SDF_DIR)
+SDF_SDC_twe_slice = constraints/twe_slice_shift.sdc
+SDF_SDC_twe_top = constraints/twe_top_shift.sdc
+
+.PHONY: sdf-twe_slice sdf-twe_top
+sdf-twe_slice: $(FLAT_SLICE_NETLIST) $(foreach corner,$(SDF_CORNERS),$(subst CORNER,$(corner),$(FLAT_SLICE_SPEF)))
+sdf-twe_top: $(FLAT_INPUTS)
+sdf-twe_slice sdf-twe_top: sdf-%: scripts/write_sdf.tcl
+	@mkdir -p $(SDF_DIR)
+	@failed=0; for corner in $(SDF_CORNERS); do \
+	  log=$(SDF_DIR)/$*_$$corner.log; rm -f $(SDF_DIR)/$*_$$corner.sdf; \
+	  $(SDF_ENV) LEVEL=$* CORNER=$$corner SDC=$(SDF_SDC_$*) SDF=$(SDF_DIR)/$*_$$corner.sdf \
+	    SLICE_SPEF=$(subst CORNER,$$corner,$(FLAT_SLICE_SPEF)) \
+	    $(PNR_RUN) -log $$log scripts/write_sdf.tcl > /dev/null 2>&1 || failed=1; \
+	  grep -h '^sdf ' $$log || { echo "sdf $* $$corner: not written"; grep -h '^Error' $$log; failed=1; }; \
+	done; exit $$failed

@@ -74,6 +74,8 @@ signoff_step twe_slice signoff/twe_slice.toml
 signoff_step twe_top signoff/twe_top.toml
 
 step scan_shift scan_shift make "${MAKE_ARGS[@]}" scan-shift
+# The four runs with the layouts' delays go side by side, two threads each
+step scan_shift_delays scan_shift_delays make -j4 --no-print-directory THREADS=2 BUILD="$BUILD" scan-shift-delays
 step x_after_reset x_after_reset make "${MAKE_ARGS[@]}" x-after-reset
 step wake_latency wake_latency make "${MAKE_ARGS[@]}" wake-latency
 step interaction_latency interaction_latency make "${MAKE_ARGS[@]}" interaction-latency

@@ -21,3 +21,12 @@ build = "sh tests/cases/floorplan_check/turn_stack.sh"
 command = "make --no-print-directory -o build/layout/twe_slice/3_place.odb floorplan-check-slice"
 says = "FAIL macro key stack"
 needs = ["build/layout/twe_slice/3_place.def"]
+
+# The scan shift with delays, on the slice's FF parasitics with one scan flop's clock
+# wire made a nanosecond slow, which the simulation shows as a chain one bit short
+[[fault]]
+name = "scan_shift_delays_late_clock"
+build = "python3 tests/cases/scan_shift_delays/late_clock.py"
+command = "make --no-print-directory scan-shift-delays-slice-FF SDF_CORNERS=FF"
+says = "scan_shift_delays slice FF: FAIL"
+needs = ["build/layout/twe_slice/6_final.v", "build/layout/twe_slice/views/6_final_FF.spef"]
