@@ -7,8 +7,11 @@ module twe_scan_tb;
   `include "scan_chains.svh"
 
   localparam time SHIFT_PERIOD = 10ns;
-  localparam int PATTERN_BITS = LONGEST_CHAIN + 100;
-  localparam int CYCLES = LONGEST_CHAIN + PATTERN_BITS;
+  // By default the pattern is longer than the longest chain, so that every bit that
+  // leaves a chain was shifted in from the bench; +pattern_bits=N shortens it (every
+  // flop still carries each of the N bits)
+  int pattern_bits = LONGEST_CHAIN + 100;
+  int cycles;
 
   logic shift_clock = 1'b0;
   logic scan_en = 1'b1;
@@ -42,7 +45,7 @@ module twe_scan_tb;
     );
   end
 
-  logic [CHAINS-1:0] pattern [CYCLES];
+  logic [CHAINS-1:0] pattern [];
   int seed = 1;
   int checked [CHAINS];
   int wrong [CHAINS];
@@ -57,8 +60,14 @@ module twe_scan_tb;
 
     // Pattern
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("pattern_bits=%d", pattern_bits));
+    if (pattern_bits < 1) begin
+      $fatal(1, "pattern_bits %0d: at least one bit must leave every chain", pattern_bits);
+    end
+    cycles = LONGEST_CHAIN + pattern_bits;
+    pattern = new[cycles];
     void'($urandom(seed));
-    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+    for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         pattern[cycle][chain] = 1'($urandom_range(1));
       end
@@ -74,7 +83,7 @@ module twe_scan_tb;
     // Shift and compare
     // Bit n of the pattern enters at the edge n + 1 and must leave a chain of
     // length L after the edge n + L, so scan_out is compared half a period later.
-    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+    for (int cycle = 0; cycle < cycles; cycle++) begin
       scan_in = pattern[cycle];
       @(posedge shift_clock);
       @(negedge shift_clock);
@@ -110,7 +119,8 @@ module twe_scan_tb;
                checked[chain], wrong[chain], unknown[chain], known_early[chain],
                first_wrong[chain] < 0 ? "" : $sformatf(", first fault after edge %0d", first_wrong[chain]));
     end
-    $display("%s: %0d chains, %0d shift cycles of %0d ns, seed %0d", DESIGN, CHAINS, CYCLES, SHIFT_PERIOD / 1ns, seed);
+    $display("%s: %0d chains, %0d shift cycles of %0d ns, %0d pattern bits, seed %0d", DESIGN, CHAINS, cycles,
+             SHIFT_PERIOD / 1ns, pattern_bits, seed);
     if (failures == 0 && CHAINS > 0) begin
       $display("BENCH PASS");
       $finish;
