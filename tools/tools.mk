@@ -113,6 +113,9 @@ SCAN_SDF_twe_top_SS ?= $(SDF_DIR)/twe_top_SS.sdf
 SCAN_SDF_twe_top_FF ?= $(SDF_DIR)/twe_top_FF.sdf
 # Set to nothing to simulate an SDF as it stands, without writing it again
 SCAN_SDF_WRITE ?= yes
+# Each flop carries every bit of the pattern; 100 bits after the chains fill halve the
+# top's run against a pattern longer than the longest chain
+SCAN_DELAY_PATTERN_BITS ?= 100
 define scan_delay_rules
 .PHONY: scan-shift-delays-$(1)-$(5)
 scan-shift-delays-$(1)-$(5): $(SCAN_CELL_DIR)/models.done $(if $(SCAN_SDF_WRITE),sdf-$(2))
@@ -125,7 +128,7 @@ scan-shift-delays-$(1)-$(5): $(SCAN_CELL_DIR)/models.done $(if $(SCAN_SDF_WRITE)
 	  || { cat $(SCAN_SHIFT_DIR)/$(1)_$(5)/chains.log; exit 1; }
 	@printf '%s\n' $(abspath $(SCAN_CELLS) $(SCAN_MACRO_MODELS) $(3) tb/scan/twe_scan_tb.sv) > $(SCAN_SHIFT_DIR)/$(1)_$(5)/files.f
 	@echo "scan_shift_delays $(1) $(5): $(6) delays of $(7)"
-	@cd $(SCAN_SHIFT_DIR)/$(1)_$(5) && poppy sim --threads $(THREADS) -I . -f files.f --top twe_scan_tb \
+	@cd $(SCAN_SHIFT_DIR)/$(1)_$(5) && poppy sim --threads $(THREADS) -I . -f files.f --top twe_scan_tb +pattern_bits=$(SCAN_DELAY_PATTERN_BITS) \
 	  -sdf $(6):$(SCAN_DELAY_TESTBENCH_SCOPE_$(2))=$(abspath $(7)) -tchk_xgen -tchk_report violations.rpt \
 	  > run.log 2>&1 || { grep -E '^\[(sdf|tchk)\]' run.log; tail -n 30 run.log; echo "scan_shift_delays $(1) $(5): FAIL"; exit 1; }
 	@grep -E '^\[(sdf|tchk)\]' $(SCAN_SHIFT_DIR)/$(1)_$(5)/run.log | cut -c1-400
