@@ -423,5 +423,7 @@ Limitations and open items
 * The delivered constraints are checked on the flow's extraction. The
   sign-off command extracts its own parasitics, so its clock arrivals can
   differ from the delivered ones by a few picoseconds.
-* The scan shift simulation has no delays, so shift timing rests on the
-  sign-off and flat timing runs in shift mode.
+* The scan shift simulation runs with the final layouts' delays at SS and FF
+  (runs/scan_shift_delays.rst), but its timing checks are approximate where
+  their limits are negative, and its SDF carries no derates, so shift timing
+  rests on the sign-off and flat timing runs in shift mode.

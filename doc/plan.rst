@@ -932,6 +932,12 @@ is a make target, and ``make signoff`` runs them all after the sign-off command.
        is shifted through all 4 slice chains and all 21 top chains from an
        unknown start
      - every bit back after exactly the traced length, with its polarity
+   * - scan_shift_delays
+     - the same shift through every chain of each level, with the delays of
+       the final layout (SDF from the extracted parasitics, the largest at SS
+       and the smallest at FF) and the cell models' timing checks
+     - every bit back as above, every cell and wire of the SDF matched, no
+       timing check violated
    * - x_after_reset
      - four-state simulation from power-up
      - no control output unknown after reset

@@ -331,6 +331,7 @@ closing layout (rt-13) and the top's hold buffers in hold_cause.rst, the slice
 clock balance of rt-14 to rt-19 and the trial rt-15 in slice_balance.rst, the port hold margin (rt-18, rt-19) in hold_cause.rst, the
 top's routing reserve (rt-17, rt-18) in slice_congestion.rst, the trials against the slice's utilization figure (pl-6,
 pl-7) in utilization.rst, the own checks on their settled rules
-in own_checks.rst, the traffic weighting of the floorplan in
+in own_checks.rst, the scan shift with the layouts' delays (sd-1) in
+scan_shift_delays.rst, the traffic weighting of the floorplan in
 floorplan_traffic.rst, and the release runs in release-1.0.rst,
 release-1.1.rst and release-1.2.rst.

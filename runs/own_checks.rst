@@ -195,6 +195,9 @@ and the per-group budgets as they stood then, and was caught in 25 s.
    * - scan_shift
      - one scan input of the slice tied low
      - ``SCAN CHAINS FAIL``
+   * - scan_shift_delays (added with run sd-1)
+     - 2 megohm in one slice scan flop's clock wire in the FF parasitics
+     - ``scan_shift_delays slice FF: FAIL``, 1,099 wrong bits on chain 2
    * - x_after_reset
      - the skid buffer's output valid left out of reset
      - ``control output unknown: ... req_valid x``, ``BENCH FAIL``

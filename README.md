@@ -34,6 +34,7 @@ The RTL is frozen at commit 1097910, and the closure needed no RTL change. Both 
 | SLVT share | at most 35% of cells | 7.3% slice, 7.6% top, 7.3% in all | make slvt-share, release 1.2 run |
 | No control output unknown after reset | none | none | make x-after-reset, release 1.2 run |
 | Scan shift through every chain | every chain | 4 slice chains and 21 top chains, each bit back after its traced length | make scan-shift, release 1.2 run |
+| Scan shift with the final layouts' delays | every chain, no timing check violated | 4 slice and 21 top chains shift at SS (largest delays) and FF (smallest), no violation of the 361,388 and 3,479,363 timing checks; the simulator's checks are approximate where their limits are negative (runs/scan_shift_delays.rst) | make scan-shift-delays, run sd-1 on the release 1.2 layout, 8a72a3f to 48bed37 |
 | Slice utilization | 52% within a point, placed | fails: 50.5% placed (5,980 of 11,836 um2); 52.8% routed, reported; three flows measured, none reaches it (runs/utilization.rst) | make utilization, release 1.2 run |
 | Hold buffers | none set | 691 a slice and 2,090 at the top (226 of them for the port hold margin), against 5,153 and 9,554 in the first pass | runs/hold_cause.rst (rt-13, rt-19) |
 | Slice size | about 24,000 cells (ceiling 48,000) | 30,914 at synthesis, 36,239 placed after routing | release 1.2 run |
@@ -73,7 +74,7 @@ The project needs the tools listed in `tools/README.rst`, Verilator, OpenROAD an
 | `make handoff-commit` | copies the text views (LEF, Liberty, SDC, pin orders) into `handoff/`, which the sign-off run compares with a fresh build |
 | `make synth-slice synth-top` | synthesis of both levels |
 | `make route-slice slice-views route-top` | both levels to GDS, with the slice's views for the top |
-| `make scan-shift x-after-reset wake-latency interaction-latency slvt-share utilization ir-split flat-timing port-skew budget-check` | the project's own checks of targets that the sign-off command does not measure |
+| `make scan-shift scan-shift-delays x-after-reset wake-latency interaction-latency slvt-share utilization ir-split flat-timing port-skew budget-check` | the project's own checks of targets that the sign-off command does not measure |
 | `make model` | the Murphi models of the miss, fill and wake protocol (outside CI) |
 | `make cases` | regenerate `tests/cases/` from the reference model |
 | `make pictures` | the layout pictures in `doc/images/` from the latest stage of each level |
