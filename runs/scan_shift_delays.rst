@@ -117,8 +117,9 @@ pattern chain 2 returned 1,099 of 2,235 bits wrong from the first one checked
 on, as a chain one flop short does, and with 100 bits 54 of 102. The entry
 ``scan_shift_delays_late_clock`` in the slice's fault list keeps it. The
 sign-off command's faults check ran it on a copy of the project at the same
-layout and caught it (3 of 4 slice faults caught, 444 s, with the full
-pattern; the fourth is the utilization fault, which stays open as before).
+layout and caught it, with the full pattern and again with 100 bits at
+48bed37 (3 of 4 slice faults caught, 444 s and 182 s; the fourth is the
+utilization fault, which stays open as before).
 
 What the run leaves out
 -----------------------
