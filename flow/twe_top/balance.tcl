@@ -205,3 +205,115 @@ proc balance_slice_thresholds {target} {
     puts [format "%s on extracted wires from %+.1f ps: %s, now %+.1f ps" $name $offset $best $best_offset]
   }
 }
+
+# The clock tree buffer that drives a register's clock pin, or "" where a clock gate or
+# anything else drives it
+proc clock_leaf {clock_pin_name} {
+  set block [ord::get_db_block]
+  regexp {^(.*)/([^/]+)$} $clock_pin_name -> inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set driver [[[$iterm getNet] getFirstOutput] getInst]
+  if {![string match clkbuf_* [$driver getName]] || ![string match BUF* [[$driver getMaster] getName]]} {
+    return ""
+  }
+  return [$driver getName]
+}
+
+# Earliest and latest arrival at SS of the top's registers at each named slice's ports
+proc port_register_ranges {registers names} {
+  set ranges {}
+  foreach name $names {
+    set arrivals [lmap pin_name [dict get $registers $name] {clock_arrival [get_pins $pin_name]}]
+    set first [tcl::mathfunc::min {*}$arrivals]
+    set earliest [lindex [dict get $registers $name] [lsearch -exact $arrivals $first]]
+    dict set ranges $name [list $first [tcl::mathfunc::max {*}$arrivals] $earliest]
+  }
+  return $ranges
+}
+
+# A pair across a slice port is clocked apart by the top register's offset from the
+# slice's mean arrival less the slice register's, so the top's registers at a slice's
+# ports should span as little as they can. The tree builder left those of slices 4 to 7
+# spread over 25 ps (run rt-19), the earliest on a few leaves near the mid-die stations,
+# and three pairs there over the port skew limit. A leaf buffer that clocks the earliest
+# of a slice's port registers takes the next slower threshold (SL, L, R) where that
+# narrows the widest range it serves and widens none. Only thresholds change, so no wire
+# moves; the slices are balanced on the narrowed ranges after this.
+proc narrow_port_register_ranges {} {
+  set block [ord::get_db_block]
+  set names [lsort [lmap inst [instances_of twe_slice u_slice_*] {$inst getName}]]
+  set registers {}
+  set leaf_slices {}
+  set leaf_of {}
+  foreach name $names {
+    set pins [lsort [lmap pin [port_register_clocks $name] {get_full_name $pin}]]
+    dict set registers $name $pins
+    foreach pin_name $pins {
+      set leaf [clock_leaf $pin_name]
+      if {$leaf eq ""} {
+        continue
+      }
+      dict set leaf_of $pin_name $leaf
+      if {![dict exists $leaf_slices $leaf] || $name ni [dict get $leaf_slices $leaf]} {
+        dict lappend leaf_slices $leaf $name
+      }
+    }
+  }
+  set slower {SL L L R}
+  set ranges [port_register_ranges $registers $names]
+  set swaps 0
+  while {1} {
+    set candidates {}
+    foreach name $names {
+      set earliest [lindex [dict get $ranges $name] 2]
+      if {[dict exists $leaf_of $earliest]} {
+        set leaf [dict get $leaf_of $earliest]
+        if {$leaf ni $candidates} {
+          lappend candidates $leaf
+        }
+      }
+    }
+    set changed 0
+    foreach leaf $candidates {
+      set inst [$block findInst $leaf]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> base vt] || ![dict exists $slower $vt]} {
+        continue
+      }
+      set served [dict get $leaf_slices $leaf]
+      set before [port_register_ranges $registers $served]
+      $inst swapMaster [[ord::get_db] findMaster $base[dict get $slower $vt]]
+      set after [port_register_ranges $registers $served]
+      set widest_before 0.0
+      set widest_after 0.0
+      set widened 0
+      foreach name $served {
+        set width_before [expr {[lindex [dict get $before $name] 1] - [lindex [dict get $before $name] 0]}]
+        set width_after [expr {[lindex [dict get $after $name] 1] - [lindex [dict get $after $name] 0]}]
+        set widest_before [expr {max($widest_before, $width_before)}]
+        set widest_after [expr {max($widest_after, $width_after)}]
+        if {$width_after > $width_before + 0.05} {
+          set widened 1
+        }
+      }
+      if {$widened || $widest_after > $widest_before - 0.05} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        continue
+      }
+      puts [format "port registers of %s: leaf %s from %s to %s, widest range %.1f to %.1f ps" \
+        [join $served ,] $leaf $master $base[dict get $slower $vt] $widest_before $widest_after]
+      set ranges [dict merge $ranges $after]
+      incr swaps
+      set changed 1
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  foreach name $names {
+    lassign [dict get $ranges $name] first last
+    puts [format "%s: the top's registers at its ports span %.1f to %.1f ps (%.1f ps) at SS" \
+      $name $first $last [expr {$last - $first}]]
+  }
+  return $swaps
+}

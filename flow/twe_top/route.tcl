@@ -78,13 +78,15 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 
 run_hook routed_repair
 
-# The slices once more on extracted wires, where the estimates were 4 to 15 ps off.
+# On extracted wires, where the estimates were 4 to 15 ps off: the top's registers at
+# each slice's ports drawn closer together, then the slices balanced on them once more.
 # Only thresholds change, so no wire moves.
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $stage_dir/5_route.spef
 foreach corner $repair_corners {
   read_spef -corner $corner $stage_dir/5_route.spef
 }
+narrow_port_register_ranges
 balance_slice_thresholds $slice_balance_target_routed
 
 save_stage 5_route
