@@ -40,12 +40,12 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_response_input.skid_data[99]$_DFF_P_/CLK: 384.676 ps early, 450.140 ps late
+#   core_clk at u_coalescer.g_queue[4].u_queue.g_entry[3].entry_data[32]$_DFF_P_/CLK: 385.682 ps early, 449.604 ps late
 #   cfg_clk at u_register_port.core_write_data[4]$_DFFE_PP_/CLK: 89.402 ps early, 107.016 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 384.676
-set core_late 450.140
+set core_early 385.682
+set core_late 449.604
 set cfg {-clock cfg_clk}
 set cfg_early 89.402
 set cfg_late 107.016

@@ -40,12 +40,12 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_response_input.skid_data[78]$_DFF_P_/CLK: 292.352 ps early, 340.293 ps late
+#   core_clk at u_register_file.g_slice_count[0].u_interactions.high[10]$_DFFE_PP_/CLK: 293.607 ps early, 339.324 ps late
 #   cfg_clk at u_register_port.core_write_data[24]$_DFFE_PP_/CLK: 69.907 ps early, 82.721 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 292.352
-set core_late 340.293
+set core_early 293.607
+set core_late 339.324
 set cfg {-clock cfg_clk}
 set cfg_early 69.907
 set cfg_late 82.721

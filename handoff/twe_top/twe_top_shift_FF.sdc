@@ -41,12 +41,12 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_register_file.miss_q[5]$_DFF_P_/CLK: 246.617 ps early, 283.249 ps late
+#   core_clk at u_coalescer.entry_key[6][27]$_DFFE_PP_/CLK: 246.692 ps early, 283.308 ps late
 #   cfg_clk at u_register_port.core_write_data[21]$_DFFE_PP_/CLK: 59.444 ps early, 69.726 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 246.617
-set core_late 283.249
+set core_early 246.692
+set core_late 283.308
 set cfg {-clock cfg_clk}
 set cfg_early 59.444
 set cfg_late 69.726

@@ -41,12 +41,12 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_register_file.g_slice_count[1].u_misses.low[0]$_DFFE_PP_/CLK: 295.216 ps early, 341.276 ps late
+#   core_clk at u_register_file.opening[0][30]$_DFFE_PP_/CLK: 295.244 ps early, 341.466 ps late
 #   cfg_clk at u_register_port.core_write_data[24]$_DFFE_PP_/CLK: 69.907 ps early, 82.721 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 295.216
-set core_late 341.276
+set core_early 295.244
+set core_late 341.466
 set cfg {-clock cfg_clk}
 set cfg_early 69.907
 set cfg_late 82.721
