@@ -74,7 +74,7 @@ output and 32 fF on ``scan_out`` the slice's worst setup slack at SS fell to
 +1.7 ps on ``miss_valid``, +12.1 ps on ``fill_credit`` and -50.3 ps on
 ``scan_out`` in func mode. The slice constraints have carried 16 fF and 32 fF
 since then (commit a769af9), the slice's layouts are repaired against them,
-and the slice passed its sign-off timing in the release 1.2 run.
+and the slice passed its sign-off timing in the release 1.2 and 1.3 runs.
 
 Derivation
 ----------
@@ -239,14 +239,18 @@ balanced by the same midpoint. Input pins that the view does not time are not
 judged: ``scan_en``, and the 11 bits of ``fill_data`` and 5 bits of
 ``walk_data`` that the slice does not read, in every instance.
 
-The figures below are from the closing layout (run rt-19, commit fe11025, the
-layout that the release 1.2 run rebuilt byte for byte), as ``make budget-table``
+The figures below are from the closing layout (run rt-20, commit 69e73f4, the
+layout that the release 1.3 run rebuilt byte for byte), as ``make budget-table``
 prints them for func mode. Every session passes on both sides, in func and
 shift. Margins are the distance to the budget at the worst instance. The
-tightest on the top's side are +40 ps on ``miss_valid`` for setup, +7 ps on
-``interaction`` for hold at SS and +10 ps on ``interaction_credit`` for hold at
-FF. On rt-14 they were +17, +16 and +11 ps, and on rt-13, counted from the early
-origin, ``miss`` had the least, +8 ps. Shift mode passes with every share far
+tightest on the top's side are +40 ps on ``miss_valid`` for setup, +3 ps on
+``interaction`` for hold at SS (``u_slice_5``) and +13 ps on
+``interaction_credit`` for hold at FF. On rt-19 they were +40, +7 and +10 ps:
+rt-20 clocks the merge station's registers that capture ``u_slice_5``'s
+``interaction_data`` later (runs/port_register_ranges.rst), which costs their
+hold at the top what it gains in port skew. On rt-14 they were +17, +16 and
++11 ps, and on rt-13, counted from the early origin, ``miss`` had the least,
++8 ps. Shift mode passes with every share far
 inside its 4.5 to 5 ns.
 
 On this layout the top needed more than the first set gave at the far columns,
@@ -263,38 +267,38 @@ between the levels to move from layout to layout.
 
    walk (input), 880, 516, 459, 793, 807, 528, 529, 791, 799, +73
    walk_done (output), 770, 486, 503, 271, 269, 319, 272, 627, 551, +143
-   fill (input), 880, 393, 409, 771, 722, 543, 509, 784, 786, +94
+   fill (input), 880, 393, 409, 771, 722, 559, 520, 788, 786, +92
    fill_credit (output), 720, 354, 294, 345, 386, 290, 278, 514, 442, +206
-   miss (output), 700, 455, 409, 197, 216, 138, 211, 467, 544, +156
+   miss (output), 700, 451, 409, 197, 216, 138, 211, 467, 544, +156
    miss_valid (output), 740, 537, 540, 472, 505, 405, 393, 700, 631, +40
-   miss_credit (input), 740, 290, 162, 178, 200, 312, 221, 662, 543, +78
-   interaction (output), 660, 452, 377, 179, 141, 296, 279, 235, 189, +208
+   miss_credit (input), 740, 290, 162, 178, 200, 312, 232, 662, 543, +78
+   interaction (output), 660, 452, 377, 179, 141, 288, 270, 235, 189, +208
    interaction_valid (output), 700, 479, 399, 540, 370, 428, 376, 391, 393, +160
-   interaction_credit (input), 600, 216, 170, 205, 175, 178, 148, 181, 159, +384
+   interaction_credit (input), 600, 216, 170, 205, 175, 190, 160, 181, 159, +384
    config (input), 830, 345, 328, 695, 621, 442, 449, 772, 768, +58
-   status (output), 780, 308, 244, 245, 244, 426, 416, 675, 322, +105
-   reset (input), 650, 253, 256, 172, 227, 167, 220, 211, 268, +382
-   scan_in (input), 900, 827, 206, 816, 204, 799, 207, 838, 207, +62
-   scan_out (output), 920, 172, 817, 176, 774, 171, 779, 172, 831, +89
+   status (output), 780, 308, 244, 245, 244, 426, 416, 675, 311, +105
+   reset (input), 650, 253, 256, 172, 227, 178, 232, 211, 268, +382
+   scan_in (input), 900, 827, 206, 816, 204, 799, 207, 837, 207, +63
+   scan_out (output), 920, 172, 823, 176, 766, 171, 778, 172, 830, +90
 
 .. csv-table:: Top side, func mode, hold at SS: outside share at the worst pin (ps)
    :header: Group, Budget, u_slice_0 (R0), u_slice_1 (MX), u_slice_2 (R0), u_slice_3 (MX), u_slice_4 (R0), u_slice_5 (MX), u_slice_6 (R0), u_slice_7 (MX), Margin
 
    walk (input), 15, 138, 156, 121, 147, 86, 118, 276, 322, +71
    walk_done (output), 0, 283, 294, 92, 111, 198, 157, 457, 388, +92
-   fill (input), 15, 81, 86, 230, 200, 159, 207, 423, 430, +66
+   fill (input), 15, 81, 86, 230, 200, 158, 207, 428, 430, +66
    fill_credit (output), 0, 168, 124, 164, 181, 180, 157, 371, 303, +124
-   miss (output), -50, 178, 130, -9, -14, -16, -5, 150, 235, +34
+   miss (output), -50, 173, 130, -9, -14, -16, -5, 150, 235, +34
    miss_valid (output), -30, 60, 66, 129, 186, 157, 132, 487, 354, +90
-   miss_credit (input), 15, 196, 77, 96, 112, 215, 130, 524, 406, +62
-   interaction (output), -32, -15, -17, -19, -13, -23, -25, -24, -23, +7
-   interaction_valid (output), -30, 17, 22, 71, 26, 69, 24, 80, 81, +47
-   interaction_credit (input), 15, 129, 88, 121, 93, 101, 71, 97, 77, +56
-   config (input), 15, 90, 68, 327, 295, 172, 173, 396, 393, +53
-   status (output), -20, 41, 31, 27, 35, 28, 26, 239, 201, +46
-   reset (input), 15, 150, 153, 82, 128, 83, 128, 123, 172, +67
-   scan_in (input), 0, 156, 96, 112, 97, 73, 95, 135, 95, +73
-   scan_out (output), 0, 84, 214, 84, 84, 83, 83, 86, 187, +83
+   miss_credit (input), 15, 196, 77, 96, 112, 215, 139, 524, 406, +62
+   interaction (output), -32, -15, -17, -19, -13, -23, -29, -24, -23, +3
+   interaction_valid (output), -30, 17, 22, 71, 26, 56, 12, 80, 81, +42
+   interaction_credit (input), 15, 129, 88, 121, 93, 111, 81, 97, 77, +62
+   config (input), 15, 90, 68, 327, 295, 181, 173, 404, 402, +53
+   status (output), -20, 41, 31, 27, 35, 17, 15, 228, 191, +35
+   reset (input), 15, 150, 153, 82, 128, 93, 138, 123, 172, +67
+   scan_in (input), 0, 157, 96, 112, 97, 73, 95, 136, 95, +73
+   scan_out (output), 0, 84, 207, 84, 91, 83, 83, 86, 187, +83
 
 .. csv-table:: Slice side, func mode, setup at SS: worst slack of each group (ps)
    :header: Group, Budget, Worst slack, Port
@@ -339,17 +343,17 @@ between the levels to move from layout to layout.
 
    walk (input), 15, 62, 74, 53, 66, 38, 55, 140, 164, +23
    walk_done (output), 0, 140, 147, 44, 49, 98, 78, 239, 195, +44
-   fill (input), 15, 32, 34, 118, 100, 74, 95, 204, 208, +17
+   fill (input), 15, 32, 34, 118, 100, 74, 95, 204, 213, +17
    fill_credit (output), 0, 79, 57, 71, 81, 92, 78, 188, 161, +57
    miss (output), -50, 105, 75, 0, -3, -7, 2, 82, 121, +43
    miss_valid (output), -30, 23, 26, 54, 81, 80, 67, 239, 173, +53
-   miss_credit (input), 15, 87, 34, 39, 51, 103, 54, 247, 195, +19
+   miss_credit (input), 15, 87, 34, 39, 51, 103, 57, 247, 194, +19
    interaction (output), -32, -6, -5, -3, -3, -7, -10, -9, -7, +22
-   interaction_valid (output), -30, 6, 8, 37, 14, 34, 14, 43, 41, +36
-   interaction_credit (input), 15, 60, 40, 52, 39, 43, 25, 39, 31, +10
-   config (input), 15, 45, 35, 172, 156, 74, 76, 188, 186, +20
-   status (output), -20, 20, 13, 11, 17, 12, 12, 122, 104, +31
-   reset (input), 15, 70, 72, 35, 58, 33, 52, 50, 73, +18
+   interaction_valid (output), -30, 6, 8, 37, 14, 30, 9, 43, 41, +36
+   interaction_credit (input), 15, 60, 40, 52, 39, 46, 28, 39, 31, +13
+   config (input), 15, 45, 35, 172, 156, 78, 76, 191, 189, +20
+   status (output), -20, 20, 13, 11, 17, 8, 8, 118, 100, +28
+   reset (input), 15, 70, 72, 35, 58, 36, 55, 50, 73, +20
    scan_in (input), 0, 96, 45, 50, 48, 31, 44, 71, 46, +31
    scan_out (output), 0, 41, 126, 43, 43, 39, 44, 43, 108, +39
 

@@ -981,13 +981,17 @@ Hold is covered by the minimum budgets, which take off the measured clock
 offset between the levels. A budget that keeps its own allowance for skew
 would raise the limit by that allowance. A pair captured at a clock gate counts
 like any other. The gate sits upstream of its registers, so its clock comes
-about 100 ps early at SS, and on the closing layout (run rt-19) those pairs
-reach 117.3 ps at SS and 65.7 ps at FF. Register pairs span about -17 to
-+21 ps across a slice balanced on its mean (u_slice_0 in trial rt-15), so they keep only a few
-picoseconds for the balance between the levels. On rt-19, where the balance
-left every slice 2.5 to 5.2 ps late, three pairs of slices 5 to 7 reach
-26.6 ps at SS (none were over on rt-18, 27.0 ps on rt-14). Both stand in the
-list of open items.
+about 100 ps early at SS, and on the closing layout (run rt-20) those pairs
+reach 117.3 ps at SS and 65.7 ps at FF; they stand in the list of open items.
+Register pairs span about -17 to +21 ps across a slice balanced on its mean
+(u_slice_0 in trial rt-15), so they keep only a few picoseconds for the spread
+of the top's registers and the balance between the levels. On rt-19 the top's
+registers at the ports of slices 4 to 7 spread over 25 ps and three pairs
+reached 26.6 ps at SS, one 26.0 ps at FF. The top's routing stage therefore
+moves the leaf buffers that clock the earliest of them to a slower threshold
+where that narrows their range, before it balances the slices. On rt-20 the
+largest register pair is 22.0 ps at SS and 23.5 ps at FF
+(runs/port_register_ranges.rst).
 
 ir_split reads the drop per rail from each level's sign-off report, which must
 show a passing IR check, and at the top a passing levels check that counted

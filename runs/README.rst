@@ -299,6 +299,16 @@ otherwise. The records beside this file give the cause and the fix.
      - none
      - 0
      - 1,713 and 2,090 hold buffers; 3 register pairs over 25 ps at SS (26.6 ps), 52 gate pairs
+   * - rt-20
+     - 8e00727 and 69e73f4, the top's port register leaves narrowed by threshold
+     - top as rt-19, 13 clock leaf buffers from L to R
+     - GDS, sign-off whole, port skew, budget and flat timing; in release-1.3.rst and port_register_ranges.rst
+     - top +112.0 (sign-off)
+     - 0
+     - top +3.0 (FF, sign-off)
+     - none
+     - 0
+     - cells as rt-19; no register pair over 25 ps at SS or FF (22.0 and 23.5 ps), 52 gate pairs
    * - pl-6
      - 989b449, setup repaired at placement to the 10 ps margin
      - slice 160 x 130 um
@@ -320,18 +330,19 @@ otherwise. The records beside this file give the cause and the fix.
      - not run
      - 6,024 um2 placed, 50.9% utilization
 
-Runs rt-10 to rt-17 give the flow's own timing on extracted wires at 6_final, and rt-18 and rt-19 the figures that the repair on extracted wires kept,
-not the sign-off command's. The hold column at placement is with ideal clocks and says little. The routed
+Runs rt-10 to rt-17 give the flow's own timing on extracted wires at 6_final, rt-18 and rt-19 the figures that the repair on extracted wires kept,
+not the sign-off command's, and rt-20 the sign-off command's. The hold column at placement is with ideal clocks and says little. The routed
 runs are timed by the sign-off command on extracted parasitics, with hold at SS
 and FF. The slice's route is recorded in slice_route.rst, the top's in
 top_route.rst, and the first full pass at both levels (rt-4 to rt-8), with flat
 timing and the own checks, in first_pass.rst. The slice's congestion and pin plan
 (rt-9 to rt-12) are in slice_congestion.rst, the hold repair's cause and the
 closing layout (rt-13) and the top's hold buffers in hold_cause.rst, the slice
-clock balance of rt-14 to rt-19 and the trial rt-15 in slice_balance.rst, the port hold margin (rt-18, rt-19) in hold_cause.rst, the
+clock balance of rt-14 to rt-19 and the trial rt-15 in slice_balance.rst, the port hold margin (rt-18, rt-19) in hold_cause.rst, the top's port
+register ranges (rt-20) in port_register_ranges.rst, the
 top's routing reserve (rt-17, rt-18) in slice_congestion.rst, the trials against the slice's utilization figure (pl-6,
 pl-7) in utilization.rst, the own checks on their settled rules
 in own_checks.rst, the scan shift with the layouts' delays (sd-1) in
 scan_shift_delays.rst, the traffic weighting of the floorplan in
 floorplan_traffic.rst, and the release runs in release-1.0.rst,
-release-1.1.rst and release-1.2.rst.
+release-1.1.rst, release-1.2.rst and release-1.3.rst.
