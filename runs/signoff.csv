@@ -21,8 +21,8 @@ twe_top,exceptions,10
 twe_top,hold_slack_ns,0.003004
 twe_top,max_delays_ns,1.176
 twe_top,period_ns,1.176
-twe_top,power_mw,623.185
-twe_top,setup_slack_ns,0.111214
+twe_top,power_mw,623.184
+twe_top,setup_slack_ns,0.112033
 twe_top,synth_cells,32551
 twe_top,timed_endpoints,64136
 twe_top,wire_length_um,969811
