@@ -153,5 +153,5 @@ at SS and 1 at FF to none, and the budget check's tightest margin fell from
 +7.0 to +3.1 ps (port_register_ranges.rst).
 
 CI (``.ci/run`` on a clean clone with an empty home folder) passed 16 of 16
-steps in 15 min 11 s at 69e73f4; the later commits change records and
-documents alone.
+steps in 15 min 11 s at 69e73f4, and again in 16 min 33 s at ed2388b, which
+holds this record; the commits between change records and documents alone.
