@@ -1,5 +1,8 @@
 // FIFO for wide records with one clock gate per entry, which saves the hold
-// multiplexer of every bit. pop_data shows the head while empty is low.
+// multiplexer of every bit. pop_data shows the head while empty is low. The
+// entry at the write pointer loads push_data in every cycle in which the queue
+// is not full, and push only moves the pointers, so the gates' enables come
+// from the pointers alone and push reaches registers only.
 module twe_gated_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4
@@ -54,7 +57,7 @@ module twe_gated_fifo #(
 
     twe_clock_gate u_gate (
       .clock(clock),
-      .enable((do_push & (write_pointer == POINTER_BITS'(e))) | ~reset_n),
+      .enable(((write_pointer == POINTER_BITS'(e)) & ~full) | ~reset_n),
       .test_enable(scan_en),
       .gated_clock(entry_clock)
     );

@@ -1,7 +1,8 @@
 // Spine station: one register stage of a credit link
 module twe_station #(
   parameter int VALID_WIDTH = 1,
-  parameter int DATA_WIDTH = 1
+  parameter int DATA_WIDTH = 1,
+  parameter bit GATE_DATA = 1'b1
 ) (
   input  logic                   clock,
   input  logic                   reset_n,
@@ -12,9 +13,6 @@ module twe_station #(
   output logic [DATA_WIDTH-1:0]  out_data
 );
 
-  logic data_enable;
-  logic gated_clock;
-
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       out_valid <= '0;
@@ -23,18 +21,29 @@ module twe_station #(
     end
   end
 
-  // Data only moves with a valid bit, so the data flops are gated
-  assign data_enable = (|in_valid) | ~reset_n;
+  // Data only moves with a valid bit, so the data flops are gated. A station
+  // whose valid comes straight from a slice port loads its data in every cycle
+  // instead, so that the port reaches registers only and never a gate's latch.
+  if (GATE_DATA) begin : g_gated
+    logic data_enable;
+    logic gated_clock;
 
-  twe_clock_gate u_gate (
-    .clock(clock),
-    .enable(data_enable),
-    .test_enable(scan_en),
-    .gated_clock(gated_clock)
-  );
+    assign data_enable = (|in_valid) | ~reset_n;
 
-  always_ff @(posedge gated_clock) begin
-    out_data <= in_data;
+    twe_clock_gate u_gate (
+      .clock(clock),
+      .enable(data_enable),
+      .test_enable(scan_en),
+      .gated_clock(gated_clock)
+    );
+
+    always_ff @(posedge gated_clock) begin
+      out_data <= in_data;
+    end
+  end else begin : g_free
+    always_ff @(posedge clock) begin
+      out_data <= in_data;
+    end
   end
 
 endmodule

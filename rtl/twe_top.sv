@@ -200,7 +200,8 @@ module twe_top
 
   twe_station #(
     .VALID_WIDTH(NEAR),
-    .DATA_WIDTH(NEAR * KEY_BITS)
+    .DATA_WIDTH(NEAR * KEY_BITS),
+    .GATE_DATA(1'b0)
   ) u_miss_station (
     .clock(core_clk),
     .reset_n(spine_reset_n),
