@@ -9,6 +9,29 @@ set_dont_use $dont_use
 set_routing_layers -signal $routing_layers -clock $clock_layers
 check_macros
 
+# The M7 straps' via stacks down to the M2 rails block M3 to M6 under each strap, so
+# a cell placed there reaches its pins only from the columns beside it, and the vertical
+# edges of those columns overflowed at global route. The placer keeps cells out from
+# under the straps; repair and legalisation may still use the sites.
+set block [ord::get_db_block]
+set strap_keepouts 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M7"} {
+        continue
+      }
+      set keepout [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      $keepout setSoft
+      incr strap_keepouts
+    }
+  }
+}
+puts "soft placement blockages under $strap_keepouts M7 straps"
+
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
