@@ -40,15 +40,15 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_dispatch.bus_data[16]$_DFF_P_/CLK: 241.831 ps early, 279.417 ps late
-#   cfg_clk at u_register_port.core_write_data[21]$_DFFE_PP_/CLK: 59.444 ps early, 69.726 ps late
+#   core_clk at u_lane_output_0.u_queue.g_entry[0].entry_data[48]$_DFF_P_/CLK: 247.343 ps early, 285.619 ps late
+#   cfg_clk at u_register_port.core_write_data[30]$_DFFE_PP_/CLK: 62.549 ps early, 72.924 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 241.831
-set core_late 279.417
+set core_early 247.343
+set core_late 285.619
 set cfg {-clock cfg_clk}
-set cfg_early 59.444
-set cfg_late 69.726
+set cfg_early 62.549
+set cfg_late 72.924
 
 # The minimum port delays are 0. The layout flow's hold repair alone sets
 # ::flow_port_min_delay below 0, as a margin of its own (the top's flow settings say why);

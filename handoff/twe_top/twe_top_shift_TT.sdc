@@ -41,15 +41,15 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_register_file.opening[0][30]$_DFFE_PP_/CLK: 295.244 ps early, 341.466 ps late
-#   cfg_clk at u_register_port.core_write_data[24]$_DFFE_PP_/CLK: 69.907 ps early, 82.721 ps late
+#   core_clk at u_miss_station.out_valid[1]$_DFF_P_/CLK: 304.182 ps early, 348.369 ps late
+#   cfg_clk at u_register_port.core_address[1]$_DFFE_PP_/CLK: 74.811 ps early, 87.966 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 295.244
-set core_late 341.466
+set core_early 304.182
+set core_late 348.369
 set cfg {-clock cfg_clk}
-set cfg_early 69.907
-set cfg_late 82.721
+set cfg_early 74.811
+set cfg_late 87.966
 
 # The minimum port delays are 0. The layout flow's hold repair alone sets
 # ::flow_port_min_delay below 0, as a margin of its own (the top's flow settings say why);
