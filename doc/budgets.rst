@@ -82,7 +82,8 @@ Derivation
 Columns 0 and 1 (slices 0 to 3) are driven straight from the registers in the
 west region, and columns 2 and 3 (slices 4 to 7) from the stations near
 mid-die. Each input is launched by a plain register, and each output ends on a
-register or on the enable of a clock gate. We derive each maximum from the
+register. On the rt-7 layout below, ``miss_valid`` and ``interaction_valid``
+also ended on the enables of clock gates (see Valid outputs). We derive each maximum from the
 farthest instance of its group, where the top needs the most. Its share is the
 driver's clock offset from the slice's mean arrival, the driver's
 clock-to-output, and the wire with its buffers to the slice pin. For an output
@@ -174,25 +175,24 @@ of wire), and their entries are clocked behind the top's clock gates, about
 ``interaction_data`` until 27 ps after it (``u_slice_3``, SS). We set -50 and
 -32 ps. The slice's hold slack at FF on ``interaction_data`` under 0 was
 36 ps, so -32 ps leaves 5 ps to the top and 4 ps to the slice, the tightest
-pair in the set. The gate enables and the status bits take -30 and -20 ps, and
+pair in the set. The valids and the status bits take -30 and -20 ps, and
 the credits and ``scan_out`` stay at 0.
 
-Clock gate enables
-~~~~~~~~~~~~~~~~~~
+Valid outputs
+~~~~~~~~~~~~~
 
-``miss_valid`` and ``interaction_valid`` are not captured by registers in the
-top. Each one is the push of a gated queue (the coalescer's miss queue, the
-miss station and the merge station's queue), and it reaches the enable of an
-integrated clock gate through the entry select. The gate's latch closes at the
-rising edge of the gate's clock, which arrives 70 to 100 ps before the slice's
-registers, and the gate's setup is about 68 ps at SS. The capture part of their
-share is therefore 150 to 190 ps, against about 40 ps for a register.
-
-We budget these two ports as gate enables. The top's side is the clock gating
-check at the latch, which the budget check and the flat timing both see, and
-the maxima of 740 and 700 ps include it. Registering them in the top before the
-gate would make them ordinary register captures, but it adds a cycle to the
-miss and interaction credit loops and changes the top's RTL, which is frozen.
+``miss_valid`` and ``interaction_valid`` are captured by registers in the top,
+the pointers and counts of the coalescer's miss queues and the merge
+stations' queues, and the valid register of the far miss station. Up to run
+rt-20 they also drove the enables of those queues' entry gates and of the
+miss station's data gate. Such a gate's latch closes at the rising edge of
+the gate's clock, which arrives 70 to 100 ps before the slice's registers,
+and the gate's setup is about 68 ps at SS, so the capture part of their share
+was 150 to 190 ps against about 40 ps for a register. The maxima of 740 and
+700 ps were derived for that capture. They stay as they are, so that the slice
+is unchanged, and the top now needs less than they give it (budget check,
+rt-22). Registering the valids in the top ahead of the gates was not needed,
+and no cycle was added to the credit loops (runs/port_skew_gates.rst).
 
 Shift mode
 ~~~~~~~~~~
@@ -239,19 +239,20 @@ balanced by the same midpoint. Input pins that the view does not time are not
 judged: ``scan_en``, and the 11 bits of ``fill_data`` and 5 bits of
 ``walk_data`` that the slice does not read, in every instance.
 
-The figures below are from the closing layout (run rt-20, commit 69e73f4, the
-layout that the release 1.3 run rebuilt byte for byte), as ``make budget-table``
-prints them for func mode. Every session passes on both sides, in func and
-shift. Margins are the distance to the budget at the worst instance. The
-tightest on the top's side are +40 ps on ``miss_valid`` for setup, +3 ps on
-``interaction`` for hold at SS (``u_slice_5``) and +13 ps on
-``interaction_credit`` for hold at FF. On rt-19 they were +40, +7 and +10 ps:
-rt-20 clocks the merge station's registers that capture ``u_slice_5``'s
-``interaction_data`` later (runs/port_register_ranges.rst), which costs their
-hold at the top what it gains in port skew. On rt-14 they were +17, +16 and
-+11 ps, and on rt-13, counted from the early origin, ``miss`` had the least,
-+8 ps. Shift mode passes with every share far
-inside its 4.5 to 5 ns.
+The figures below are from the closing layout (run rt-22, commit fcf1fba), as
+``make budget-table`` prints them for func mode. Every session passes on both
+sides, in func and shift. Margins are the distance to the budget at the worst
+instance. The tightest on the top's side are +22 ps on ``miss`` for setup
+(``u_slice_6``), +1 ps on ``interaction`` for hold at SS and +15 ps on
+``fill`` for hold at FF. On rt-20 they were +40 ps on ``miss_valid``, +3 ps
+and +13 ps on ``interaction_credit``. Since rt-22 the far miss station's data
+registers are no longer held together by one clock gate, and the placer spread
+them from x 405 to 476 um out to 319 to 529 um, so ``miss_key`` of
+``u_slice_6`` now needs 678 ps where it needed 467 ps
+(runs/port_skew_gates.rst). On rt-19 the three were +40, +7 and +10 ps, on
+rt-14 +17, +16 and +11 ps, and on rt-13, counted from the early origin,
+``miss`` had the least, +8 ps. Shift mode passes with every share far inside
+its 4.5 to 5 ns.
 
 On this layout the top needed more than the first set gave at the far columns,
 so four groups moved before it closed: walk from 790 to 880 ps (the top needed
@@ -265,40 +266,40 @@ between the levels to move from layout to layout.
 .. csv-table:: Top side, func mode, setup at SS: outside share at the worst pin (ps)
    :header: Group, Budget, u_slice_0 (R0), u_slice_1 (MX), u_slice_2 (R0), u_slice_3 (MX), u_slice_4 (R0), u_slice_5 (MX), u_slice_6 (R0), u_slice_7 (MX), Margin
 
-   walk (input), 880, 516, 459, 793, 807, 528, 529, 791, 799, +73
-   walk_done (output), 770, 486, 503, 271, 269, 319, 272, 627, 551, +143
-   fill (input), 880, 393, 409, 771, 722, 559, 520, 788, 786, +92
-   fill_credit (output), 720, 354, 294, 345, 386, 290, 278, 514, 442, +206
-   miss (output), 700, 451, 409, 197, 216, 138, 211, 467, 544, +156
-   miss_valid (output), 740, 537, 540, 472, 505, 405, 393, 700, 631, +40
-   miss_credit (input), 740, 290, 162, 178, 200, 312, 232, 662, 543, +78
-   interaction (output), 660, 452, 377, 179, 141, 288, 270, 235, 189, +208
-   interaction_valid (output), 700, 479, 399, 540, 370, 428, 376, 391, 393, +160
-   interaction_credit (input), 600, 216, 170, 205, 175, 190, 160, 181, 159, +384
-   config (input), 830, 345, 328, 695, 621, 442, 449, 772, 768, +58
-   status (output), 780, 308, 244, 245, 244, 426, 416, 675, 311, +105
-   reset (input), 650, 253, 256, 172, 227, 178, 232, 211, 268, +382
-   scan_in (input), 900, 827, 206, 816, 204, 799, 207, 837, 207, +63
-   scan_out (output), 920, 172, 823, 176, 766, 171, 778, 172, 830, +90
+   walk (input), 880, 474, 503, 778, 799, 548, 574, 786, 789, +81
+   walk_done (output), 770, 331, 348, 374, 335, 440, 484, 700, 696, +70
+   fill (input), 880, 421, 411, 748, 735, 540, 602, 782, 773, +98
+   fill_credit (output), 720, 380, 365, 382, 379, 343, 277, 677, 498, +43
+   miss (output), 700, 451, 454, 165, 197, 196, 206, 678, 565, +22
+   miss_valid (output), 740, 526, 506, 474, 424, 282, 243, 570, 498, +170
+   miss_credit (input), 740, 392, 370, 179, 189, 230, 239, 495, 555, +185
+   interaction (output), 660, 181, 404, 185, 267, 168, 530, 190, 429, +130
+   interaction_valid (output), 700, 319, 369, 379, 346, 306, 523, 370, 415, +177
+   interaction_credit (input), 600, 246, 171, 205, 161, 191, 168, 164, 157, +354
+   config (input), 830, 319, 292, 655, 622, 411, 433, 716, 711, +114
+   status (output), 780, 228, 178, 262, 238, 443, 394, 675, 682, +98
+   reset (input), 650, 270, 274, 195, 253, 179, 233, 187, 186, +376
+   scan_in (input), 900, 819, 209, 782, 207, 798, 209, 833, 207, +67
+   scan_out (output), 920, 175, 821, 179, 753, 174, 774, 170, 845, +75
 
 .. csv-table:: Top side, func mode, hold at SS: outside share at the worst pin (ps)
    :header: Group, Budget, u_slice_0 (R0), u_slice_1 (MX), u_slice_2 (R0), u_slice_3 (MX), u_slice_4 (R0), u_slice_5 (MX), u_slice_6 (R0), u_slice_7 (MX), Margin
 
-   walk (input), 15, 138, 156, 121, 147, 86, 118, 276, 322, +71
-   walk_done (output), 0, 283, 294, 92, 111, 198, 157, 457, 388, +92
-   fill (input), 15, 81, 86, 230, 200, 158, 207, 428, 430, +66
-   fill_credit (output), 0, 168, 124, 164, 181, 180, 157, 371, 303, +124
-   miss (output), -50, 173, 130, -9, -14, -16, -5, 150, 235, +34
-   miss_valid (output), -30, 60, 66, 129, 186, 157, 132, 487, 354, +90
-   miss_credit (input), 15, 196, 77, 96, 112, 215, 139, 524, 406, +62
-   interaction (output), -32, -15, -17, -19, -13, -23, -29, -24, -23, +3
-   interaction_valid (output), -30, 17, 22, 71, 26, 56, 12, 80, 81, +42
-   interaction_credit (input), 15, 129, 88, 121, 93, 111, 81, 97, 77, +62
-   config (input), 15, 90, 68, 327, 295, 181, 173, 404, 402, +53
-   status (output), -20, 41, 31, 27, 35, 17, 15, 228, 191, +35
-   reset (input), 15, 150, 153, 82, 128, 93, 138, 123, 172, +67
-   scan_in (input), 0, 157, 96, 112, 97, 73, 95, 136, 95, +73
-   scan_out (output), 0, 84, 207, 84, 91, 83, 83, 86, 187, +83
+   walk (input), 15, 138, 141, 237, 259, 81, 108, 350, 359, +66
+   walk_done (output), 0, 151, 162, 177, 146, 303, 333, 512, 518, +146
+   fill (input), 15, 80, 80, 232, 212, 202, 188, 390, 410, +65
+   fill_credit (output), 0, 161, 103, 188, 186, 214, 159, 495, 348, +103
+   miss (output), -50, 143, 168, -17, -20, -13, 34, 131, 107, +30
+   miss_valid (output), -30, 71, 94, 198, 158, 163, 134, 418, 356, +101
+   miss_credit (input), 15, 271, 252, 91, 96, 142, 150, 362, 420, +76
+   interaction (output), -32, -20, -17, -21, -19, -18, -31, -24, -26, +1
+   interaction_valid (output), -30, 38, 77, 75, 29, 22, 25, 76, 91, +52
+   interaction_credit (input), 15, 157, 88, 116, 75, 106, 83, 80, 74, +59
+   config (input), 15, 86, 89, 316, 314, 150, 143, 393, 387, +71
+   status (output), -20, 26, 24, 113, 99, 27, 21, 171, 196, +41
+   reset (input), 15, 167, 170, 103, 153, 87, 132, 98, 97, +72
+   scan_in (input), 0, 174, 97, 86, 99, 42, 96, 180, 93, +42
+   scan_out (output), 0, 83, 185, 82, 91, 83, 76, 88, 183, +76
 
 .. csv-table:: Slice side, func mode, setup at SS: worst slack of each group (ps)
    :header: Group, Budget, Worst slack, Port
@@ -341,21 +342,21 @@ between the levels to move from layout to layout.
 .. csv-table:: Top side, func mode, hold at FF: outside share at the worst pin (ps)
    :header: Group, Budget, u_slice_0 (R0), u_slice_1 (MX), u_slice_2 (R0), u_slice_3 (MX), u_slice_4 (R0), u_slice_5 (MX), u_slice_6 (R0), u_slice_7 (MX), Margin
 
-   walk (input), 15, 62, 74, 53, 66, 38, 55, 140, 164, +23
-   walk_done (output), 0, 140, 147, 44, 49, 98, 78, 239, 195, +44
-   fill (input), 15, 32, 34, 118, 100, 74, 95, 204, 213, +17
-   fill_credit (output), 0, 79, 57, 71, 81, 92, 78, 188, 161, +57
-   miss (output), -50, 105, 75, 0, -3, -7, 2, 82, 121, +43
-   miss_valid (output), -30, 23, 26, 54, 81, 80, 67, 239, 173, +53
-   miss_credit (input), 15, 87, 34, 39, 51, 103, 57, 247, 194, +19
-   interaction (output), -32, -6, -5, -3, -3, -7, -10, -9, -7, +22
-   interaction_valid (output), -30, 6, 8, 37, 14, 30, 9, 43, 41, +36
-   interaction_credit (input), 15, 60, 40, 52, 39, 46, 28, 39, 31, +13
-   config (input), 15, 45, 35, 172, 156, 78, 76, 191, 189, +20
-   status (output), -20, 20, 13, 11, 17, 8, 8, 118, 100, +28
-   reset (input), 15, 70, 72, 35, 58, 36, 55, 50, 73, +20
-   scan_in (input), 0, 96, 45, 50, 48, 31, 44, 71, 46, +31
-   scan_out (output), 0, 41, 126, 43, 43, 39, 44, 43, 108, +39
+   walk (input), 15, 64, 67, 106, 118, 36, 52, 180, 183, +21
+   walk_done (output), 0, 75, 78, 88, 70, 157, 155, 257, 254, +70
+   fill (input), 15, 30, 30, 111, 108, 97, 92, 192, 209, +15
+   fill_credit (output), 0, 72, 42, 89, 82, 103, 76, 239, 174, +42
+   miss (output), -50, 76, 85, -10, -13, -9, 10, 71, 53, +37
+   miss_valid (output), -30, 35, 45, 87, 68, 77, 57, 201, 172, +65
+   miss_credit (input), 15, 132, 123, 42, 46, 65, 71, 178, 197, +27
+   interaction (output), -32, -8, -6, -12, -11, -8, -16, -9, -12, +16
+   interaction_valid (output), -30, 22, 38, 31, 10, 9, 8, 38, 45, +38
+   interaction_credit (input), 15, 67, 34, 56, 40, 45, 39, 33, 31, +16
+   config (input), 15, 37, 39, 157, 155, 73, 70, 200, 197, +22
+   status (output), -20, 14, 11, 49, 42, 9, 4, 83, 89, +24
+   reset (input), 15, 74, 77, 52, 75, 39, 62, 42, 42, +24
+   scan_in (input), 0, 93, 47, 42, 48, 19, 47, 97, 45, +19
+   scan_out (output), 0, 40, 101, 39, 49, 42, 38, 45, 99, +38
 
 .. csv-table:: Slice side, func mode, hold at FF: worst slack of each group (ps)
    :header: Group, Budget, Worst slack, Port

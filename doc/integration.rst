@@ -13,10 +13,9 @@ the four force pipelines at its east edge. The ports, records and registers are
 specified in the interface specification, and the floorplan, clocking and
 budgets in the plan.
 
-Every figure on this page comes from the closing layouts of run rt-20 (commit
-69e73f4, rebuilt byte for byte by the release 1.3 run), unless the text names
-another run. The slice's layout is that of run rt-13, and the top's is that of
-rt-19 with the thresholds of 13 clock leaf buffers changed. The slice is 160 x 130 um, the outline frozen in the limits, and the top
+Every figure on this page comes from the closing layouts of run rt-22 (commit
+fcf1fba, rebuilt byte for byte by the release 1.4 run), unless the text names
+another run. The slice's layout is that of run rt-13. The slice is 160 x 130 um, the outline frozen in the limits, and the top
 761.184 x 311.580 um.
 
 Hand-off views
@@ -134,7 +133,7 @@ outputs, which is how the timer treats a reference register. The mode file and
 the common file are joined into one file per mode and corner, which also sets
 the clocks as propagated. The generator then times the block again under the
 delivered file and fails if any port's setup or hold slack moves by more than
-0.005 ps. On the closing layouts the largest difference was 0.001 ps (make handoff, 69e73f4).
+0.005 ps. On the closing layouts the largest difference was 0.001 ps (make handoff, fcf1fba).
 
 .. list-table:: Clock arrivals written into the delivered ``func`` constraints
    :header-rows: 1
@@ -145,13 +144,13 @@ delivered file and fails if any port's setup or hold slack moves by more than
      - TT (early, late)
      - FF (early, late)
    * - twe_top, core_clk
-     - 385.7 ps, 449.6 ps
-     - 293.6 ps, 339.3 ps
-     - 241.8 ps, 279.4 ps
+     - 399.1 ps, 466.0 ps
+     - 301.1 ps, 349.7 ps
+     - 247.3 ps, 285.6 ps
    * - twe_top, cfg_clk
-     - 89.4 ps, 107.0 ps
-     - 69.9 ps, 82.7 ps
-     - 59.4 ps, 69.7 ps
+     - 97.5 ps, 115.3 ps
+     - 74.8 ps, 88.0 ps
+     - 62.5 ps, 72.9 ps
    * - twe_slice, core_clk
      - 210.2 ps, 249.3 ps
      - 153.5 ps, 178.2 ps
@@ -256,9 +255,9 @@ view gives, and not by the view's clock tree paths: their midpoint is 19.9 ps
 lower at SS and 9.9 ps lower at FF, because the slice's SRAMs are clocked
 ahead of its registers. Our flow stops when a slice's registers are more than
 30 ps from the mean of the top registers at its ports. On the closing layout
-they are 1.0 to 3.7 ps after the middle of the top's port register arrivals at
-SS, measured on extracted wires, and the top's registers at each slice's ports
-span 10.0 to 19.1 ps (run rt-20, runs/port_register_ranges.rst).
+they are 1.0 ps before to 1.5 ps after the middle of the top's port register
+arrivals at SS, measured on extracted wires, and the top's registers at each
+slice's ports span 14.2 to 18.5 ps (run rt-22, runs/port_skew_gates.rst).
 
 The resets follow these rules:
 
@@ -351,11 +350,11 @@ map and have the IR drop run again.
      - VDD
      - VSS
      - Limit
-   * - Slice grid (release 1.3 run)
+   * - Slice grid (release 1.4 run)
      - 0.28%
      - 0.28%
      - 0.5%
-   * - Top grid with slices as loads (release 1.3 run)
+   * - Top grid with slices as loads (release 1.4 run)
      - 2.09% (14.7 mV)
      - 2.23% (15.6 mV)
      - 2.5%
@@ -364,7 +363,7 @@ map and have the IR drop run again.
      - 2.51%
      - 3%
 
-The top draws 623.2 mW in the workload at TT (release 1.3 run). Each slice draws
+The top draws 626.9 mW in the workload at TT (release 1.4 run). Each slice draws
 76.8 mW, 71.1 mW of it in its SRAMs. These figures rest on the SRAMs'
 assumed power and are estimates.
 
@@ -396,19 +395,14 @@ delivered constraints carry all of these.
 Limitations and open items
 --------------------------
 
-* The design is not signed off. In the release 1.3 run every check of the
+* The design is not signed off. In the release 1.4 run every check of the
   sign-off command that judges a layout passed at both levels, but the run
   ended OPEN at both, because the own utilization check misses (next item) and
   its fault entry then leaves the slice's faults check open, on which the
-  top's levels check does not pass (runs/release-1.3.rst).
+  top's levels check does not pass (runs/release-1.4.rst).
 * The placed slice fills 50.5% of its core outside the SRAMs against 52%
   within a point, on the frozen 160 x 130 um outline. Three flows were
   measured against the figure, and none reached it (runs/utilization.rst).
-* Port skew across the slice boundary is over the project's own 25 ps on the
-  clock-gate pairs, which reach 117.3 ps at SS and 65.7 ps at FF, since those
-  gates are clocked ahead of the registers by design. Every register pair is
-  within it (22.0 ps at SS, 23.5 ps at FF, run rt-20). The budget check, which
-  times every slice port with the clock arrivals at both ends, passes.
 * Every port delay of the top counts from one reference register near the
   clock's mean arrival, and a timer that loads one corner at a time can pick a
   different register from one that loads several. On the same layout that

@@ -505,6 +505,14 @@ local synchronous reset is ORed into each gate's enable, because a gated
 group that is idle during reset would otherwise keep its state, and from
 power-up it would stay unknown.
 
+No slice output drives a gate's enable in the top. A gated FIFO loads the
+entry at its write pointer in every cycle while it is not full, and its push
+only moves the pointers, so the entry gates are enabled from the pointers.
+The far miss station, whose valids come straight from slices 4 to 7, has an
+ungated data register. A gate is clocked about 100 ps ahead of its registers,
+so a slice valid at its enable would be a port pair far outside the port skew
+limit (see Verification).
+
 A gate whose test enable is held at 1 passes its clock, since its output then
 follows the clock, and the timer carries the clock through it. So sign-off's
 shift mode, which holds
@@ -722,6 +730,12 @@ no rail point is more than about 1.1 um from an M5 strap. Most of the slice's
 drop is therefore in the rails and the via stacks down to them. The M6 pitch
 is twice the M5 pitch, so every second M5 strap meets an M6 strap of its own
 net, and the slice read 0.28% against its 0.5% share (rt-4).
+
+In the top's own area the M7 straps reach the M2 rails through via stacks at
+every rail, which block M3 to M6 under each strap. The top's global placement
+therefore keeps cells out from under the straps by soft blockages, so that
+the vertical edges of those columns carry only wires that pass through. Repair
+and legalization may still use the sites.
 
 Budgets
 -------
@@ -981,17 +995,20 @@ Hold is covered by the minimum budgets, which take off the measured clock
 offset between the levels. A budget that keeps its own allowance for skew
 would raise the limit by that allowance. A pair captured at a clock gate counts
 like any other. The gate sits upstream of its registers, so its clock comes
-about 100 ps early at SS, and on the closing layout (run rt-20) those pairs
-reach 117.3 ps at SS and 65.7 ps at FF; they stand in the list of open items.
-Register pairs span about -17 to +21 ps across a slice balanced on its mean
+about 100 ps early at SS. Up to run rt-20 the slices' ``miss_valid`` and
+``interaction_valid`` drove the enables of the top's queue and station gates,
+and those 52 pairs reached 117.3 ps at SS and 65.7 ps at FF. Since rt-22 they
+end on registers only (see Scan and clock gating), and no pair at the slice
+ports ends on a gate. Register pairs span about -17 to +21 ps across a slice balanced on its mean
 (u_slice_0 in trial rt-15), so they keep only a few picoseconds for the spread
 of the top's registers and the balance between the levels. On rt-19 the top's
 registers at the ports of slices 4 to 7 spread over 25 ps and three pairs
 reached 26.6 ps at SS, one 26.0 ps at FF. The top's routing stage therefore
 moves the leaf buffers that clock the earliest of them to a slower threshold
 where that narrows their range, before it balances the slices. On rt-20 the
-largest register pair is 22.0 ps at SS and 23.5 ps at FF
-(runs/port_register_ranges.rst).
+largest register pair was 22.0 ps at SS and 23.5 ps at FF
+(runs/port_register_ranges.rst), and on rt-22 the largest pair is 20.3 ps at
+SS and 13.4 ps at FF (runs/port_skew_gates.rst).
 
 ir_split reads the drop per rail from each level's sign-off report, which must
 show a passing IR check, and at the top a passing levels check that counted
