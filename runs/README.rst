@@ -329,6 +329,26 @@ otherwise. The records beside this file give the cause and the fix.
      - not run
      - not run
      - 6,024 um2 placed, 50.9% utilization
+   * - rt-21
+     - 5d50853, the slices' valids kept off the top's clock gate enables
+     - top as rt-20, slice unchanged
+     - stopped at the first global route (5 vertical edges under an M7 strap)
+     - not routed
+     - not routed
+     - not routed
+     - 5 edges at the adjusted capacity
+     - not run
+     - 1,950 hold buffers after the tree
+   * - rt-22
+     - 2b68325 to fcf1fba, soft blockages under the top's M7 straps
+     - top as rt-21, slice unchanged
+     - GDS, port skew, budget and flat timing; sign-off whole in release-1.4.rst
+     - top +123.0 (flow)
+     - 0
+     - top +6.9 (flow)
+     - 1 edge at the adjusted capacity, none over the raw one
+     - 0
+     - 1,950 and 2,130 hold buffers; no pair over 25 ps at SS or FF (20.3 and 13.4 ps), no gate pair
 
 Runs rt-10 to rt-17 give the flow's own timing on extracted wires at 6_final, rt-18 and rt-19 the figures that the repair on extracted wires kept,
 not the sign-off command's, and rt-20 the sign-off command's. The hold column at placement is with ideal clocks and says little. The routed
@@ -339,10 +359,11 @@ timing and the own checks, in first_pass.rst. The slice's congestion and pin pla
 (rt-9 to rt-12) are in slice_congestion.rst, the hold repair's cause and the
 closing layout (rt-13) and the top's hold buffers in hold_cause.rst, the slice
 clock balance of rt-14 to rt-19 and the trial rt-15 in slice_balance.rst, the port hold margin (rt-18, rt-19) in hold_cause.rst, the top's port
-register ranges (rt-20) in port_register_ranges.rst, the
+register ranges (rt-20) in port_register_ranges.rst, the clock gates at the
+slice ports (rt-21, rt-22) in port_skew_gates.rst, the
 top's routing reserve (rt-17, rt-18) in slice_congestion.rst, the trials against the slice's utilization figure (pl-6,
 pl-7) in utilization.rst, the own checks on their settled rules
 in own_checks.rst, the scan shift with the layouts' delays (sd-1) in
 scan_shift_delays.rst, the traffic weighting of the floorplan in
 floorplan_traffic.rst, and the release runs in release-1.0.rst,
-release-1.1.rst, release-1.2.rst and release-1.3.rst.
+release-1.1.rst, release-1.2.rst, release-1.3.rst and release-1.4.rst.
