@@ -18,8 +18,8 @@ Diagnosis
 
 The gates were the entry gates of the coalescer's miss queues (slices 0 to 3)
 and of the merge stations' queues (every slice), and the data gate of the far
-miss station (slices 4 to 7). Each gate's enable was the queue's push, or the
-station's valid, ANDed with the entry select. A gate is clocked ahead of the
+miss station (slices 4 to 7). An entry gate's enable was the queue's push
+ANDed with the entry select, and the station gate's was the OR of its valids. A gate is clocked ahead of the
 registers it feeds by its own delay and the subtree below it, about 108 ps at
 SS here, while its registers capture the slice's data within a few
 picoseconds of the slice's registers. Both the gate and its registers capture

@@ -145,3 +145,7 @@ Own checks
 Against release 1.3, the port skew check passes, the budget check's tightest
 margin fell from +3.1 to +1.1 ps, and flat hold at FF rose from +3.43 to
 +3.79 ps.
+
+CI (``.ci/run`` on a clean clone with an empty home folder) passed 16 of 16
+steps in 15 min 46 s at 3955ce7, which holds this record; the commits after
+fcf1fba change records and documents alone.
