@@ -40,15 +40,15 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_merge_1.g_queue[0].u_queue.g_entry[1].entry_data[103]$_DFF_P_/CLK: 301.120 ps early, 349.711 ps late
-#   cfg_clk at u_register_port.core_address[1]$_DFFE_PP_/CLK: 74.811 ps early, 87.966 ps late
+#   core_clk at u_merge_1.g_queue[0].u_queue.g_entry[1].entry_data[143]$_DFF_P_/CLK: 293.442 ps early, 340.708 ps late
+#   cfg_clk at u_register_port.u_acknowledge_sync.first_stage$_DFF_P_/CLK: 72.984 ps early, 85.548 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 301.120
-set core_late 349.711
+set core_early 293.442
+set core_late 340.708
 set cfg {-clock cfg_clk}
-set cfg_early 74.811
-set cfg_late 87.966
+set cfg_early 72.984
+set cfg_late 85.548
 
 # The minimum port delays are 0. The layout flow's hold repair alone sets
 # ::flow_port_min_delay below 0, as a margin of its own (the top's flow settings say why);

@@ -41,15 +41,15 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_register_file.request_fell$_DFFE_PP_/CLK: 249.887 ps early, 286.670 ps late
-#   cfg_clk at u_register_port.core_write_data[30]$_DFFE_PP_/CLK: 62.549 ps early, 72.924 ps late
+#   core_clk at u_coalescer.entry_key[14][17]$_DFFE_PP_/CLK: 242.935 ps early, 279.578 ps late
+#   cfg_clk at u_register_port.reg_rdata[6]$_DFFE_PP_/CLK: 60.725 ps early, 70.708 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 249.887
-set core_late 286.670
+set core_early 242.935
+set core_late 279.578
 set cfg {-clock cfg_clk}
-set cfg_early 62.549
-set cfg_late 72.924
+set cfg_early 60.725
+set cfg_late 70.708
 
 # The minimum port delays are 0. The layout flow's hold repair alone sets
 # ::flow_port_min_delay below 0, as a margin of its own (the top's flow settings say why);

@@ -41,15 +41,15 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_miss_station.out_valid[1]$_DFF_P_/CLK: 304.182 ps early, 348.369 ps late
-#   cfg_clk at u_register_port.core_address[1]$_DFFE_PP_/CLK: 74.811 ps early, 87.966 ps late
+#   core_clk at u_coalescer.g_queue[1].u_queue.read_pointer[1]$_DFFE_PP_/CLK: 294.242 ps early, 340.315 ps late
+#   cfg_clk at u_register_port.u_acknowledge_sync.first_stage$_DFF_P_/CLK: 72.984 ps early, 85.548 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 304.182
-set core_late 348.369
+set core_early 294.242
+set core_late 340.315
 set cfg {-clock cfg_clk}
-set cfg_early 74.811
-set cfg_late 87.966
+set cfg_early 72.984
+set cfg_late 85.548
 
 # The minimum port delays are 0. The layout flow's hold repair alone sets
 # ::flow_port_min_delay below 0, as a margin of its own (the top's flow settings say why);
