@@ -239,20 +239,21 @@ balanced by the same midpoint. Input pins that the view does not time are not
 judged: ``scan_en``, and the 11 bits of ``fill_data`` and 5 bits of
 ``walk_data`` that the slice does not read, in every instance.
 
-The figures below are from the closing layout (run rt-22, commit fcf1fba), as
+The figures below are from the closing layout (run rt-25, commit 1e212c8), as
 ``make budget-table`` prints them for func mode. Every session passes on both
 sides, in func and shift. Margins are the distance to the budget at the worst
-instance. The tightest on the top's side are +22 ps on ``miss`` for setup
-(``u_slice_6``), +1 ps on ``interaction`` for hold at SS and +15 ps on
-``fill`` for hold at FF. On rt-20 they were +40 ps on ``miss_valid``, +3 ps
-and +13 ps on ``interaction_credit``. Since rt-22 the far miss station's data
-registers are no longer held together by one clock gate, and the placer spread
-them from x 405 to 476 um out to 319 to 529 um, so ``miss_key`` of
-``u_slice_6`` now needs 678 ps where it needed 467 ps
-(runs/port_skew_gates.rst). On rt-19 the three were +40, +7 and +10 ps, on
-rt-14 +17, +16 and +11 ps, and on rt-13, counted from the early origin,
-``miss`` had the least, +8 ps. Shift mode passes with every share far inside
-its 4.5 to 5 ns.
+instance. The tightest on the top's side are +2 ps on ``interaction`` for hold
+at SS (``u_slice_4``), +13 ps on ``interaction`` and ``fill`` for hold at FF and
++30 ps on ``status`` for setup (``u_slice_7``). On rt-22 they were +1 ps and
++15 ps for hold and +22 ps on ``miss`` for setup, where the far miss station's
+registers had spread from x 319 to 529 um and ``miss_key`` of ``u_slice_6``
+needed 678 ps. With the station fenced mid-spine it needs 246 ps, and
+``status`` of ``u_slice_7`` went from 682 to 750 ps of its 780 ps
+(runs/miss_station.rst). On rt-20
+the three were +40 ps on ``miss_valid``, +3 ps and +13 ps on
+``interaction_credit``, on rt-19 +40, +7 and +10 ps, on rt-14 +17, +16 and
++11 ps, and on rt-13, counted from the early origin, ``miss`` had the least,
++8 ps. Shift mode passes with every share far inside its 4.5 to 5 ns.
 
 On this layout the top needed more than the first set gave at the far columns,
 so four groups moved before it closed: walk from 790 to 880 ps (the top needed
@@ -266,40 +267,40 @@ between the levels to move from layout to layout.
 .. csv-table:: Top side, func mode, setup at SS: outside share at the worst pin (ps)
    :header: Group, Budget, u_slice_0 (R0), u_slice_1 (MX), u_slice_2 (R0), u_slice_3 (MX), u_slice_4 (R0), u_slice_5 (MX), u_slice_6 (R0), u_slice_7 (MX), Margin
 
-   walk (input), 880, 474, 503, 778, 799, 548, 574, 786, 789, +81
-   walk_done (output), 770, 331, 348, 374, 335, 440, 484, 700, 696, +70
-   fill (input), 880, 421, 411, 748, 735, 540, 602, 782, 773, +98
-   fill_credit (output), 720, 380, 365, 382, 379, 343, 277, 677, 498, +43
-   miss (output), 700, 451, 454, 165, 197, 196, 206, 678, 565, +22
-   miss_valid (output), 740, 526, 506, 474, 424, 282, 243, 570, 498, +170
-   miss_credit (input), 740, 392, 370, 179, 189, 230, 239, 495, 555, +185
-   interaction (output), 660, 181, 404, 185, 267, 168, 530, 190, 429, +130
-   interaction_valid (output), 700, 319, 369, 379, 346, 306, 523, 370, 415, +177
-   interaction_credit (input), 600, 246, 171, 205, 161, 191, 168, 164, 157, +354
-   config (input), 830, 319, 292, 655, 622, 411, 433, 716, 711, +114
-   status (output), 780, 228, 178, 262, 238, 443, 394, 675, 682, +98
-   reset (input), 650, 270, 274, 195, 253, 179, 233, 187, 186, +376
-   scan_in (input), 900, 819, 209, 782, 207, 798, 209, 833, 207, +67
-   scan_out (output), 920, 175, 821, 179, 753, 174, 774, 170, 845, +75
+   walk (input), 880, 493, 506, 749, 807, 553, 598, 811, 816, +64
+   walk_done (output), 770, 341, 350, 372, 349, 435, 459, 721, 717, +49
+   fill (input), 880, 396, 434, 763, 706, 585, 546, 790, 766, +90
+   fill_credit (output), 720, 393, 429, 395, 363, 350, 297, 577, 599, +121
+   miss (output), 700, 485, 438, 174, 204, 261, 299, 246, 232, +215
+   miss_valid (output), 740, 575, 569, 391, 362, 271, 229, 228, 183, +165
+   miss_credit (input), 740, 380, 166, 163, 175, 200, 211, 486, 552, +188
+   interaction (output), 660, 197, 380, 172, 261, 551, 523, 294, 576, +84
+   interaction_valid (output), 700, 355, 319, 362, 311, 477, 515, 412, 561, +139
+   interaction_credit (input), 600, 255, 165, 206, 161, 203, 171, 176, 181, +345
+   config (input), 830, 251, 302, 691, 625, 417, 362, 738, 717, +92
+   status (output), 780, 255, 157, 259, 280, 170, 422, 696, 750, +30
+   reset (input), 650, 350, 355, 193, 259, 202, 254, 282, 342, +295
+   scan_in (input), 900, 825, 227, 805, 213, 779, 207, 822, 209, +75
+   scan_out (output), 920, 218, 802, 179, 787, 172, 794, 171, 839, +81
 
 .. csv-table:: Top side, func mode, hold at SS: outside share at the worst pin (ps)
    :header: Group, Budget, u_slice_0 (R0), u_slice_1 (MX), u_slice_2 (R0), u_slice_3 (MX), u_slice_4 (R0), u_slice_5 (MX), u_slice_6 (R0), u_slice_7 (MX), Margin
 
-   walk (input), 15, 138, 141, 237, 259, 81, 108, 350, 359, +66
-   walk_done (output), 0, 151, 162, 177, 146, 303, 333, 512, 518, +146
-   fill (input), 15, 80, 80, 232, 212, 202, 188, 390, 410, +65
-   fill_credit (output), 0, 161, 103, 188, 186, 214, 159, 495, 348, +103
-   miss (output), -50, 143, 168, -17, -20, -13, 34, 131, 107, +30
-   miss_valid (output), -30, 71, 94, 198, 158, 163, 134, 418, 356, +101
-   miss_credit (input), 15, 271, 252, 91, 96, 142, 150, 362, 420, +76
-   interaction (output), -32, -20, -17, -21, -19, -18, -31, -24, -26, +1
-   interaction_valid (output), -30, 38, 77, 75, 29, 22, 25, 76, 91, +52
-   interaction_credit (input), 15, 157, 88, 116, 75, 106, 83, 80, 74, +59
-   config (input), 15, 86, 89, 316, 314, 150, 143, 393, 387, +71
-   status (output), -20, 26, 24, 113, 99, 27, 21, 171, 196, +41
-   reset (input), 15, 167, 170, 103, 153, 87, 132, 98, 97, +72
-   scan_in (input), 0, 174, 97, 86, 99, 42, 96, 180, 93, +42
-   scan_out (output), 0, 83, 185, 82, 91, 83, 76, 88, 183, +76
+   walk (input), 15, 118, 132, 187, 207, 75, 108, 291, 291, +60
+   walk_done (output), 0, 164, 164, 176, 155, 295, 319, 536, 533, +155
+   fill (input), 15, 84, 79, 205, 202, 171, 166, 396, 352, +64
+   fill_credit (output), 0, 180, 171, 185, 162, 219, 174, 414, 431, +162
+   miss (output), -50, 190, 131, -23, -18, 70, 76, 75, 45, +27
+   miss_valid (output), -30, 53, 105, 135, 102, 159, 127, 136, 99, +83
+   miss_credit (input), 15, 277, 85, 79, 87, 118, 121, 363, 413, +64
+   interaction (output), -32, -20, -16, -17, -17, -30, -14, -27, -29, +2
+   interaction_valid (output), -30, 28, 68, 16, 14, 18, 20, 164, 71, +44
+   interaction_credit (input), 15, 167, 83, 122, 76, 119, 91, 94, 100, +61
+   config (input), 15, 85, 91, 329, 315, 138, 134, 384, 377, +70
+   status (output), -20, 24, 16, 95, 44, 21, 20, 155, 255, +36
+   reset (input), 15, 247, 252, 105, 160, 119, 163, 194, 245, +90
+   scan_in (input), 0, 174, 105, 90, 102, 45, 95, 172, 96, +45
+   scan_out (output), 0, 86, 199, 84, 81, 79, 86, 88, 201, +79
 
 .. csv-table:: Slice side, func mode, setup at SS: worst slack of each group (ps)
    :header: Group, Budget, Worst slack, Port
@@ -342,21 +343,21 @@ between the levels to move from layout to layout.
 .. csv-table:: Top side, func mode, hold at FF: outside share at the worst pin (ps)
    :header: Group, Budget, u_slice_0 (R0), u_slice_1 (MX), u_slice_2 (R0), u_slice_3 (MX), u_slice_4 (R0), u_slice_5 (MX), u_slice_6 (R0), u_slice_7 (MX), Margin
 
-   walk (input), 15, 64, 67, 106, 118, 36, 52, 180, 183, +21
-   walk_done (output), 0, 75, 78, 88, 70, 157, 155, 257, 254, +70
-   fill (input), 15, 30, 30, 111, 108, 97, 92, 192, 209, +15
-   fill_credit (output), 0, 72, 42, 89, 82, 103, 76, 239, 174, +42
-   miss (output), -50, 76, 85, -10, -13, -9, 10, 71, 53, +37
-   miss_valid (output), -30, 35, 45, 87, 68, 77, 57, 201, 172, +65
-   miss_credit (input), 15, 132, 123, 42, 46, 65, 71, 178, 197, +27
-   interaction (output), -32, -8, -6, -12, -11, -8, -16, -9, -12, +16
-   interaction_valid (output), -30, 22, 38, 31, 10, 9, 8, 38, 45, +38
-   interaction_credit (input), 15, 67, 34, 56, 40, 45, 39, 33, 31, +16
-   config (input), 15, 37, 39, 157, 155, 73, 70, 200, 197, +22
-   status (output), -20, 14, 11, 49, 42, 9, 4, 83, 89, +24
-   reset (input), 15, 74, 77, 52, 75, 39, 62, 42, 42, +24
-   scan_in (input), 0, 93, 47, 42, 48, 19, 47, 97, 45, +19
-   scan_out (output), 0, 40, 101, 39, 49, 42, 38, 45, 99, +38
+   walk (input), 15, 51, 58, 86, 96, 32, 46, 143, 143, +17
+   walk_done (output), 0, 78, 78, 85, 72, 149, 154, 269, 272, +72
+   fill (input), 15, 31, 28, 100, 98, 82, 81, 198, 172, +13
+   fill_credit (output), 0, 87, 83, 91, 78, 107, 85, 215, 216, +78
+   miss (output), -50, 101, 78, -8, -7, 31, 34, 38, 19, +42
+   miss_valid (output), -30, 28, 51, 69, 49, 69, 57, 62, 46, +58
+   miss_credit (input), 15, 127, 35, 30, 36, 57, 61, 178, 203, +15
+   interaction (output), -32, -3, 1, -2, -5, -19, -0, -12, -15, +13
+   interaction_valid (output), -30, 11, 33, 10, 7, 4, 5, 74, 31, +34
+   interaction_credit (input), 15, 76, 33, 50, 30, 57, 42, 44, 46, +15
+   config (input), 15, 38, 41, 168, 156, 75, 68, 186, 180, +23
+   status (output), -20, 12, 7, 45, 21, 2, 2, 72, 122, +22
+   reset (input), 15, 111, 114, 42, 69, 58, 77, 95, 119, +27
+   scan_in (input), 0, 94, 51, 40, 50, 20, 43, 91, 46, +20
+   scan_out (output), 0, 42, 117, 42, 44, 36, 45, 44, 118, +36
 
 .. csv-table:: Slice side, func mode, hold at FF: worst slack of each group (ps)
    :header: Group, Budget, Worst slack, Port
@@ -376,7 +377,6 @@ between the levels to move from layout to layout.
    reset (input), 15, +5.9, rst_n
    scan_in (input), 0, +10.0, scan_in[3]
    scan_out (output), 0, +47.0, scan_out[2]
-
 
 The check was seen to fail. With the fill maximum at 700 ps and the interaction
 minimum at -20 ps, the top's side missed at slices 2, 3, 6 and 7 on ``fill``

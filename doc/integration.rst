@@ -13,8 +13,8 @@ the four force pipelines at its east edge. The ports, records and registers are
 specified in the interface specification, and the floorplan, clocking and
 budgets in the plan.
 
-Every figure on this page comes from the closing layouts of run rt-22 (commit
-fcf1fba, rebuilt byte for byte by the release 1.4 run), unless the text names
+Every figure on this page comes from the closing layouts of run rt-25 (commit
+1e212c8, rebuilt byte for byte by the release 1.5 run), unless the text names
 another run. The slice's layout is that of run rt-13. The slice is 160 x 130 um, the outline frozen in the limits, and the top
 761.184 x 311.580 um.
 
@@ -133,7 +133,7 @@ outputs, which is how the timer treats a reference register. The mode file and
 the common file are joined into one file per mode and corner, which also sets
 the clocks as propagated. The generator then times the block again under the
 delivered file and fails if any port's setup or hold slack moves by more than
-0.005 ps. On the closing layouts the largest difference was 0.001 ps (make handoff, fcf1fba).
+0.005 ps. On the closing layouts the largest difference was 0.001 ps (make handoff, 1e212c8).
 
 .. list-table:: Clock arrivals written into the delivered ``func`` constraints
    :header-rows: 1
@@ -144,20 +144,20 @@ delivered file and fails if any port's setup or hold slack moves by more than
      - TT (early, late)
      - FF (early, late)
    * - twe_top, core_clk
-     - 399.1 ps, 466.0 ps
-     - 301.1 ps, 349.7 ps
-     - 247.3 ps, 285.6 ps
+     - 389.7 ps, 454.1 ps
+     - 293.4 ps, 340.7 ps
+     - 241.5 ps, 276.8 ps
    * - twe_top, cfg_clk
-     - 97.5 ps, 115.3 ps
-     - 74.8 ps, 88.0 ps
-     - 62.5 ps, 72.9 ps
+     - 95.4 ps, 112.8 ps
+     - 73.0 ps, 85.5 ps
+     - 60.7 ps, 70.7 ps
    * - twe_slice, core_clk
      - 210.2 ps, 249.3 ps
      - 153.5 ps, 178.2 ps
      - 120.8 ps, 141.3 ps
 
 In ``shift`` the registers that count differ a little, and the figures move by
-up to 5.2 ps. Note that the arrivals follow the layout, so the delivered files
+up to 6.4 ps. Note that the arrivals follow the layout, so the delivered files
 must be regenerated whenever either level is routed again.
 
 Pins
@@ -255,9 +255,9 @@ view gives, and not by the view's clock tree paths: their midpoint is 19.9 ps
 lower at SS and 9.9 ps lower at FF, because the slice's SRAMs are clocked
 ahead of its registers. Our flow stops when a slice's registers are more than
 30 ps from the mean of the top registers at its ports. On the closing layout
-they are 1.0 ps before to 1.5 ps after the middle of the top's port register
+they are 1.6 ps before to 3.6 ps after the middle of the top's port register
 arrivals at SS, measured on extracted wires, and the top's registers at each
-slice's ports span 14.2 to 18.5 ps (run rt-22, runs/port_skew_gates.rst).
+slice's ports span 14.3 to 20.9 ps (run rt-25, runs/miss_station.rst).
 
 The resets follow these rules:
 
@@ -350,11 +350,11 @@ map and have the IR drop run again.
      - VDD
      - VSS
      - Limit
-   * - Slice grid (release 1.4 run)
+   * - Slice grid (release 1.5 run)
      - 0.28%
      - 0.28%
      - 0.5%
-   * - Top grid with slices as loads (release 1.4 run)
+   * - Top grid with slices as loads (release 1.5 run)
      - 2.09% (14.7 mV)
      - 2.23% (15.6 mV)
      - 2.5%
@@ -363,7 +363,7 @@ map and have the IR drop run again.
      - 2.51%
      - 3%
 
-The top draws 626.9 mW in the workload at TT (release 1.4 run). Each slice draws
+The top draws 627.0 mW in the workload at TT (release 1.5 run). Each slice draws
 76.8 mW, 71.1 mW of it in its SRAMs. These figures rest on the SRAMs'
 assumed power and are estimates.
 
@@ -395,11 +395,11 @@ delivered constraints carry all of these.
 Limitations and open items
 --------------------------
 
-* The design is not signed off. In the release 1.4 run every check of the
+* The design is not signed off. In the release 1.5 run every check of the
   sign-off command that judges a layout passed at both levels, but the run
   ended OPEN at both, because the own utilization check misses (next item) and
   its fault entry then leaves the slice's faults check open, on which the
-  top's levels check does not pass (runs/release-1.4.rst).
+  top's levels check does not pass (runs/release-1.5.rst).
 * The placed slice fills 50.5% of its core outside the SRAMs against 52%
   within a point, on the frozen 160 x 130 um outline. Three flows were
   measured against the figure, and none reached it (runs/utilization.rst).
@@ -410,6 +410,10 @@ Limitations and open items
   hold margin), so the flow repairs the ports' hold 10 ps beyond their minimum
   delays. A chip timer that picks the reference otherwise may read the port
   hold figures a few picoseconds apart from ours.
+* The status station is placed freely in the spine. Its register for
+  ``status_ready`` of ``u_slice_7`` sits about 510 um from that pin, and the
+  path takes 750 ps of the 780 ps budget at SS, the tightest setup margin on
+  the top's side (runs/miss_station.rst).
 * The SRAMs are the kit's example memories, with typical-only timing, no
   layout and assumed power. Every timing, power and IR figure that rests on
   them is an estimate, and the GDS holds them as black boxes.

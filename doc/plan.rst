@@ -539,6 +539,14 @@ them, and the lanes missed their 420 ps budget by 370 ps. The FIFOs stay
 outside the fence, because with them inside 4,181 nets had to enter the 24 um
 strip, which the slices leave 2,551 tracks.
 
+The far miss station is fenced into a box of 30 x 20 um in the middle of the
+spine, across the channel west of the last slice column. Each of its registers
+feeds the four entries of a coalescer queue, so left free the placer pulled
+them toward the coalescer and spread them over 210 um, and ``miss_key`` of
+``u_slice_6`` took 678 ps of its 700 ps budget. In the box every miss pin of
+slices 4 to 7 lies within about 110 um of the station, which is about 270 um
+from the coalescer queues (runs/miss_station.rst).
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
@@ -1007,8 +1015,9 @@ reached 26.6 ps at SS, one 26.0 ps at FF. The top's routing stage therefore
 moves the leaf buffers that clock the earliest of them to a slower threshold
 where that narrows their range, before it balances the slices. On rt-20 the
 largest register pair was 22.0 ps at SS and 23.5 ps at FF
-(runs/port_register_ranges.rst), and on rt-22 the largest pair is 20.3 ps at
-SS and 13.4 ps at FF (runs/port_skew_gates.rst).
+(runs/port_register_ranges.rst), on rt-22 20.3 ps at SS and 13.4 ps at FF
+(runs/port_skew_gates.rst), and on rt-25, the closing layout, 18.5 ps at SS and
+17.0 ps at FF (runs/miss_station.rst).
 
 ir_split reads the drop per rail from each level's sign-off report, which must
 show a passing IR check, and at the top a passing levels check that counted
