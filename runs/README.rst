@@ -349,6 +349,36 @@ otherwise. The records beside this file give the cause and the fix.
      - 1 edge at the adjusted capacity, none over the raw one
      - 0
      - 1,950 and 2,130 hold buffers; no pair over 25 ps at SS or FF (20.3 and 13.4 ps), no gate pair
+   * - rt-23
+     - 16c4e6e with the far miss station fenced above the miss pins of slices 4 and 5
+     - top as rt-22, slice unchanged
+     - GDS, port skew and budget
+     - top +91.7 (flow)
+     - 0
+     - not recorded
+     - not recorded
+     - not recorded
+     - 1,670 hold buffers after the tree; 34 pairs over 25 ps at SS (30.8 ps, inputs of u_slice_7)
+   * - rt-24
+     - as rt-23, with no pin buffer on a slice that the tree alone brings nearer its target
+     - top as rt-23, slice unchanged
+     - stopped at global route (setup -167.5 ps, below the -25 ps floor)
+     - not routed
+     - not routed
+     - -18.8 (FF, global route)
+     - not recorded
+     - not run
+     - not recorded
+   * - rt-25
+     - 10321e5, the far miss station fenced across the channel west of the last slice column
+     - top as rt-22, slice unchanged
+     - GDS, port skew, budget and flat timing; sign-off whole in release-1.5.rst
+     - top +85.0 (flow)
+     - 0
+     - top +3.3 (flow)
+     - none
+     - 0
+     - 1,384 and 2,257 hold buffers; no pair over 25 ps at SS or FF (18.5 and 17.0 ps)
 
 Runs rt-10 to rt-17 give the flow's own timing on extracted wires at 6_final, rt-18 and rt-19 the figures that the repair on extracted wires kept,
 not the sign-off command's, and rt-20 the sign-off command's. The hold column at placement is with ideal clocks and says little. The routed
@@ -360,10 +390,12 @@ timing and the own checks, in first_pass.rst. The slice's congestion and pin pla
 closing layout (rt-13) and the top's hold buffers in hold_cause.rst, the slice
 clock balance of rt-14 to rt-19 and the trial rt-15 in slice_balance.rst, the port hold margin (rt-18, rt-19) in hold_cause.rst, the top's port
 register ranges (rt-20) in port_register_ranges.rst, the clock gates at the
-slice ports (rt-21, rt-22) in port_skew_gates.rst, the
+slice ports (rt-21, rt-22) in port_skew_gates.rst, the far miss station's
+region (rt-23 to rt-25) in miss_station.rst, the
 top's routing reserve (rt-17, rt-18) in slice_congestion.rst, the trials against the slice's utilization figure (pl-6,
 pl-7) in utilization.rst, the own checks on their settled rules
 in own_checks.rst, the scan shift with the layouts' delays (sd-1) in
 scan_shift_delays.rst, the traffic weighting of the floorplan in
 floorplan_traffic.rst, and the release runs in release-1.0.rst,
-release-1.1.rst, release-1.2.rst, release-1.3.rst and release-1.4.rst.
+release-1.1.rst, release-1.2.rst, release-1.3.rst, release-1.4.rst and
+release-1.5.rst.

@@ -13,16 +13,16 @@ twe_slice,synth_cells,30914
 twe_slice,timed_endpoints,36378
 twe_slice,wire_length_um,360241
 twe_top,bench_tests_per_kcycle,4046
-twe_top,cell_area_um2,8846.4
+twe_top,cell_area_um2,8909.84
 twe_top,core_area_um2,236012
 twe_top,die_area_um2,237170
 twe_top,excepted_endpoints,328
 twe_top,exceptions,10
-twe_top,hold_slack_ns,0.005872
+twe_top,hold_slack_ns,0.002951
 twe_top,max_delays_ns,1.176
 twe_top,period_ns,1.176
-twe_top,power_mw,626.878
-twe_top,setup_slack_ns,0.124895
+twe_top,power_mw,626.972
+twe_top,setup_slack_ns,0.111739
 twe_top,synth_cells,32596
 twe_top,timed_endpoints,64134
-twe_top,wire_length_um,978259
+twe_top,wire_length_um,1.00293e+06
