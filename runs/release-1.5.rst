@@ -148,3 +148,7 @@ Against release 1.4, the budget check's tightest setup margin on the top's
 side rose from +21.6 to +30.1 ps and its tightest hold margin from +1.1 to
 +2.0 ps, the largest port skew pair at FF rose from 13.4 to 17.0 ps, and flat
 hold at FF fell from +3.79 to +3.26 ps.
+
+CI (``.ci/run`` on a clean clone with an empty home folder) passed 16 of 16
+steps in 17 min 40 s at 909c3df, which holds this record; the commits after
+1e212c8 change records and documents alone.
