@@ -413,7 +413,10 @@ Limitations and open items
 * The status station is placed freely in the spine. Its register for
   ``status_ready`` of ``u_slice_7`` sits about 510 um from that pin, and the
   path takes 750 ps of the 780 ps budget at SS, the tightest setup margin on
-  the top's side (runs/miss_station.rst).
+  the top's side (runs/miss_station.rst). Regions for the status and walk-done
+  stations fixed their own paths in trials, but the tightest margin then moved
+  to other slice ports, down to +22 ps, because the top's flow does not time
+  the slice pins against the budget (runs/spine_stations.rst).
 * The SRAMs are the kit's example memories, with typical-only timing, no
   layout and assumed power. Every timing, power and IR figure that rests on
   them is an estimate, and the GDS holds them as black boxes.

@@ -379,6 +379,36 @@ otherwise. The records beside this file give the cause and the fix.
      - none
      - 0
      - 1,384 and 2,257 hold buffers; no pair over 25 ps at SS or FF (18.5 and 17.0 ps)
+   * - rt-26
+     - c90e252 with the status station fenced beside the far miss station
+     - top as rt-25, slice unchanged
+     - GDS, port skew, budget and flat timing; not kept
+     - top +105.3 (flow)
+     - 0
+     - top +3.1 (flow)
+     - 3 edges over the adjusted capacity, none over the raw one
+     - 0
+     - 1,649 and 2,235 hold buffers; largest pair 23.3 ps at SS, 19.4 ps at FF
+   * - rt-27
+     - as rt-26, with the walk-done station in a second box
+     - top as rt-25, slice unchanged
+     - stopped at the first global route (5 edges over the adjusted capacity)
+     - not routed
+     - not routed
+     - not routed
+     - 5 edges over the adjusted capacity, none over the raw one
+     - not run
+     - not recorded
+   * - rt-28
+     - c90e252 with the status and walk-done stations in the far miss station's region
+     - top as rt-25, slice unchanged
+     - GDS, port skew, budget and flat timing; not kept
+     - top +112.9 (flow)
+     - 0
+     - top -1.5 (flow, port hold at FF against the 10 ps port margin)
+     - 3 edges over the adjusted capacity, none over the raw one
+     - 0
+     - 1,997 and 2,242 hold buffers; largest pair 21.4 ps at SS, 18.3 ps at FF
 
 Runs rt-10 to rt-17 give the flow's own timing on extracted wires at 6_final, rt-18 and rt-19 the figures that the repair on extracted wires kept,
 not the sign-off command's, and rt-20 the sign-off command's. The hold column at placement is with ideal clocks and says little. The routed
@@ -391,7 +421,8 @@ closing layout (rt-13) and the top's hold buffers in hold_cause.rst, the slice
 clock balance of rt-14 to rt-19 and the trial rt-15 in slice_balance.rst, the port hold margin (rt-18, rt-19) in hold_cause.rst, the top's port
 register ranges (rt-20) in port_register_ranges.rst, the clock gates at the
 slice ports (rt-21, rt-22) in port_skew_gates.rst, the far miss station's
-region (rt-23 to rt-25) in miss_station.rst, the
+region (rt-23 to rt-25) in miss_station.rst, the regions tried for the
+status and walk-done stations (rt-26 to rt-28) in spine_stations.rst, the
 top's routing reserve (rt-17, rt-18) in slice_congestion.rst, the trials against the slice's utilization figure (pl-6,
 pl-7) in utilization.rst, the own checks on their settled rules
 in own_checks.rst, the scan shift with the layouts' delays (sd-1) in

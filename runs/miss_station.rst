@@ -128,5 +128,5 @@ The status station shows the same pattern and was left as it is. The register
 that takes ``status_ready`` of ``u_slice_7`` sits at x 143 um on both layouts,
 about 510 um from its pin, and the path took 750 ps of its 780 ps budget on
 rt-25, against 682 ps on rt-22, which the budget check reports as the tightest
-setup margin on the top's side (+30 ps). A region for that station was not
-tried.
+setup margin on the top's side (+30 ps). Regions for it were tried later
+(rt-26 to rt-28, spine_stations.rst) and not kept.
