@@ -18,7 +18,7 @@ SCAN_SCRIPTS := scripts/scan_swap.tcl scripts/scan_stitch.tcl
 HOLD_SCRIPTS := scripts/hold_report.tcl scripts/scan_stitch.tcl
 STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow SCRIPTS_DIR=scripts
 
-.PHONY: place-slice route-slice place-top route-top shift-timing-slice floorplan-check floorplan-check-slice floorplan-check-top FORCE
+.PHONY: place-slice route-slice place-top route-top input-hold-trace shift-timing-slice floorplan-check floorplan-check-slice floorplan-check-top FORCE
 .DELETE_ON_ERROR:
 
 # A stage reruns only when the content of its inputs or settings changes.
@@ -156,6 +156,12 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(SLICE_DIR)/6_final.gds scripts/
 route-top: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 
 # Floorplan and scan targets, held against the placed designs
+# Hold of the top's input registers on the tree's placement estimates against its
+# global routes, for the record of the hold buffers added on the global routes
+input-hold-trace: $(TOP_DIR)/4_cts.odb scripts/input_hold_trace.tcl
+	$(STAGE_ENV) STAGE_DIR=$(TOP_DIR) $(TOP_SETTINGS) TRACE_REPORT=$(TOP_DIR)/4_cts.input_hold.rpt \
+	  $(PNR_RUN) -log $(TOP_DIR)/4_cts.input_hold.log scripts/input_hold_trace.tcl
+
 floorplan-check: floorplan-check-slice floorplan-check-top
 
 floorplan-check-slice: $(SLICE_DIR)/3_place.def

@@ -113,7 +113,7 @@ coalescer (``request_key`` to ``entry_key``), which the fence does not touch
 directly. The hold buffers after the tree fell by 566, but the repair on the
 global routes added 688 of them inside the setup repair, on the walk and
 response inputs (``u_response_input.skid_data[105]`` at -23.0 ps before it),
-so the top ends with 127 more. We did not trace why those inputs moved. The
+so the top ends with 127 more. The trace of those inputs is below. The
 largest port skew pair at FF rose from 13.4 to 17.0 ps, still 8 ps inside the
 limit. rt-23 showed that a fence can shift a slice's clock by more than the
 balance can take back, so the port skew limit on a new top layout still rests
@@ -130,3 +130,48 @@ about 510 um from its pin, and the path took 750 ps of its 780 ps budget on
 rt-25, against 682 ps on rt-22, which the budget check reports as the tightest
 setup margin on the top's side (+30 ps). Regions for it were tried later
 (rt-26 to rt-28, spine_stations.rst) and not kept.
+
+Input hold on the global routes
+-------------------------------
+
+``make input-hold-trace`` times the hold of the walk and response input
+registers at FF on the saved ``4_cts`` database, first on the placement
+estimates that the tree's hold repair used and then on global routes set up as
+the route stage sets them, before any repair. We ran it on the rt-25 build and,
+with the same script, on the rt-22 build of the release 1.4 run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Placement estimate
+     - Global routes
+   * - rt-22
+     - worst +4.2 ps, 0 registers under 3 ps
+     - worst -13.3 ps, 109 registers under 3 ps
+   * - rt-25
+     - worst -0.7 ps, 55 registers under 3 ps
+     - worst -32.0 ps, 625 registers under 3 ps
+
+On the traced path, ``resp_data[105]`` into
+``u_response_input.skid_data[105]``, the global routes made the capture clock
+21.9 ps later (296.6 to 318.5 ps). Of that, 10.7 ps is the trunk stage of
+``clkbuf_3_4_0_core_clk`` and 5.4 ps the stage of the response input's clock
+gate. The reference register of the port delays moved by 8.0 ps only, and the
+port's data reached the register 16.1 ps earlier, since its wire is shorter
+than estimated. The slack fell from -0.1 to -30.1 ps:
+
+::
+
+    4_cts, placement estimate:  clkbuf_3_4_0_core_clk  37.2 ps   skid gate  36.3 ps   CLK 296.6 ps   slack  -0.1 ps
+    4_cts, global routes:       clkbuf_3_4_0_core_clk  47.9 ps   skid gate  41.7 ps   CLK 318.5 ps   slack -30.1 ps
+
+On rt-22 the same path moved by 6.8 ps at the capture and 5.6 ps at the
+reference, and it started with +24.6 ps from the tree's repair. The rt-25 tree
+feeds the west region's input registers from another level-3 branch, whose
+routed trunk is slower than its estimate, and the tree's repair left those
+registers at their limit. So the 688 buffers of the route stage repair what
+the estimate missed. A fix at the cause would time the tree's hold repair on
+routed clock nets, or give it a margin that this measured difference (about
+30 ps on these inputs) justifies. Neither was tried, and the hold buffers stay
+as recorded.
