@@ -82,7 +82,9 @@
       "+test=contention",
       "+test=resets",
       "+test=flush",
-      "+test=absent"
+      "+test=absent",
+      "+test=counter_carry",
+      "+test=issue_turns"
     ]
   },
   "spec": "doc/plan.rst",

@@ -932,7 +932,9 @@ Verification
 The reference model and the generated cases come before the RTL. The testbench
 is written from the interface specification (``doc/interface.rst``) and checks
 all records against the model. Its runs are workload, cold, contention,
-backpressure, resets, flush, absent, registers and theta. The workload run
+backpressure, resets, flush, absent, registers, theta, counter_carry and
+issue_turns. The last two keep slice 5 busy alone, through the carry of its
+interaction counter and through ties of its issue arbiter. The workload run
 gives one walk to each slice with every opening distance at its maximum, so
 that each slice caches the whole tree, and then writes the real distances and
 measures. It fails on any ``req_valid`` during the measured walks and prints

@@ -211,6 +211,16 @@ module twe_tb;
   int lane_walks [4];
   string lane_log [$];
 
+  // Kind 0 and 1 records by lane, and by slice for walks whose slice the dispatch rule fixes
+  int lane_counted [4];
+  int group_slice [int];
+  int slice_counted [8];
+
+  // Take and record cycles by group
+  longint unsigned taken_at [int];
+  longint unsigned first_record_at [int];
+  longint unsigned last_record_at [int];
+
   // Spine traffic of the workload, by phase
   int lane_records [4];
   int lane_ends [4];
@@ -275,6 +285,8 @@ module twe_tb;
     source = group_source.exists(group) ? group_source[group] : group;
     walks_taken++;
     last_take_cycle = cycle;
+    taken_at[group] = cycle;
+    first_record_at.delete(group);
     if (measuring && !measure_started) begin
       measure_started = 1'b1;
       measure_start = cycle;
@@ -333,6 +345,14 @@ module twe_tb;
     wanted = expected[group].pop_front();
     if (record != wanted)
       fail($sformatf("lane %0d group %h: got %h, expected %h", lane, group, record, wanted));
+    if (!first_record_at.exists(group))
+      first_record_at[group] = cycle;
+    last_record_at[group] = cycle;
+    if (kind == KIND_CELL || kind == KIND_LEAF) begin
+      lane_counted[lane]++;
+      if (group_slice.exists(group))
+        slice_counted[group_slice[group]]++;
+    end
     if (kind == KIND_ERROR)
       error_ends++;
     if (expected[group].size() == 0) begin
@@ -719,6 +739,27 @@ module twe_tb;
         foreach (expected[group])
           if (expected[group].size() != 0)
             $display("  open walk %h waits for %h", group, expected[group][0]);
+        finish_run();
+      end
+    end
+    @(posedge core_clk);
+  endtask
+
+  // As wait_walks, while walks parked on purpose stay open
+  task automatic wait_open_walks(input int left, input string phase);
+    int last_count;
+    longint unsigned progress_cycle;
+    last_count = records + walks_taken;
+    progress_cycle = cycle;
+    while (walk_queue.size() != 0 || walk_valid || open_walks > left) begin
+      @(posedge core_clk);
+      if (records + walks_taken != last_count) begin
+        last_count = records + walks_taken;
+        progress_cycle = cycle;
+      end
+      if (cycle > progress_cycle + STALL_CYCLES) begin
+        fail($sformatf("%s: no record for %0d cycles with %0d walks open and %0d waiting", phase,
+                       STALL_CYCLES, open_walks, walk_queue.size() + (walk_valid ? 1 : 0)));
         finish_run();
       end
     end
@@ -1607,6 +1648,297 @@ module twe_tb;
     wait_idle("absent, again");
   endtask
 
+  // Walks whose slice the dispatch rule fixes. Each walk parked on the held key keeps one
+  // context of its slice taken until the key is released.
+  localparam logic [42:0] HELD_KEY = 43'o1777;
+  localparam int BLOCKER_SOURCE = 32'hf02;
+  localparam int BLOCKER_ORDER [7] = '{6, 7, 0, 1, 2, 3, 4};
+
+  function automatic logic [191:0] make_cell(logic [42:0] key, logic [7:0] mask, bit leaf, logic [127:0] body);
+    logic [191:0] word;
+    word = '0;
+    word[42:0] = key;
+    word[50:43] = mask;
+    word[51] = leaf;
+    word[191:64] = body;
+    return word;
+  endfunction
+
+  function automatic void expect_leaf_walk(int source, logic [42:0] key);
+    expect_all[source].delete();
+    expect_all[source].push_back({14'd0, KIND_LEAF, 16'(source), u_memory.tree[key][191:64]});
+    expect_all[source].push_back({14'd0, KIND_END, 16'(source), 96'd0, 32'd1});
+  endfunction
+
+  function automatic void queue_walk(int group, int source, logic [42:0] start, int slice);
+    logic [191:0] walk;
+    walk = '0;
+    walk[95:0] = 96'he000_0000_e000_0000_e000_0000;
+    walk[127:96] = 32'h0100_0000;
+    walk[143:128] = 16'(group);
+    walk[186:144] = start;
+    group_source[group] = source;
+    required_lane[group] = slice / 2;
+    group_slice[group] = slice;
+    walk_queue.push_back(walk);
+  endfunction
+
+  function automatic void queue_blocker(inout int count, input int slice);
+    queue_walk(32'h800 + count, BLOCKER_SOURCE, HELD_KEY, slice);
+    count++;
+  endfunction
+
+  // Counters against the records seen at the lanes, after every parked walk has ended
+  task automatic check_slice_counters(input string phase, input int unsigned misses_wanted [8]);
+    int unsigned interactions [8];
+    int unsigned misses [8];
+    sum_counters(INTERACTIONS, interactions);
+    sum_counters(MISSES, misses);
+    for (int slice = 0; slice < 8; slice++) begin
+      if (interactions[slice] != slice_counted[slice])
+        fail($sformatf("%s: INTERACTIONS_%0d reads %h, slice %0d put out %h kind 0 and 1 records", phase, slice,
+                       interactions[slice], slice, slice_counted[slice]));
+      if (misses[slice] != misses_wanted[slice])
+        fail($sformatf("%s: MISSES_%0d reads %0d, expected %0d", phase, slice, misses[slice], misses_wanted[slice]));
+    end
+    for (int lane = 0; lane < 4; lane++)
+      if (lane_counted[lane] != slice_counted[2 * lane] + slice_counted[2 * lane + 1])
+        fail($sformatf("%s: lane %0d carried %0d kind 0 and 1 records, its slices %0d", phase, lane,
+                       lane_counted[lane], slice_counted[2 * lane] + slice_counted[2 * lane + 1]));
+    register_check(DROPPED, 32'h0, {phase, ": DROPPED"});
+    register_check(ERRORS, 32'h0, {phase, ": ERRORS"});
+  endtask
+
+  // INTERACTIONS_5 through the carry into its upper half. Every other slice has all four
+  // contexts parked on the held key, so every later walk goes to slice 5, which walks a cached
+  // tree of 64 records a walk at about one record per two cycles.
+  task automatic run_counter_carry();
+    localparam int DENSE_SOURCE = 32'hf00;
+    localparam int SINGLE_SOURCE = 32'hf01;
+    localparam int DENSE_WALKS = 1023;
+    localparam logic [42:0] SINGLE_KEY = 43'd64;
+    logic [127:0] body;
+    logic [42:0] key;
+    int unsigned misses_wanted [8];
+    int blockers;
+    int singles;
+
+    // Root and level 1 open, level 2 alternates leaves and accepted cells
+    u_memory.tree.delete();
+    expect_all.delete();
+    group_source.delete();
+    u_memory.tree[43'd1] = make_cell(43'd1, 8'hff, 1'b0, 128'h0100_0000_4000_0000_4000_0000_4000_0000);
+    for (int first = 0; first < 8; first++) begin
+      key = 43'd8 + 43'(first);
+      body = {32'h0080_0000, 32'h3000_0000 + 32'(first << 24), 32'h3800_0000, 32'h2000_0000};
+      u_memory.tree[key] = make_cell(key, 8'hff, 1'b0, body);
+      for (int second = 0; second < 8; second++) begin
+        key = 43'd64 + 43'(8 * first + second);
+        body = {32'h0001_0000 + 32'(key), 32'h0800_0000 + 32'(key << 20), 32'h1000_0000 ^ 32'(key << 16),
+                32'h2000_0000 + 32'(key << 18)};
+        u_memory.tree[key] = make_cell(key, 8'(second % 2), second % 2 == 0, body);
+        expect_all[DENSE_SOURCE].push_back({14'd0, second % 2 == 1 ? KIND_CELL : KIND_LEAF, 16'(DENSE_SOURCE), body});
+      end
+    end
+    expect_all[DENSE_SOURCE].push_back({14'd0, KIND_END, 16'(DENSE_SOURCE), 96'd0, 32'd64});
+    u_memory.tree[HELD_KEY] = make_cell(HELD_KEY, 8'h00, 1'b1, 128'h0200_0000_7000_0000_7100_0000_7200_0000);
+    expect_leaf_walk(BLOCKER_SOURCE, HELD_KEY);
+    expect_leaf_walk(SINGLE_SOURCE, SINGLE_KEY);
+
+    startup();
+    u_memory.latency = 6;
+    u_memory.held[HELD_KEY] = 1'b1;
+    for (int level = 0; level < 15; level++)
+      register_write(OPENING + 12'(level), level < 2 ? 32'hffff_ffff : 32'h0);
+    register_write(CONTROL, 32'h1);
+
+    // From reset walks 0 to 7 go to slices 0 to 7. Slice 5 walks the tree alone and requests
+    // each of its 73 cells once.
+    blockers = 0;
+    for (int slice = 0; slice < 8; slice++)
+      if (slice == 5)
+        queue_walk(32'h1000, DENSE_SOURCE, 43'd1, 5);
+      else
+        queue_blocker(blockers, slice);
+    wait_open_walks(7, "counter carry, first walk");
+    repeat (32)
+      @(posedge core_clk);
+
+    // Slice 5 now has the most free contexts, and then ties from the pointer at slice 6, so
+    // dense walks and rounds of seven blockers alternate until every context is taken
+    for (int round = 0; round < 4; round++) begin
+      queue_walk(32'h1001 + round, DENSE_SOURCE, 43'd1, 5);
+      if (round < 3)
+        foreach (BLOCKER_ORDER[i])
+          queue_blocker(blockers, BLOCKER_ORDER[i]);
+    end
+    for (int walk = 5; walk < DENSE_WALKS; walk++)
+      queue_walk(32'h1000 + walk % 256, DENSE_SOURCE, 43'd1, 5);
+    wait_open_walks(28, "counter carry, dense walks");
+    $display("counter carry: %0d records from slice 5 by cycle %0d", slice_counted[5], cycle);
+    if (slice_counted[5] != 64 * DENSE_WALKS)
+      fail($sformatf("counter carry: slice 5 put out %0d records in its dense walks, expected %0d", slice_counted[5],
+                     64 * DENSE_WALKS));
+
+    // Single records with idle cycles around each, so the carry flag is judged at 0xFFFE and
+    // 0xFFFF without a count
+    singles = 0;
+    while (slice_counted[5] < 32'hffff) begin
+      queue_walk(32'h1400 + singles % 64, SINGLE_SOURCE, SINGLE_KEY, 5);
+      singles++;
+      wait_open_walks(28, "counter carry, single records");
+    end
+    register_check(INTERACTIONS + 12'd5, 32'(slice_counted[5]), "INTERACTIONS_5 at 65,535 records");
+    queue_walk(32'h1400 + singles % 64, SINGLE_SOURCE, SINGLE_KEY, 5);
+    wait_open_walks(28, "counter carry, single records");
+    register_check(INTERACTIONS + 12'd5, 32'(slice_counted[5]), "INTERACTIONS_5 at 65,536 records");
+    if (slice_counted[5] != 32'h1_0000)
+      fail($sformatf("counter carry: slice 5 put out %0d records, expected 65,536", slice_counted[5]));
+    for (int slice = 0; slice < 8; slice++)
+      if (slice != 5)
+        register_check(INTERACTIONS + 12'(slice), 32'h0, $sformatf("INTERACTIONS_%0d with its walks parked", slice));
+
+    // Release the parked walks
+    u_memory.held.delete(HELD_KEY);
+    wait_walks("counter carry, parked walks");
+    $display("counter carry: %0d blockers, %0d single records, %0d requests", blockers, singles + 1, u_memory.requests);
+    for (int slice = 0; slice < 8; slice++)
+      misses_wanted[slice] = slice == 5 ? 73 : 4;
+    check_slice_counters("counter carry", misses_wanted);
+    if (u_memory.requests != 74)
+      fail($sformatf("counter carry: %0d requests, expected the 73 cells and the held key", u_memory.requests));
+    wait_idle("counter carry");
+  endtask
+
+  // Round-robin issue in slice 5. A long walk (the runner) issues every seven cycles on one
+  // context while a one-cell walk (the probe) arrives on another context at each phase of that
+  // loop. Whenever the two are ready in the same cycle, the runner was granted last, so
+  // round-robin gives the probe the slot, and the probe's record must follow its take by the
+  // same number of cycles at every phase.
+  task automatic run_issue_turns();
+    localparam int RUNNER_SOURCE = 32'hf20;
+    localparam int PROBE_SOURCE = 32'hf21;
+    localparam int RUNNER_GROUP = 32'hf32;
+    localparam logic [42:0] PROBE_KEY = 43'o13;
+    localparam int PHASES = 14;
+    int octants [6] = '{0, 1, 2, 4, 5, 6};
+    logic [7:0] mask;
+    logic [127:0] body;
+    logic [42:0] first_key;
+    logic [42:0] second_key;
+    logic [42:0] key;
+    longint unsigned delay [PHASES];
+    longint unsigned seen;
+    longint unsigned limit;
+    int unsigned misses_wanted [8];
+    int blockers;
+    int group;
+    int leaves;
+
+    // Every key is below 1024, so its hash is the key itself, and no octant ends in binary 11.
+    // The runner's tree then fills banks 0 to 2 and the probe's cell sits alone in bank 3, so
+    // no probe of the runner can hold the probe's bank.
+    u_memory.tree.delete();
+    expect_all.delete();
+    group_source.delete();
+    mask = 8'b0111_0111;
+    leaves = 0;
+    u_memory.tree[43'd1] = make_cell(43'd1, mask, 1'b0, 128'h0100_0000_4000_0000_4000_0000_4000_0000);
+    foreach (octants[first]) begin
+      first_key = 43'o10 + 43'(octants[first]);
+      u_memory.tree[first_key] = make_cell(first_key, mask, 1'b0, 128'h0080_0000_3000_0000_3000_0000_3000_0000);
+      foreach (octants[second]) begin
+        second_key = {first_key[39:0], 3'(octants[second])};
+        u_memory.tree[second_key] = make_cell(second_key, mask, 1'b0, 128'h0040_0000_2000_0000_2000_0000_2000_0000);
+        foreach (octants[third]) begin
+          key = {second_key[39:0], 3'(octants[third])};
+          body = {32'h0002_0000 + 32'(key), 32'h1000_0000 + 32'(key << 16), 32'h2000_0000 ^ 32'(key << 12),
+                  32'h3000_0000 + 32'(key << 8)};
+          u_memory.tree[key] = make_cell(key, 8'h00, 1'b1, body);
+          expect_all[RUNNER_SOURCE].push_back({14'd0, KIND_LEAF, 16'(RUNNER_SOURCE), body});
+          leaves++;
+        end
+      end
+    end
+    expect_all[RUNNER_SOURCE].push_back({14'd0, KIND_END, 16'(RUNNER_SOURCE), 96'd0, 32'(leaves)});
+    u_memory.tree[PROBE_KEY] = make_cell(PROBE_KEY, 8'h00, 1'b1, 128'h0300_0000_6000_0000_6100_0000_6200_0000);
+    u_memory.tree[HELD_KEY] = make_cell(HELD_KEY, 8'h00, 1'b1, 128'h0200_0000_7000_0000_7100_0000_7200_0000);
+    expect_leaf_walk(PROBE_SOURCE, PROBE_KEY);
+    expect_leaf_walk(BLOCKER_SOURCE, HELD_KEY);
+
+    startup();
+    u_memory.latency = 4;
+    u_memory.held[HELD_KEY] = 1'b1;
+    for (int level = 0; level < 15; level++)
+      register_write(OPENING + 12'(level), level < 3 ? 32'hffff_ffff : 32'h0);
+    register_write(CONTROL, 32'h1);
+
+    // Blockers on every other slice, and both trees into the table of slice 5
+    blockers = 0;
+    for (int slice = 0; slice < 8; slice++)
+      if (slice == 5)
+        queue_walk(32'hf30, RUNNER_SOURCE, 43'd1, 5);
+      else
+        queue_blocker(blockers, slice);
+    wait_open_walks(7, "issue turns, runner's tree");
+    repeat (32)
+      @(posedge core_clk);
+    queue_walk(32'hf31, PROBE_SOURCE, PROBE_KEY, 5);
+    wait_open_walks(7, "issue turns, probe's cell");
+    repeat (32)
+      @(posedge core_clk);
+
+    // The runner, then seven blockers, which leaves slice 5 the only slice with three free contexts
+    queue_walk(RUNNER_GROUP, RUNNER_SOURCE, 43'd1, 5);
+    foreach (BLOCKER_ORDER[i])
+      queue_blocker(blockers, BLOCKER_ORDER[i]);
+    wait_open_walks(15, "issue turns, runner");
+
+    // One probe per phase, offered a set number of cycles after a record of the runner
+    for (int phase = 0; phase < PHASES; phase++) begin
+      if (!expected.exists(RUNNER_GROUP)) begin
+        fail($sformatf("issue turns: the runner ended before phase %0d", phase));
+        break;
+      end
+      seen = last_record_at.exists(RUNNER_GROUP) ? last_record_at[RUNNER_GROUP] : 0;
+      limit = cycle + 200;
+      while ((!last_record_at.exists(RUNNER_GROUP) || last_record_at[RUNNER_GROUP] == seen) && cycle < limit)
+        @(posedge core_clk);
+      if (cycle >= limit) begin
+        fail($sformatf("issue turns: no record of the runner for 200 cycles before phase %0d", phase));
+        break;
+      end
+      repeat (phase)
+        @(posedge core_clk);
+      group = 32'hf40 + phase;
+      queue_walk(group, PROBE_SOURCE, PROBE_KEY, 5);
+      limit = cycle + 400;
+      while ((walk_queue.size() != 0 || walk_valid || expected.exists(group)) && cycle < limit)
+        @(posedge core_clk);
+      if (!first_record_at.exists(group) || expected.exists(group)) begin
+        fail($sformatf("issue turns: probe of phase %0d did not end", phase));
+        break;
+      end
+      delay[phase] = first_record_at[group] - taken_at[group];
+      $display("issue turns: phase %0d, probe taken at cycle %0d, its record %0d cycles later", phase,
+               taken_at[group], delay[phase]);
+      if (delay[phase] != delay[0])
+        fail($sformatf("issue turns: the probe of phase %0d took %0d cycles to its record, the first probe %0d",
+                       phase, delay[phase], delay[0]));
+      repeat (16)
+        @(posedge core_clk);
+    end
+
+    // Release the parked walks
+    wait_open_walks(14, "issue turns, end of the runner");
+    u_memory.held.delete(HELD_KEY);
+    wait_walks("issue turns, parked walks");
+    for (int slice = 0; slice < 8; slice++)
+      misses_wanted[slice] = slice == 5 ? u_memory.tree.size() - 1 : 2;
+    check_slice_counters("issue turns", misses_wanted);
+    wait_idle("issue turns");
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1630,6 +1962,10 @@ module twe_tb;
         run_flush();
       "absent":
         run_absent();
+      "counter_carry":
+        run_counter_carry();
+      "issue_turns":
+        run_issue_turns();
       default: begin
         fail({"unknown test ", test_name});
       end

@@ -31,6 +31,7 @@ module twe_tree_memory (
   bit use_after = 0;
   int unsigned epoch = 0;
   bit check_requests = 0;
+  bit held [logic [42:0]];
 
   // Contents
   logic [191:0] tree [logic [42:0]];
@@ -212,7 +213,8 @@ module twe_tree_memory (
       pick = -1;
       if (core_rst_n && !hold && !(response_gaps && next_random() % 4 == 0))
         foreach (pending[i])
-          if (pending[i].due <= cycle && (pick < 0 || pending[i].due < pending[pick].due))
+          if (pending[i].due <= cycle && !held.exists(pending[i].key) &&
+              (pick < 0 || pending[i].due < pending[pick].due))
             pick = i;
       if (pick >= 0) begin
         resp_valid <= 1'b1;
