@@ -196,10 +196,13 @@ decide stage only compares and selects. The decide loop (key-word register,
 path that the requirements fix, and we estimate it at about 0.5 ns.
 
 The bank address register takes, in this order of priority, a continuing probe,
-an insertion and a new issue. A new issue that loses its bank is cancelled,
-and its context stays ready and is picked again later. We let insertion go
-ahead of new issues so that the fill buffer drains even while the scheduler is
-busy.
+an insertion and a new issue. An insertion or a new issue enters only in a
+cycle in which the decide stage holds no operation, whether that operation
+continues or not, so the compare result stays off the scheduler's choice. The
+scheduler offers its issue arbiter only the ready contexts whose bank is free
+in that cycle, and a context whose bank is taken stays ready for a later
+cycle. We let insertion go ahead of new issues so that the fill buffer drains
+even while the scheduler is busy.
 
 The hash folds the key into 10 bits by XOR of its 10-bit slices, bits [1:0]
 pick the bank and [9:2] the home slot. The eight children of a cell differ in
