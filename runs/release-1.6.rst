@@ -87,3 +87,7 @@ Mutants 21 (the carry of ``INTERACTIONS_5``) and 22 (the pointer of slice
 25 (the walk station's data gate) survives, as the testbench notes explain.
 The record check's file ``runs/signoff.csv`` came out unchanged, since the
 mutant and coverage figures are not recorded there.
+
+CI (``.ci/run`` on a clean clone with an empty home folder) passed 16 of 16
+steps in 19 min 30 s at fa59b98, which holds this record; the commits after
+8d4e625 change records and documents alone.
