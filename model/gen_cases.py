@@ -164,22 +164,48 @@ def write_lines(path, lines):
 
 # Cases
 
+def lookup_probes(tree, walks, warm_keys):
+    """Mean probes a lookup of the walks, in a slice table filled with warm_keys in order."""
+    cache = tm.SliceCache()
+    for key in warm_keys:
+        cache.insert(key)
+    probes = [cache.lookup(key)[1] for walk in walks for key in walk.keys]
+    return sum(probes) / len(probes)
+
+
 def workload_case():
+    # The all-local workload of the throughput target: the first uniform tree of
+    # 300 bodies (about 450 cells, 44% of a slice's table) that fits in the
+    # warm-up order and whose lookups take 1.5 probes within 0.05, the plan's
+    # figure, so the run is no best case.
     rng = random.Random(1001)
+    distances = tm.distances_for_theta(0.5)
+    warm_distances = [tm.MAX_DISTANCE] * tm.LEVELS
     for _ in range(200):
-        tree = build_tree(uniform_bodies(rng, 240))
-        if fits_in_any_order(tree, rng):
+        bodies = uniform_bodies(rng, 300)
+        tree = build_tree(bodies)
+        if not tm.fits_table(preorder(tree), order_free=False):
+            continue
+        walks = [body_group(rng, 8 + index, bodies, 1 / 64) for index in range(WORKLOAD_WALKS)]
+        results = [tm.walk(tree, group, distances) for group in walks]
+        if abs(lookup_probes(tree, results, preorder(tree)) - 1.5) <= 0.05:
             break
     else:
-        raise RuntimeError("no workload tree fits the table")
+        raise RuntimeError("no workload tree fits the table at 1.5 probes a lookup")
 
-    distances = tm.distances_for_theta(0.5)
-    walks = [random_group(rng, 8 + index, 0.005, 0.03) for index in range(320)]
     case = Case("workload", tree, distances, walks)
-    case.warm_distances = [tm.MAX_DISTANCE] * tm.LEVELS
+    case.warm_distances = warm_distances
     case.warm_walks = [tm.Group(index, fixed(rng.random()), fixed(rng.random()), fixed(rng.random()),
                                 fixed(0.01)) for index in range(8)]
     return case
+
+
+WORKLOAD_WALKS = 400
+
+
+def body_group(rng, ident, bodies, radius):
+    body = rng.choice(bodies)
+    return tm.Group(ident, body[0], body[1], body[2], fixed(radius))
 
 
 def theta_tree():

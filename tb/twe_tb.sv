@@ -1709,7 +1709,7 @@ module twe_tb;
     register_check(ERRORS, 32'h0, {phase, ": ERRORS"});
   endtask
 
-  // INTERACTIONS_5 through the carry into its upper half. Every other slice has all four
+  // INTERACTIONS_5 through the carry into its upper half. Every other slice has all its
   // contexts parked on the held key, so every later walk goes to slice 5, which walks a cached
   // tree of 64 records a walk at about one record per two cycles.
   task automatic run_counter_carry();
@@ -1766,15 +1766,15 @@ module twe_tb;
 
     // Slice 5 now has the most free contexts, and then ties from the pointer at slice 6, so
     // dense walks and rounds of seven blockers alternate until every context is taken
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < CONTEXTS; round++) begin
       queue_walk(32'h1001 + round, DENSE_SOURCE, 43'd1, 5);
-      if (round < 3)
+      if (round < CONTEXTS - 1)
         foreach (BLOCKER_ORDER[i])
           queue_blocker(blockers, BLOCKER_ORDER[i]);
     end
-    for (int walk = 5; walk < DENSE_WALKS; walk++)
+    for (int walk = CONTEXTS + 1; walk < DENSE_WALKS; walk++)
       queue_walk(32'h1000 + walk % 256, DENSE_SOURCE, 43'd1, 5);
-    wait_open_walks(28, "counter carry, dense walks");
+    wait_open_walks(7 * CONTEXTS, "counter carry, dense walks");
     $display("counter carry: %0d records from slice 5 by cycle %0d", slice_counted[5], cycle);
     if (slice_counted[5] != 64 * DENSE_WALKS)
       fail($sformatf("counter carry: slice 5 put out %0d records in its dense walks, expected %0d", slice_counted[5],
@@ -1786,11 +1786,11 @@ module twe_tb;
     while (slice_counted[5] < 32'hffff) begin
       queue_walk(32'h1400 + singles % 64, SINGLE_SOURCE, SINGLE_KEY, 5);
       singles++;
-      wait_open_walks(28, "counter carry, single records");
+      wait_open_walks(7 * CONTEXTS, "counter carry, single records");
     end
     register_check(INTERACTIONS + 12'd5, 32'(slice_counted[5]), "INTERACTIONS_5 at 65,535 records");
     queue_walk(32'h1400 + singles % 64, SINGLE_SOURCE, SINGLE_KEY, 5);
-    wait_open_walks(28, "counter carry, single records");
+    wait_open_walks(7 * CONTEXTS, "counter carry, single records");
     register_check(INTERACTIONS + 12'd5, 32'(slice_counted[5]), "INTERACTIONS_5 at 65,536 records");
     if (slice_counted[5] != 32'h1_0000)
       fail($sformatf("counter carry: slice 5 put out %0d records, expected 65,536", slice_counted[5]));
@@ -1803,7 +1803,7 @@ module twe_tb;
     wait_walks("counter carry, parked walks");
     $display("counter carry: %0d blockers, %0d single records, %0d requests", blockers, singles + 1, u_memory.requests);
     for (int slice = 0; slice < 8; slice++)
-      misses_wanted[slice] = slice == 5 ? 73 : 4;
+      misses_wanted[slice] = slice == 5 ? 73 : CONTEXTS;
     check_slice_counters("counter carry", misses_wanted);
     if (u_memory.requests != 74)
       fail($sformatf("counter carry: %0d requests, expected the 73 cells and the held key", u_memory.requests));
@@ -1888,7 +1888,7 @@ module twe_tb;
     repeat (32)
       @(posedge core_clk);
 
-    // The runner, then seven blockers, which leaves slice 5 the only slice with three free contexts
+    // The runner, then seven blockers, which leaves slice 5 the only slice with the most free contexts
     queue_walk(RUNNER_GROUP, RUNNER_SOURCE, 43'd1, 5);
     foreach (BLOCKER_ORDER[i])
       queue_blocker(blockers, BLOCKER_ORDER[i]);
