@@ -109,13 +109,13 @@ with a minimum of 0.
      - 21
      - south
      - see `Scan and test`_
-     - 5 ns in shift
+     - 45% of period (4.5 ns in shift)
    * - ``scan_out``
      - out
      - 21
      - north
      - see `Scan and test`_
-     - 5 ns in shift
+     - 45% of period (4.5 ns in shift)
 
 core_clk runs at 850 MHz (1.176 ns) and cfg_clk at 200 MHz (5.0 ns). The two
 are asynchronous. core_clk and core_rst_n enter at the middle channel of the
@@ -254,11 +254,11 @@ has risen for a write that clears enable, no further walk is taken.
 Each walk goes to the slice with the most free contexts. Among slices with the
 same count the first one at or after a pointer is chosen, counting upward and
 wrapping from 7 to 0, and the pointer then moves to the chosen slice plus one.
-The pointer is 0 after a core reset. The counts are the dispatch credits,
-which see a freed context a few cycles after its end record left the slice. So
-from reset with no walk ending, walks 0 to 7 go to slices 0 to 7, and walks 8
-to 15 go to slices 0 to 7 again. Slice s sits in column s / 2 and sends its
-records on lane s / 2.
+The pointer is 0 after a core reset, and a flush leaves it as it is. The
+counts are the dispatch credits, which see a freed context a few cycles after
+its end record left the slice. So from reset with no walk ending, walks 0 to 7
+go to slices 0 to 7, and walks 8 to 15 go to slices 0 to 7 again. Slice s sits
+in column s / 2 and sends its records on lane s / 2.
 
 Requests and responses
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -313,17 +313,20 @@ meets an empty slot, or finds neither in 8 probes, misses and requests the key.
 A returned cell that is not absent is stored in the first of its 8 slots that
 is empty or holds the same key. When all 8 hold other keys, slot (home + v) mod
 256 is overwritten, where v is a 3-bit count per bank. The count is 0 after a
-reset or a flush and goes up by one, modulo 8, after each overwrite in its
-bank. Slots are emptied only by the sweep after a reset or flush.
+core reset and goes up by one, modulo 8, after each overwrite in its bank. A
+flush leaves it as it is. Slots are emptied only by the sweep after a reset or
+flush.
 
 Register port
 -------------
 
 The port is four-phase on cfg_clk. The host sets ``reg_write``, ``reg_addr``
-and ``reg_wdata`` and then raises ``reg_req``, and it holds all four steady
+and ``reg_wdata`` and raises ``reg_req``, at the same rising edge of cfg_clk or
+with the fields first, and it holds all four steady
 until ``reg_ack`` has risen. The design carries out the access and raises
 ``reg_ack``, with ``reg_rdata`` valid for a read. The host then lowers
-``reg_req`` and the design lowers ``reg_ack``. The next access may start once
+``reg_req``, and ``reg_ack`` falls at the second rising edge of cfg_clk after
+``reg_req`` falls, also during a core reset. The next access may start once
 ``reg_ack`` is low. ``reg_rdata`` is 0 while ``reg_ack`` is low and during the
 acknowledge of a write.
 
@@ -394,12 +397,15 @@ registers are ignored.
      - 0
      - kind 0 and 1 records put out by slice s, wrapping at 2^32
 
-``MISSES_s`` counts each request that slice s raises, including those merged
-with another slice's request for the same key, so the sum over slices can
-exceed the requests seen at ``req``. ``INTERACTIONS_s`` and ``ERRORS[1]`` are
-updated as the records leave the slice, so a read can see them before the
-records reach the lane. When an error and a write that clears its bit fall in
-the same cycle, the bit stays set.
+``MISSES_s`` counts each request that slice s raises. Every walk that parks
+raises its own request, and requests for one key from one or several slices
+can be merged into one at ``req``, so the sum over slices can exceed the
+requests seen at ``req``. A request is counted once it has left the slice, and
+a request that its walk drops, because a returned cell woke the walk first, is
+not counted. ``INTERACTIONS_s`` and ``ERRORS[1]`` are updated as the records
+leave the slice, so a read can see them before the records reach the lane.
+When an error and a write that clears its bit fall in the same cycle, the bit
+stays set.
 
 ``STATUS.idle`` is 1 when no walk is held or in progress, no request is
 waiting or outstanding, no cell is on its way to a slice, all slices are idle
@@ -413,12 +419,14 @@ Flush
 A flush empties the cell tables of all slices, so that the next walks see a new
 tree. Once a write of 1 to ``CONTROL.flush`` is acknowledged, ``walk_ready`` is
 low. The walks already taken run to their end, and the flush then waits until
-the design holds no walk and all outstanding requests have been answered. Only
-then do the slices sweep their tables, and ``CONTROL.flush`` reads 0 and
-``walk_ready`` may rise again when the last sweep has ended. The tree memory
-must answer all requests for a flush to finish. Records already in the lanes
-leave as usual during the flush, and register accesses go on. A flush requested
-while one is pending joins it.
+the design holds no walk and all outstanding requests have been answered. A
+walk is held until its end record has left its slice, and a stalled lane can
+therefore delay the flush. Only then do the slices sweep their tables, and
+``CONTROL.flush`` reads 0 and ``walk_ready`` may rise again when the last sweep
+has ended. The tree memory must answer all requests for a flush to finish.
+Records that have left the slices go out at the lanes as usual during and
+after the flush, and register accesses go on. A flush requested while one is
+pending joins it.
 
 A response taken during the sweep matches nothing, because no request is
 outstanding, and is dropped and counted.
@@ -519,8 +527,8 @@ Scan and test
 
 The design has two modes. In functional mode ``scan_en`` and ``test_mode`` are
 0. In shift mode both are 1, core_clk and cfg_clk run at 100 MHz (10 ns), and
-the chains shift one bit per rising edge. The scan ports are budgeted only in
-shift mode, at 5 ns on both sides, against the clock of their chain.
+the chains shift one bit per rising edge. The scan ports are budgeted at 45%
+of the period on both sides, in both modes, against the clock of their chain.
 
 .. list-table::
    :header-rows: 1
@@ -570,10 +578,19 @@ the same.
        the same key
      - The response finishes the old request in that cycle, and the miss makes
        a new request, which appears at ``req`` after the response was taken.
+       A walk that is parked when a cell for its key reaches its slice is
+       woken by that cell, even while its own request is on its way to the
+       merger. A request of that walk that has already left the slice is
+       still made, and its response is stored as usual, even if no walk
+       waits for it.
    * - A returned cell is stored while a lookup of the same key runs in that
        bank
      - The lookup may hit or miss. A miss makes one more request for the key.
        The order is free.
+   * - A returned cell overwrites the slot of key k while a lookup of k runs
+       in that bank
+     - The lookup may hit or miss, and a miss requests k again. The order is
+       free.
    * - A cell is stored when its 8 slots hold other keys
      - The slot given by the bank's count is overwritten (see `Cell table`_).
        A later lookup of the key that was overwritten misses and requests it

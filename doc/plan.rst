@@ -168,8 +168,8 @@ the sender's credit counter resets to the receiver's FIFO depth.
    * - ``status_idle``
      - out
      - 1
-     - high when every context is idle and the miss link, fill FIFO, fill
-       buffer and insertions are idle
+     - high when every context is idle, the miss link, fill FIFO, fill
+       buffer and insertions are idle and every record has left the slice
    * - ``scan_en``
      - in
      - 1
@@ -323,11 +323,11 @@ Flush
 A flush is written through the register port. Dispatch stops taking walks at
 once. The flush is carried out only when every context is idle, the
 coalescer, its input FIFOs and the broadcast path are empty, and every slice
-reports its miss link, fill FIFO, fill buffer and insertions idle. The top then
-sends the flush command on the configuration bus, and each slice repeats its
-reset sweep. Without these conditions a fill for a duplicate request could
-still be on the broadcast when the sweep starts and be inserted after it, and
-the next tree would hit the stale cell.
+reports its miss link, fill FIFO, fill buffer and insertions idle and all its
+records sent. The top then sends the flush command on the configuration bus,
+and each slice repeats its reset sweep. Without these conditions a fill for a
+duplicate request could still be on the broadcast when the sweep starts and be
+inserted after it, and the next tree would hit the stale cell.
 
 Absent cells and malformed keys
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
