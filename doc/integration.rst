@@ -257,7 +257,7 @@ ahead of its registers. Our flow stops when a slice's registers are more than
 30 ps from the mean of the top registers at its ports. On the closing layout
 they are 1.6 ps before to 3.6 ps after the middle of the top's port register
 arrivals at SS, measured on extracted wires, and the top's registers at each
-slice's ports span 14.3 to 20.9 ps (run rt-25, runs/miss_station.rst).
+slice's ports span 14.3 to 20.9 ps (run rt-25, run record Far miss station placed by region).
 
 The resets follow these rules:
 
