@@ -32,9 +32,8 @@ milestone.
        queue.
      - Testbench runs contention and backpressure, with the hit queue's
        assertions that it drains at most one entry a cycle and never fails to
-       find an entry. Runs now. At 4 contexts the fifth entry is never
-       written, as the testbench notes show (Testbench, Mutants that
-       survive).
+       find an entry. Runs now. At 5 contexts the fifth entry is written
+       when every context has a cell in flight.
    * - 2
      - The per-context loop was 9 cycles, not the 8 counted. A slice then makes
        0.89 tests a cycle and 4 contexts give 3.56 summed, below 4. Pops cost
@@ -43,8 +42,8 @@ milestone.
      - A 7-cycle loop: differences in the decide cycle, the context updated at
        the end of the compare, the parent level read ahead. CONTEXTS may not go
        below the count at which the workload reaches 4 tests per cycle.
-     - Testbench run workload (``tests_per_kcycle`` of at least 4000, 4046 at
-       4 contexts), and the scheduler's cover on one context's 7-cycle
+     - Testbench run workload (``tests_per_kcycle`` of at least 4000, 4240 at
+       5 contexts), and the scheduler's cover on one context's 7-cycle
        issue-to-issue period. Runs now.
    * - 3
      - s_L exceeds the unit-cube format at the top levels (s_0 = 2.0 at theta

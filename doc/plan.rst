@@ -14,7 +14,7 @@ eight times.
 
 What is seen at the top's ports and registers, including the record layouts,
 the exact opening test and the outcome of each collision, is given in the
-interface specification (``doc/interface.rst``). This page explains how the
+interface specification (Crossbill-TWE interface). This page explains how the
 design gets there and why it is sized the way it is.
 
 Walks and number formats
@@ -95,7 +95,7 @@ Walk slice
 CONTEXTS is a package constant, planned at 8 and allowed from 4 to 8. It is
 not a parameter, because neither the hardened block nor the testbench may
 override one. It may not go below the count at which the workload run still
-reaches 4 tests per cycle. We set it to 4, the fewest that reaches that figure
+reaches 4 tests per cycle. We set it to 5, the fewest that reaches that figure
 and the count that comes nearest the planned slice size (see `Throughput`_ and
 `Area`_).
 
@@ -242,8 +242,8 @@ issue to issue.
 A continuing probe adds 3 cycles. While a level's last child is in flight the
 parent level is read from the key stack, so a pop costs no cycle. With 8
 contexts, 7 would keep the issue slot full on first-probe hits and the eighth
-would cover a second probe or a pop. At the chosen 4 contexts a slice issues in
-at most four cycles of seven, which the workload shows is still enough.
+would cover a second probe or a pop. At the chosen 5 contexts a slice issues in
+at most five cycles of seven, which the workload shows is still enough.
 
 Hazards and their rules
 -----------------------
@@ -279,7 +279,7 @@ slot given by a 3-bit round-robin count of the bank is overwritten, and the
 count advances. Entries are removed only by a sweep, so no lookup chain is ever
 cut and each key sits within 8 slots of its home. Eight probes without a match
 are therefore a true miss. The table rules are given in full in the interface
-specification (``doc/interface.rst``), because collision cases are built from
+specification (Crossbill-TWE interface, Cell table), because collision cases are built from
 them.
 
 Fill buffer and waking
@@ -461,7 +461,7 @@ carries anything until all sweeps have ended, so the skew does no harm.
 A core reset alone drops all walks, empties the coalescer, clears the tables
 by the sweep and returns the registers to their reset values. The slice ports
 behave as below, and the top's ports as given in the interface specification
-(``doc/interface.rst``).
+(Crossbill-TWE interface, Ports).
 
 .. list-table::
    :header-rows: 1
@@ -548,7 +548,7 @@ feeds the four entries of a coalescer queue, so left free the placer pulled
 them toward the coalescer and spread them over 210 um, and ``miss_key`` of
 ``u_slice_6`` took 678 ps of its 700 ps budget. In the box every miss pin of
 slices 4 to 7 lies within about 110 um of the station, which is about 270 um
-from the coalescer queues (runs/miss_station.rst).
+from the coalescer queues (run record Far miss station placed by region).
 
 .. list-table::
    :header-rows: 1
@@ -588,7 +588,7 @@ gap and B2 and B3 the east gap. Every pin edge keeps a 1.5 um routing channel
 beyond its halo. With the keys in the middle, as first planned, the placer still
 drew the probe rings west, every key word and probe address crossed two SRAM
 columns on M6, and the global route reached 120% of what detailed routing can
-fill in front of the key SRAMs' pins (run record slice_congestion.rst). Six
+fill in front of the key SRAMs' pins (run record Slice congestion and pin plan). Six
 columns take 100.3 um of the 160 um, and the band is about 160 by 86 um.
 
 The ports stand on the spine edge in one block per bus, in the order of the top's
@@ -842,7 +842,7 @@ slice must make 0.5.
 
 A slice issues at most one cell a cycle, and each context has one cell in
 flight for the 7-cycle loop, plus 3 cycles for each further probe. At 1.5
-probes a hit the loop averages 8.5 cycles.
+probes a lookup the loop averages 8.5 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -861,9 +861,34 @@ probes a hit the loop averages 8.5 cycles.
      - about 0.47
      - about 3.8
 
-By this estimate the lanes bind at 8 contexts and at least 5 are needed. The
-workload run of the testbench decided the count. The table gives its
-``tests_per_kcycle`` figure over 1000.
+The target is measured on the all-local workload that this estimate assumes,
+and the testbench's workload run uses it. Its figures are those of the
+estimate, so that the run is no best case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Workload
+     - Figure
+   * - Tree
+     - 300 bodies drawn uniformly in the unit cube, 442 cells to depth 6
+   * - Table load
+     - 442 of the 1,024 slots of every slice (43%), cached by a warm-up walk
+       per slice with every opening distance at its maximum, with no overwrite
+   * - Probes per lookup
+     - 1.46 by the reference model, the first such tree within 0.05 of the
+       estimate's 1.5
+   * - Walks
+     - 400 from the root, each group centred on a body with radius 1/64
+   * - Opening
+     - theta 0.5, so f is 0.789
+   * - Traffic
+     - a walk offered every cycle, every lane ready, no request made
+
+The run counts the tests of the measured walks from the first walk taken to
+the last end record, and gives ``tests_per_kcycle``. The table gives it over
+1000.
 
 .. list-table::
    :header-rows: 1
@@ -874,20 +899,20 @@ workload run of the testbench decided the count. The table gives its
      - Workload run, summed
    * - 8
      - about 7.5 (lanes bind at 5)
-     - 4.799
+     - 4.741
    * - 6
      -
-     - 4.775
+     - 4.607
    * - 5
      - about 4.7
-     - 4.688
+     - 4.240
    * - 4
      - about 3.8
-     - 4.046
+     - 3.509
 
-The estimate was low at 4 contexts. The run reaches the target of 4 with a
-margin of 1.2%, so we use 4, which saves area in every slice. Any change that
-lengthens the per-context loop must be checked against this margin.
+The estimate holds at 4 and 5 contexts. Five contexts reach the target with
+a margin of 6%, so we use 5. Any change that lengthens the per-context loop
+must be checked against this margin.
 
 Area
 ~~~~
@@ -908,9 +933,12 @@ Synthesis gives larger figures than these estimates.
    * - Level
      - Plan estimate (cells)
      - Synthesis (cells)
-   * - Slice, 4 contexts
+   * - Slice, 5 contexts
      - about 24,000
-     - about 31,500
+     - about 31,900
+   * - Slice, 4 contexts (RTL freeze)
+     -
+     - about 30,900
    * - Slice, 8 contexts (first synthesis)
      -
      - about 39,000
@@ -922,18 +950,19 @@ Synthesis gives larger figures than these estimates.
      - about 285,000
 
 The slice is about 30% larger than the plan's estimate of 24,000 cells even at
-4 contexts, and the top's own logic almost twice its estimate. Going to 4
-contexts and to 4-entry fill and interaction FIFOs brought the slice down from
-about 39,000 cells and the top from about 40,400. The 148 by 120 um first
-floorplan does not hold at this size. The slice outline is derived again from
-the placed area at RTL freeze, as described under `Slice`_, and the die
-follows from it.
+5 contexts, and the top's own logic almost twice its estimate. Fewer contexts
+and 4-entry fill and interaction FIFOs brought the slice down from about
+39,000 cells and the top from about 40,400. The 148 by 120 um first floorplan
+does not hold at this size. The slice outline was derived again from the
+placed area at RTL freeze, at 4 contexts, as described under `Slice`_, and the
+die follows from it. The fifth context, which the workload run asks for, adds
+about 1,000 cells and fills the same outline to 52.8% at placement.
 
 Verification
 ------------
 
 The reference model and the generated cases come before the RTL. The testbench
-is written from the interface specification (``doc/interface.rst``) and checks
+is written from the interface specification (Crossbill-TWE interface) and checks
 all records against the model. Its runs are workload, cold, contention,
 backpressure, resets, flush, absent, registers, theta, counter_carry and
 issue_turns. The last two keep slice 5 busy alone, through the carry of its
@@ -1020,9 +1049,9 @@ reached 26.6 ps at SS, one 26.0 ps at FF. The top's routing stage therefore
 moves the leaf buffers that clock the earliest of them to a slower threshold
 where that narrows their range, before it balances the slices. On rt-20 the
 largest register pair was 22.0 ps at SS and 23.5 ps at FF
-(runs/port_register_ranges.rst), on rt-22 20.3 ps at SS and 13.4 ps at FF
-(runs/port_skew_gates.rst), and on rt-25, the closing layout, 18.5 ps at SS and
-17.0 ps at FF (runs/miss_station.rst).
+(run record Port register ranges at the top), on rt-22 20.3 ps at SS and 13.4 ps at FF
+(run record Clock gates at the slice ports), and on rt-25, the closing layout, 18.5 ps at SS and
+17.0 ps at FF (run record Far miss station placed by region).
 
 ir_split reads the drop per rail from each level's sign-off report, which must
 show a passing IR check, and at the top a passing levels check that counted

@@ -2,7 +2,7 @@
 package twe_pkg;
 
   // Sizing
-  localparam int CONTEXTS = 4;
+  localparam int CONTEXTS = 5;
   localparam int SLICES = 8;
   localparam int LANES = 4;
   localparam int BANKS = 4;

@@ -9,7 +9,10 @@ set_dont_use $dont_use
 set_routing_layers -signal $routing_layers -clock $clock_layers
 check_macros
 
-global_placement -timing_driven -density $place_density
+# The placer keeps none of its own sizing. With it, the five-context slice's target density
+# rose to 0.61 and the strip along the spine edge placed at 60.5%, over its limit, while
+# the repair below sizes only what misses.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -10,10 +10,10 @@ foreach name $macro_names {
 }
 
 # Floorplan. The slice outline is fixed at RTL freeze from 52% utilization (cells and
-# taps over the core outside the macros). With CONTEXTS at 4 the placed slice has about
+# taps over the core outside the macros). With CONTEXTS at 4 the placed slice had about
 # 6,100 um2 of cells and taps, and the nine macros take 8,708 um2 of the core. So the
 # core needs 6,100 / 0.52 + 8,708 = 20,440 um2, which at the plan's aspect of 148 to 120
-# is 158.8 x 128.7 um. We round up to 160 x 130 um, about 51% after placement.
+# is 158.8 x 128.7 um. We round up to 160 x 130 um.
 set die_width 160.0
 set die_height 130.0
 if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
