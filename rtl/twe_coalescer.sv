@@ -1,7 +1,8 @@
 // Miss coalescer. Slice requests queue per slice and one a cycle is taken
 // round-robin. A request whose key is already held ORs its slice into that
-// entry's mask, and any other takes a free entry whose key then goes out as a
-// cell request. A response is matched against the sent entries and the match is
+// entry's mask, and any other takes a free entry whose key is then offered once
+// to the request output pair. The entry counts as sent only when req takes its
+// key, and a response is matched against the sent entries and the match is
 // registered. The fill leaves with the entry's mask once every slice in the mask
 // has fill credit, and the entry is freed in that same cycle.
 module twe_coalescer
@@ -72,6 +73,7 @@ module twe_coalescer
 
   // Entries
   logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0] entry_offered;
   logic [ENTRIES-1:0] entry_sent;
   key_t               entry_key [ENTRIES];
   logic [SLICES-1:0]  entry_mask [ENTRIES];
@@ -162,10 +164,13 @@ module twe_coalescer
   logic                  send_load;
   logic                  send_ready;
   key_t                  request_out_key;
+  logic [ENTRY_BITS-1:0] request_out_entry;
+  logic                  request_taken;
+  logic [ENTRY_BITS-1:0] taken_entry;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      to_send[i] = entry_valid[i] & ~entry_sent[i];
+      to_send[i] = entry_valid[i] & ~entry_offered[i];
       to_send_ahead[i] = to_send[i] & (ENTRY_BITS'(i) >= send_pointer);
     end
     send_pick = '0;
@@ -191,10 +196,11 @@ module twe_coalescer
     end
   end
 
-  // req_ready reaches only the port register pair, whose ready toward the
-  // entries is a flop, so the choice of the next entry never waits on the port
+  // req_ready reaches only the port register pair and the flop of the taken
+  // flag. The pair's ready toward the entries is a flop, so the choice of the
+  // next entry never waits on the port.
   twe_skid_buffer #(
-    .WIDTH(KEY_BITS)
+    .WIDTH(ENTRY_BITS + KEY_BITS)
   ) u_request_output (
     .clock(clock),
     .reset_n(reset_n),
@@ -202,28 +208,53 @@ module twe_coalescer
     .accept(1'b1),
     .in_valid(send_load),
     .in_ready(send_ready),
-    .in_data(entry_key[send_pick]),
+    .in_data({send_pick, entry_key[send_pick]}),
     .out_valid(req_valid),
     .out_ready(req_ready),
-    .out_data(request_out_key)
+    .out_data({request_out_entry, request_out_key})
   );
 
   assign req_data = {{(REQUEST_BITS - KEY_BITS){1'b0}}, request_out_key};
+
+  // Request taken at req
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      request_taken <= 1'b0;
+    end else begin
+      request_taken <= req_valid & req_ready;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    taken_entry <= request_out_entry;
+  end
+
+  logic [ENTRIES-1:0] mark_sent;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      mark_sent[i] = request_taken & (taken_entry == ENTRY_BITS'(i));
+    end
+  end
 
   // Response match, registered
   logic                 response_valid;
   logic [CELL_BITS-1:0] response_data;
   logic [ENTRIES-1:0]   response_match;
   logic [ENTRIES-1:0]   match_now;
+  logic [ENTRIES-1:0]   sent_now;
   logic                 response_load;
   logic                 response_leave;
   logic                 response_matched;
   logic [SLICES-1:0]    response_mask;
   logic                 response_clock;
 
+  // An entry taken at req in the last cycle counts as sent before entry_sent
+  // is set, so a response in the cycle after the request still matches.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      match_now[i] = entry_valid[i] & entry_sent[i] & ~free_now[i] & (entry_key[i] == resp_data[KEY_BITS-1:0]);
+      sent_now[i] = entry_sent[i] | mark_sent[i];
+      match_now[i] = entry_valid[i] & sent_now[i] & ~free_now[i] & (entry_key[i] == resp_data[KEY_BITS-1:0]);
     end
   end
 
@@ -270,11 +301,11 @@ module twe_coalescer
   assign dropped = response_leave & ~response_matched;
 
   // Entry state
-  logic [ENTRIES-1:0] mark_sent;
+  logic [ENTRIES-1:0] mark_offered;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      mark_sent[i] = send_load & (send_pick == ENTRY_BITS'(i));
+      mark_offered[i] = send_load & (send_pick == ENTRY_BITS'(i));
     end
   end
 
@@ -282,15 +313,23 @@ module twe_coalescer
     for (int i = 0; i < ENTRIES; i++) begin
       if (!reset_n) begin
         entry_valid[i] <= 1'b0;
+        entry_offered[i] <= 1'b0;
         entry_sent[i] <= 1'b0;
       end else if (allocate[i]) begin
         entry_valid[i] <= 1'b1;
+        entry_offered[i] <= 1'b0;
         entry_sent[i] <= 1'b0;
       end else if (free_now[i]) begin
         entry_valid[i] <= 1'b0;
+        entry_offered[i] <= 1'b0;
         entry_sent[i] <= 1'b0;
-      end else if (mark_sent[i]) begin
-        entry_sent[i] <= 1'b1;
+      end else begin
+        if (mark_offered[i]) begin
+          entry_offered[i] <= 1'b1;
+        end
+        if (mark_sent[i]) begin
+          entry_sent[i] <= 1'b1;
+        end
       end
     end
   end

@@ -299,10 +299,11 @@ module twe_register_file
     end
   end
 
+  // Read data has no reset. The port may still capture it for up to two
+  // cfg_clk cycles after a core reset has cleared the acknowledge, so the
+  // word is held until the next read.
   always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      read_data <= '0;
-    end else if (state == ACCESS_DECODE && !access_write) begin
+    if (reset_n && state == ACCESS_DECODE && !access_write) begin
       read_data <= read_value;
     end
   end

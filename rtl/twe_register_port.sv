@@ -78,13 +78,11 @@ module twe_register_port (
     end
   end
 
-  // Access fields, held for the core while core_request is high
+  // Access fields have no reset. The core may still capture them for up to
+  // three core_clk cycles after a cfg reset has lowered core_request, so they
+  // are held until the next access.
   always_ff @(posedge cfg_clock) begin
-    if (!cfg_reset_n) begin
-      core_write <= 1'b0;
-      core_address <= '0;
-      core_write_data <= '0;
-    end else if (state == PORT_IDLE && request_in && !acknowledge_sync) begin
+    if (cfg_reset_n && state == PORT_IDLE && request_in && !acknowledge_sync) begin
       core_write <= reg_write;
       core_address <= reg_addr;
       core_write_data <= reg_wdata;
