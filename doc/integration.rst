@@ -273,9 +273,9 @@ The resets follow these rules:
 * The tree memory must drop every outstanding response before core_rst_n
   rises. A core reset makes the design forget its requests, so a response
   that arrives after the sweep is taken, dropped and counted in ``DROPPED``
-  and ``ERRORS[0]``. If a request for the same key has been made since the
-  reset, the stale response answers it instead, which would deliver an old
-  cell if the tree changed across the reset.
+  and ``ERRORS[0]``. If a request for the same key is outstanding (taken at
+  ``req`` since the reset), the stale response answers it instead, which
+  would deliver an old cell if the tree changed across the reset.
 * After cfg_rst_n rises, ``reg_ack`` can stay low for up to 16 cfg_clk
   cycles while the core side finishes the access that it had started.
 * At power-up both resets must be asserted while the clocks run, after which

@@ -489,9 +489,12 @@ port. "Sweep end" is the end of the sweep that follows the core reset, at most
        ``reg_req`` is high at sweep end and that has not been acknowledged,
        whether it started before the reset, during it or in the first cycle
        after it, is then carried out on the reset registers and acknowledged.
-       Note that an access which the core side had finished, but whose
-       acknowledge had not yet reached the port when the reset came, is
-       carried out a second time.
+       An access that the core side finishes before the reset reaches it, up
+       to the second rising edge of core_clk after core_rst_n falls, is
+       acknowledged no later than the third rising edge of cfg_clk after
+       core_rst_n falls, and a read then returns the word that was read. If
+       the reset clears that acknowledge before the port has seen it, the
+       access is carried out a second time after sweep end.
    * - ``reg_rdata``
      - 0 while ``reg_ack`` is low.
    * - Other register inputs

@@ -310,9 +310,13 @@ sent drops the request. The coalescer merges the duplicates.
 Coalescer entries
 ~~~~~~~~~~~~~~~~~
 
-An entry holds a key, a slice mask and a state (to send, sent). A request
-that matches a live entry ORs its slice bit into the mask, and otherwise takes
-a free entry. A response matches only entries in state sent. The matching
+An entry holds a key, a slice mask and a state (to send, offered, sent). A
+request that matches a live entry ORs its slice bit into the mask, and
+otherwise takes a free entry. An entry to send is offered once to the request
+output register pair, which carries its entry number with the key, and it
+counts as sent only from the edge at which ``req`` takes the key. A response
+matches only entries in state sent, so a response that meets its request
+still in the register pair is dropped and counted. The matching
 entry's mask goes with the fill onto the broadcast, and the entry is freed in
 the same cycle. A request compared in that cycle does not see the freed entry
 and takes a new one. Entries freed in a cycle can be taken from the next.
@@ -412,7 +416,11 @@ Register port
 
 The request crosses into the core domain through a two-flop synchronizer, while
 the address, write flag and data are held steady by the four-phase protocol.
-The acknowledge and read data come back the same way. The held buses are not
+The acknowledge and read data come back the same way. The held buses have no
+reset, because a reset on one side can come while the other side still
+captures them. The port loads the fields only as it raises its request, and
+the core loads the read data only as it decodes a read, so a word in flight
+survives either reset. The held buses are not
 cut in timing but bounded by a maximum delay of one core_clk period. The core
 side forwards a write to ``OPENING_L`` on the configuration bus, which has a
 fixed latency and no back-pressure, and raises its acknowledge only after that
@@ -947,7 +955,7 @@ Synthesis gives larger figures than these estimates.
      - about 32,800
    * - Eight slices and the top
      - about 210,000
-     - about 285,000
+     - about 288,000
 
 The slice is about 30% larger than the plan's estimate of 24,000 cells even at
 5 contexts, and the top's own logic almost twice its estimate. Fewer contexts
@@ -1139,9 +1147,10 @@ Decisions
 
 Writing the models forced these rules, which the RTL follows:
 
-* A response matches only a coalescer entry in state sent. A response for an
-  entry whose request is still to be sent is dropped and counted like one that
-  matches nothing, and the entry sends its request as usual. A variant of the
+* A response matches only a coalescer entry in state sent, that is, one whose
+  request ``req`` has taken. A response for an entry whose request is still to
+  be sent or waits in the request output registers is dropped and counted like
+  one that matches nothing, and the entry sends its request as usual. A variant of the
   model that frees the entry in that case fails the ownership check, because
   the request is lost.
 * A wake clears the woken context's request if it has not been sent yet.

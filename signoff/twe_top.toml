@@ -89,13 +89,13 @@ reason = "handshake: the request and the acknowledge each reach the other clock 
 scheme = "qualified"
 from = ["u_register_port.core_write", "u_register_port.core_address", "u_register_port.core_write_data"]
 to = ["u_register_file.access_write", "u_register_file.access_address", "u_register_file.access_data"]
-reason = "access fields are held in cfg_clk flops while the request is high, and the core captures them only once its synchronized request is seen"
+reason = "access fields change only at the cfg_clk edge at which the port raises the request, and no reset clears them, so they are steady whenever the core captures them on its synchronized request, also after either reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_file.read_data"]
 to = ["u_register_port.reg_rdata"]
-reason = "read data is held in the core while its acknowledge is high, and the port captures it only once the synchronized acknowledge is seen"
+reason = "read data is loaded before the acknowledge rises and held, through a core reset too, until the next read, which starts only after the port has captured it on the synchronized acknowledge"
 
 # Resets assert asynchronously and release through their synchronizers
 [[crossing]]
