@@ -84,7 +84,8 @@
       "+test=flush",
       "+test=absent",
       "+test=counter_carry",
-      "+test=issue_turns"
+      "+test=issue_turns",
+      "+test=early_response"
     ]
   },
   "spec": "doc/plan.rst",

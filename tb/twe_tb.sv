@@ -17,6 +17,7 @@ module twe_tb;
   localparam int ACK_CYCLES = 32;
   localparam int ACK_CYCLES_AFTER_RESET = 200;
   localparam longint unsigned RESET_GRACE = 4;
+  localparam real CFG_PERIOD_NS = 5.0;
 
   // Clocks and resets
   real period_ns;
@@ -34,7 +35,7 @@ module twe_tb;
   // cfg_clk starts off phase so that its edges wander against core_clk
   initial begin
     #1.3;
-    forever #2.5 cfg_clk = ~cfg_clk;
+    forever #(CFG_PERIOD_NS / 2.0) cfg_clk = ~cfg_clk;
   end
 
   // Design ports
@@ -1514,6 +1515,7 @@ module twe_tb;
     if (u_memory.stale_taken != 0)
       fail($sformatf("resets: %0d answers to requests from before a core reset were taken", u_memory.stale_taken));
     wait_idle("resets");
+    sweep_read_in_reset();
   endtask
 
   // Flush with cells on their way (first order) and right after the last end record (second)
@@ -1939,6 +1941,246 @@ module twe_tb;
     wait_idle("issue turns");
   endtask
 
+  // Answers that come before their requests were taken. req_ready stays low while five leaf
+  // misses wait in the coalescer, and an answer for each key is sent unasked. Each must be
+  // dropped and counted with every walk still waiting, and once req_ready rises each key is
+  // requested once and its own answer wakes its walk.
+  task automatic run_early_response();
+    logic [42:0] keys [5] = '{43'h4c9f51923d0, 43'h73f232f6d0e, 43'h59e993abe6a, 43'h567bfcc8b54, 43'h71a8fccd697};
+    int order [5] = '{2, 1, 0, 3, 4};
+    int gaps [5] = '{3, 5, 3, 4, 0};
+    logic [127:0] body;
+    int unsigned misses [8];
+    longint unsigned limit;
+    int records_before;
+
+    u_memory.tree.delete();
+    expect_all.delete();
+    group_source.delete();
+    foreach (keys[index]) begin
+      body = {32'h0100_0000 + 32'(index), 32'h2400_0000 ^ 32'(keys[index][31:0]), 32'h5100_0000, 32'h6a00_0000 + 32'(index << 20)};
+      u_memory.tree[keys[index]] = make_cell(keys[index], 8'h00, 1'b1, body);
+      expect_leaf_walk(index + 1, keys[index]);
+    end
+
+    u_memory.refuse_requests = 1'b1;
+    startup();
+    u_memory.latency = 8;
+    for (int level = 0; level < 15; level++)
+      register_write(OPENING + 12'(level), 32'hffff_ffff);
+    register_write(CONTROL, 32'h1);
+
+    // From reset the five walks go to slices 0 to 4, and each misses
+    foreach (keys[index])
+      queue_walk(index + 1, index + 1, keys[index], index);
+    limit = cycle + STALL_CYCLES;
+    do begin
+      sum_counters(MISSES, misses);
+    end while (misses.sum() < 5 && cycle < limit);
+    if (misses.sum() != 5)
+      fail($sformatf("early response: %0d misses in the slices, expected 5", misses.sum()));
+    repeat (64)
+      @(posedge core_clk);
+    if (req_valid !== 1'b1)
+      fail("early response: req_valid low with five misses waiting");
+
+    // One answer per key while req_ready is low
+    foreach (order[step]) begin
+      u_memory.inject(keys[order[step]]);
+      repeat (gaps[step])
+        @(posedge core_clk);
+    end
+    limit = cycle + 200;
+    while (u_memory.injected_taken < 5 && cycle < limit)
+      @(posedge core_clk);
+    if (u_memory.injected_taken != 5)
+      fail($sformatf("early response: %0d of the 5 early answers taken", u_memory.injected_taken));
+    repeat (64)
+      @(posedge core_clk);
+    register_check(DROPPED, 32'h5, "DROPPED after the early answers");
+    register_check(ERRORS, 32'h1, "ERRORS after the early answers");
+    if (records != 0)
+      fail($sformatf("early response: %0d records before req_ready rose", records));
+    if (open_walks != 5)
+      fail($sformatf("early response: %0d walks waiting before req_ready rose, expected 5", open_walks));
+
+    // Each key once, answered by the tree memory
+    records_before = records;
+    u_memory.refuse_requests = 1'b0;
+    wait_walks("early response");
+    foreach (keys[index])
+      if (u_memory.requested[keys[index]] != 1)
+        fail($sformatf("early response: key %h requested %0d times, expected once", keys[index],
+                       u_memory.requested[keys[index]]));
+    if (u_memory.requests != 5)
+      fail($sformatf("early response: %0d requests, expected 5", u_memory.requests));
+    register_check(DROPPED, 32'h5, "DROPPED after the walks");
+    register_check(ERRORS, 32'h1, "ERRORS after the walks");
+    $display("early response: %0d records before req_ready rose, %0d after, %0d requests", records_before,
+             records - records_before, u_memory.requests);
+    wait_idle("early response");
+  endtask
+
+  // Register read with a core reset at one point of the access. Times are from reg_req rising,
+  // and sweep end is where resp_ready rises again after the reset.
+  task automatic read_across_reset(input logic [11:0] address, input bit with_reset, input realtime offset,
+                                   output logic [31:0] value, output realtime acknowledged, output realtime finished,
+                                   output realtime fell, output realtime swept);
+    realtime start;
+    int reset_edges;
+    int access_edges;
+    value = '0;
+    fell = 0.0;
+    swept = 0.0;
+    @(negedge cfg_clk);
+    reg_write = 1'b0;
+    reg_addr = address;
+    reg_wdata = '0;
+    reg_req = 1'b1;
+    start = $realtime;
+    fork
+      if (with_reset) begin
+        #(offset);
+        core_rst_n = 1'b0;
+        fell = $realtime - start;
+        reset_cycle = cycle;
+        reset_handled = 1'b0;
+        repeat (3)
+          @(posedge core_clk);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        reset_edges = 0;
+        while (resp_ready !== 1'b0 && reset_edges < 8) begin
+          @(posedge core_clk);
+          reset_edges++;
+        end
+        reset_edges = 0;
+        do begin
+          @(posedge core_clk);
+          reset_edges++;
+        end while (resp_ready !== 1'b1 && reset_edges <= 402);
+        swept = $realtime - start;
+        if (reset_edges > 402)
+          fail($sformatf("read in reset: no sweep end within 400 core_clk cycles of core_rst_n rising (offset %0.3f ns)",
+                         offset));
+      end
+      begin
+        access_edges = 0;
+        do begin
+          @(posedge cfg_clk);
+          access_edges++;
+          if (access_edges > ACK_CYCLES_AFTER_RESET) begin
+            fail($sformatf("read in reset: no reg_ack within %0d cfg_clk cycles (address %h, offset %0.3f ns)",
+                           ACK_CYCLES_AFTER_RESET, address, offset));
+            finish_run();
+          end
+        end while (reg_ack !== 1'b1);
+        value = reg_rdata;
+        acknowledged = $realtime - start;
+        @(negedge cfg_clk);
+        reg_req = 1'b0;
+        access_edges = 0;
+        do begin
+          @(posedge cfg_clk);
+          access_edges++;
+          if (reg_ack === 1'b1 && reg_rdata !== value)
+            fail($sformatf("read in reset: reg_rdata changed from %h to %h while reg_ack was high (offset %0.3f ns)",
+                           value, reg_rdata, offset));
+          if (access_edges > ACK_CYCLES_AFTER_RESET) begin
+            fail($sformatf("read in reset: reg_ack still high %0d cfg_clk cycles after reg_req fell (offset %0.3f ns)",
+                           ACK_CYCLES_AFTER_RESET, offset));
+            finish_run();
+          end
+        end while (reg_ack !== 1'b0);
+        finished = $realtime - start;
+      end
+    join
+  endtask
+
+  // Reads of CONTEXTS and of an OPENING_L written just before, in turn, with a core reset of three
+  // core_clk edges moved over the whole access in quarter core_clk steps. The acknowledge may come
+  // before the reset, be let through before sweep end with the word read before the reset, or come
+  // after sweep end from the reset registers. Each read is judged by when its acknowledge came.
+  task automatic sweep_read_in_reset();
+    realtime step;
+    realtime span;
+    realtime acknowledged;
+    realtime finished;
+    realtime fell;
+    realtime swept;
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [31:0] wanted;
+    logic [11:0] address;
+    int points;
+    int level;
+    int before_reset;
+    int let_through;
+    int after_sweep;
+
+    step = period_ns / 4.0;
+
+    // Undisturbed reads give the span of an access
+    span = 0.0;
+    register_write(OPENING + 12'd5, 32'h3c5a_9617);
+    for (int index = 0; index < 2; index++) begin
+      address = index == 0 ? CONTEXTS_REGISTER : OPENING + 12'd5;
+      read_across_reset(address, 1'b0, 0.0, value, acknowledged, finished, fell, swept);
+      wanted = index == 0 ? 32'(CONTEXTS) : 32'h3c5a_9617;
+      if (value !== wanted)
+        fail($sformatf("read in reset: %h reads %h without a reset, expected %h", address, value, wanted));
+      if (finished > span)
+        span = finished;
+    end
+    points = int'(span / step) + 1;
+    $display("read in reset: an access spans %0.3f ns, %0d reset points %0.3f ns apart", span, points, step);
+
+    before_reset = 0;
+    let_through = 0;
+    after_sweep = 0;
+    for (int point = 0; point < points; point++) begin
+      level = point % 15;
+      written = 32'h8000_0001 ^ (32'h0107_0301 * 32'(point));
+      if (point % 2 == 0) begin
+        address = CONTEXTS_REGISTER;
+        wanted = 32'(CONTEXTS);
+      end else begin
+        address = OPENING + 12'(level);
+        register_write(address, written);
+        wanted = written;
+      end
+      read_across_reset(address, 1'b1, step * point, value, acknowledged, finished, fell, swept);
+
+      if (acknowledged < swept) begin
+        if (acknowledged < fell)
+          before_reset++;
+        else
+          let_through++;
+        if (acknowledged > ACK_CYCLES * CFG_PERIOD_NS)
+          fail($sformatf("read in reset: %h acknowledged before sweep end but %0.3f ns after reg_req, later than %0d cfg_clk cycles",
+                         address, acknowledged, ACK_CYCLES));
+      end else begin
+        after_sweep++;
+        if (address != CONTEXTS_REGISTER)
+          wanted = '0;
+        if (acknowledged - swept > ACK_CYCLES * CFG_PERIOD_NS)
+          fail($sformatf("read in reset: %h acknowledged %0.3f ns after sweep end, later than %0d cfg_clk cycles",
+                         address, acknowledged - swept, ACK_CYCLES));
+      end
+      if (value !== wanted)
+        fail($sformatf("read in reset: %h reads %h, expected %h (reset %0.3f ns, reg_ack %0.3f ns, sweep end %0.3f ns after reg_req)",
+                       address, value, wanted, fell, acknowledged, swept));
+    end
+    $display("read in reset: %0d reads acknowledged before the reset, %0d let through before sweep end, %0d after sweep end",
+             before_reset, let_through, after_sweep);
+    wait_idle("read in reset");
+  endtask
+
+  task automatic run_read_in_reset();
+    startup();
+    sweep_read_in_reset();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1966,6 +2208,10 @@ module twe_tb;
         run_counter_carry();
       "issue_turns":
         run_issue_turns();
+      "early_response":
+        run_early_response();
+      "read_in_reset":
+        run_read_in_reset();
       default: begin
         fail({"unknown test ", test_name});
       end

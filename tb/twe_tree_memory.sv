@@ -26,6 +26,7 @@ module twe_tree_memory (
   int unsigned latency = 8;
   int unsigned jitter = 0;
   bit request_stalls = 0;
+  bit refuse_requests = 0;
   bit response_gaps = 0;
   bit hold = 0;
   bit use_after = 0;
@@ -41,6 +42,7 @@ module twe_tree_memory (
   // State and counters
   response_t pending [$];
   int outstanding [logic [42:0]];
+  int requested [logic [42:0]];
   int absent_answers [logic [42:0]];
   int outstanding_count = 0;
   longint unsigned cycle = 0;
@@ -176,6 +178,7 @@ module twe_tree_memory (
     if (active && req_valid && req_ready) begin
       key = req_data[42:0];
       requests++;
+      requested[key]++;
       last_request_cycle = cycle;
       if (req_data[63:43] != '0)
         report($sformatf("request %h has nonzero bits [63:43]", req_data));
@@ -228,7 +231,7 @@ module twe_tree_memory (
       end
     end
 
-    if (!active) begin
+    if (!active || refuse_requests) begin
       req_ready <= 1'b0;
     end else if (request_stalls) begin
       if (stall_left == 0) begin
