@@ -2101,6 +2101,8 @@ module twe_tb;
   // core_clk edges moved over the whole access in quarter core_clk steps. The acknowledge may come
   // before the reset, be let through before sweep end with the word read before the reset, or come
   // after sweep end from the reset registers. Each read is judged by when its acknowledge came.
+  localparam int LET_THROUGH_EDGES = 3;
+
   task automatic sweep_read_in_reset();
     realtime step;
     realtime span;
@@ -2117,8 +2119,11 @@ module twe_tb;
     int before_reset;
     int let_through;
     int after_sweep;
+    int late_edges;
+    int latest_edges;
 
     step = period_ns / 4.0;
+    latest_edges = 0;
 
     // Undisturbed reads give the span of an access
     span = 0.0;
@@ -2152,10 +2157,18 @@ module twe_tb;
       read_across_reset(address, 1'b1, step * point, value, acknowledged, finished, fell, swept);
 
       if (acknowledged < swept) begin
-        if (acknowledged < fell)
+        if (acknowledged < fell) begin
           before_reset++;
-        else
+        end else begin
           let_through++;
+          // The run sees reg_ack at the cfg_clk edge after the one that raised it
+          late_edges = $ceil((acknowledged - fell) / CFG_PERIOD_NS - 0.001);
+          if (late_edges > latest_edges)
+            latest_edges = late_edges;
+          if (late_edges > LET_THROUGH_EDGES + 1)
+            fail($sformatf("read in reset: %h let through at the %0d. cfg_clk edge after core_rst_n fell, later than the %0d.",
+                           address, late_edges - 1, LET_THROUGH_EDGES));
+        end
         if (acknowledged > ACK_CYCLES * CFG_PERIOD_NS)
           fail($sformatf("read in reset: %h acknowledged before sweep end but %0.3f ns after reg_req, later than %0d cfg_clk cycles",
                          address, acknowledged, ACK_CYCLES));
@@ -2173,6 +2186,7 @@ module twe_tb;
     end
     $display("read in reset: %0d reads acknowledged before the reset, %0d let through before sweep end, %0d after sweep end",
              before_reset, let_through, after_sweep);
+    $display("read in reset: the latest let through at the %0d. cfg_clk edge after core_rst_n fell", latest_edges - 1);
     wait_idle("read in reset");
   endtask
 
