@@ -76,7 +76,11 @@ set scan_chains 4
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_max_skew 30
+# The tree builder spends skew on setup up to its bound. At 30 ps it clocked two
+# branches of the five-context slice's port registers 20 ps late, and pairs across the
+# slice ports reached 34.7 ps against the 25 ps port skew limit. At 15 ps they reach
+# 15.6 ps.
+set clock_max_skew 15
 
 # Repair after the tree and after routing, at both corners. Only FF binds hold, since
 # SS ends over 40 ps clear. The 3 ps of hold margin covers what the run rt-7 measured

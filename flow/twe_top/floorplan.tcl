@@ -97,14 +97,16 @@ fence_instances lane_outputs [list \
 # shorts along the edge.
 fence_output_inverters lane_outputs
 
-# Far miss station across the channel west of the last slice column, in the middle of
-# the spine. Each of its registers feeds four entries of a coalescer queue, so left
-# free the placer drew them from x 319 to 529 um toward the coalescer, and miss_key of
-# u_slice_6 took 678 ps of its 700 ps budget. Here the miss pins of slices 4 to 7 lie
-# within about 110 um of it.
+# Far miss station and the fill credit station for slices 4 to 7 across the channel
+# west of the last slice column, in the middle of the spine. Each miss station register
+# feeds four entries of a coalescer queue, so left free the placer drew them from x 319
+# to 529 um toward the coalescer, and miss_key of u_slice_6 took 678 ps of its 700 ps
+# budget. The credit station, left free, stood at x 300 to 335 um, and fill_credit of
+# u_slice_6 took 729 ps of its 720 ps budget. Here the pins of slices 4 to 7 lie within
+# about 110 um of both.
 set miss_station_left [expr {$first_column + 3 * $column_pitch - 20.0}]
 fence_instances miss_station [list $miss_station_left [expr {$spine_bottom + 15.0}] \
-  [expr {$miss_station_left + 30.0}] [expr {$spine_bottom + 35.0}]] {u_miss_station.*}
+  [expr {$miss_station_left + 30.0}] [expr {$spine_bottom + 35.0}]] {u_miss_station.* u_fill_credit_station.*}
 
 save_stage 1_floorplan
 report_stage 1_floorplan

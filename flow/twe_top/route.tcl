@@ -43,11 +43,13 @@ read_constraints_for_hold
 estimate_parasitics -global_routing
 report_global $stage_dir/5_route.global.rpt
 
-# Repair on the global routes, then route globally again
+# Repair on the global routes, then route globally again. Hold goes first, because
+# the setup repair takes itself back when it costs hold slack: with the tree's hold
+# misses still open it dropped a repair to +72.9 ps and left -300.9 ps.
 repair_design
-repair_setup
 report_hold_endpoints $stage_dir/5_route.hold.rpt $hold_margin $repair_corners
 repair_hold
+repair_setup
 detailed_placement
 global_route_without_overflow $congestion_report $congestion_tolerance -congestion_iterations 150
 estimate_parasitics -global_routing
