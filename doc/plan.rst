@@ -556,7 +556,10 @@ feeds the four entries of a coalescer queue, so left free the placer pulled
 them toward the coalescer and spread them over 210 um, and ``miss_key`` of
 ``u_slice_6`` took 678 ps of its 700 ps budget. In the box every miss pin of
 slices 4 to 7 lies within about 110 um of the station, which is about 270 um
-from the coalescer queues (run record Far miss station placed by region).
+from the coalescer queues (run record Far miss station placed by region). The
+fill credit station of slices 4 to 7 shares the box, because left free it
+stood 360 um from the ``fill_credit`` pin of ``u_slice_6``, which then missed
+its 720 ps budget by 9 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1049,7 +1052,10 @@ about 100 ps early at SS. Up to run rt-20 the slices' ``miss_valid`` and
 ``interaction_valid`` drove the enables of the top's queue and station gates,
 and those 52 pairs reached 117.3 ps at SS and 65.7 ps at FF. Since rt-22 they
 end on registers only (see Scan and clock gating), and no pair at the slice
-ports ends on a gate. Register pairs span about -17 to +21 ps across a slice balanced on its mean
+ports ends on a gate. The slice's tree is built with a skew bound of 15 ps,
+since the tree builder spends skew on setup up to its bound, and at 30 ps it
+clocked some port registers of the five-context slice 20 ps late. Register
+pairs span about -17 to +21 ps across a slice balanced on its mean
 (u_slice_0 in trial rt-15), so they keep only a few picoseconds for the spread
 of the top's registers and the balance between the levels. On rt-19 the top's
 registers at the ports of slices 4 to 7 spread over 25 ps and three pairs
