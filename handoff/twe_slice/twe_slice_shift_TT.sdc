@@ -82,11 +82,11 @@ set port_budget(scan_out) {output {scan_out[*]} func {920 0} shift {5000 0}}
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_bank_3.memory_key[34]$_DFF_P_/CLK: 156.593 ps early, 182.838 ps late
+#   core_clk at u_bank_0.address_context[2]$_DFF_P_/CLK: 166.680 ps early, 195.433 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 156.593
-set core_late 182.838
+set core_early 166.680
+set core_late 195.433
 foreach group [lsort [array names port_budget]] {
   set setting $port_budget($group)
   lassign [dict get $setting $port_budget_mode] maximum minimum

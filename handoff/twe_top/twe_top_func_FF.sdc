@@ -40,15 +40,15 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_register_file.g_slice_count[7].u_misses.low[11]$_DFFE_PP_/CLK: 241.500 ps early, 276.764 ps late
-#   cfg_clk at u_register_port.reg_rdata[6]$_DFFE_PP_/CLK: 60.725 ps early, 70.708 ps late
+#   core_clk at u_lane_output_1.u_queue.g_entry[2].entry_data[73]$_DFF_P_/CLK: 262.614 ps early, 303.880 ps late
+#   cfg_clk at u_register_port.reg_rdata[29]$_DFFE_PP_/CLK: 43.360 ps early, 50.343 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 241.500
-set core_late 276.764
+set core_early 262.614
+set core_late 303.880
 set cfg {-clock cfg_clk}
-set cfg_early 60.725
-set cfg_late 70.708
+set cfg_early 43.360
+set cfg_late 50.343
 
 # The minimum port delays are 0. The layout flow's hold repair alone sets
 # ::flow_port_min_delay below 0, as a margin of its own (the top's flow settings say why);

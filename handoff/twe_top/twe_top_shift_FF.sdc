@@ -41,15 +41,15 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_coalescer.entry_key[14][17]$_DFFE_PP_/CLK: 242.935 ps early, 279.578 ps late
-#   cfg_clk at u_register_port.reg_rdata[6]$_DFFE_PP_/CLK: 60.725 ps early, 70.708 ps late
+#   core_clk at u_coalescer.entry_mask[10][7]$_DFFE_PP_/CLK: 267.211 ps early, 306.335 ps late
+#   cfg_clk at u_register_port.reg_rdata[29]$_DFFE_PP_/CLK: 43.360 ps early, 50.343 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 242.935
-set core_late 279.578
+set core_early 267.211
+set core_late 306.335
 set cfg {-clock cfg_clk}
-set cfg_early 60.725
-set cfg_late 70.708
+set cfg_early 43.360
+set cfg_late 50.343
 
 # The minimum port delays are 0. The layout flow's hold repair alone sets
 # ::flow_port_min_delay below 0, as a margin of its own (the top's flow settings say why);

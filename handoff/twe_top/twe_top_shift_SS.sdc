@@ -41,15 +41,15 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_coalescer.entry_key[14][12]$_DFFE_PP_/CLK: 388.974 ps early, 447.689 ps late
-#   cfg_clk at u_register_port.reg_rdata[20]$_DFFE_PP_/CLK: 95.362 ps early, 112.756 ps late
+#   core_clk at u_coalescer.entry_key[4][7]$_DFFE_PP_/CLK: 431.189 ps early, 497.644 ps late
+#   cfg_clk at u_register_port.reg_rdata[29]$_DFFE_PP_/CLK: 75.446 ps early, 88.626 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 388.974
-set core_late 447.689
+set core_early 431.189
+set core_late 497.644
 set cfg {-clock cfg_clk}
-set cfg_early 95.362
-set cfg_late 112.756
+set cfg_early 75.446
+set cfg_late 88.626
 
 # The minimum port delays are 0. The layout flow's hold repair alone sets
 # ::flow_port_min_delay below 0, as a margin of its own (the top's flow settings say why);
