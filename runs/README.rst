@@ -409,6 +409,136 @@ otherwise. The records beside this file give the cause and the fix.
      - 3 edges over the adjusted capacity, none over the raw one
      - 0
      - 1,997 and 2,242 hold buffers; largest pair 21.4 ps at SS, 18.3 ps at FF
+   * - wl-1
+     - ffafa79 with CONTEXTS 4
+     - top, RTL
+     - testbench, all runs pass
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - workload at 1.46 probes a lookup: 3,509 tests per 1000 cycles
+   * - wl-2
+     - ffafa79 with CONTEXTS 5
+     - top, RTL
+     - testbench, all runs pass
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - workload at 1.46 probes a lookup: 4,240 tests per 1000 cycles
+   * - wl-3
+     - ffafa79 with CONTEXTS 6
+     - top, RTL
+     - testbench, all runs pass
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - workload at 1.46 probes a lookup: 4,607 tests per 1000 cycles
+   * - wl-4
+     - ffafa79 with CONTEXTS 8
+     - top, RTL
+     - testbench, all runs pass
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - workload at 1.46 probes a lookup: 4,741 tests per 1000 cycles
+   * - pl-8
+     - ffafa79 with CONTEXTS 5
+     - slice, 5 contexts
+     - GDS; not kept
+     - +26.3 (flow, 6_final)
+     - 0
+     - not read
+     - not read
+     - not read
+     - 31,943 cells at synthesis; placed 53.0%, strip 60.5% over its 60% limit
+   * - pl-9
+     - as pl-8, no sizing in global placement
+     - slice, 5 contexts
+     - GDS, views
+     - +19.2 (flow, 6_final)
+     - 0
+     - not read
+     - not read
+     - not read
+     - placed 52.8%, strip 59.8%
+   * - pl-10
+     - as pl-8, uniform target density
+     - slice, 5 contexts
+     - placement; not kept
+     - not routed
+     - not routed
+     - not routed
+     - not run
+     - not run
+     - placed 53.5% (over the band), strip 60.6%
+   * - rt-29
+     - d2736f0
+     - top on the pl-9 slice
+     - stopped at global route
+     - -262.0 (global route)
+     - -7,221
+     - -6.3 (global route)
+     - 3 edges over the adjusted capacity
+     - not run
+     - the setup repair took itself back for its hold cost
+   * - rt-30
+     - a84ec37 with hold repaired before setup at global route
+     - top on the pl-9 slice
+     - GDS, port skew, budget and flat timing; not kept
+     - top +106.1 (flow)
+     - 0
+     - not read
+     - 3 edges over the adjusted capacity
+     - not read
+     - largest pair 34.7 ps at SS, 26.6 ps at FF
+   * - rt-31
+     - as rt-30, slice tree skew bound 15 ps
+     - both
+     - GDS, port skew, budget and flat timing; not kept
+     - slice +14.9, top +116.8 (flow)
+     - 0
+     - not read
+     - not read
+     - not read
+     - largest pair 15.6 ps at SS, 20.5 ps at FF; fill_credit of u_slice_6 -9.1 ps against its budget
+   * - rt-32
+     - as rt-30, slice tree skew bound 20 ps
+     - both
+     - GDS, port skew, budget and flat timing; not kept
+     - slice +20.0, top +98.1 (flow)
+     - 0
+     - not read
+     - not read
+     - not read
+     - largest pair 27.8 ps at SS, 26.5 ps at FF; fill_credit of u_slice_6 -9.5 ps
+   * - rt-33
+     - 48a4419 (0d8d511 with the changes of rt-31 and the fill credit station in the far miss station's box)
+     - both
+     - GDS, every own layout check; kept
+     - slice +14.9, top +134.5 (flow)
+     - 0
+     - flat +16.9 at SS, +4.9 at FF
+     - not read
+     - see release 1.7
+     - largest pair 19.0 ps at SS, 18.9 ps at FF; tightest budget margin +20.4 ps
+   * - rt-34
+     - 0d8d511 with the changes of rt-31 and the credit station in its own box
+     - both
+     - GDS, port skew, budget and flat timing; not kept
+     - top +124.4 (flow)
+     - 0
+     - not read
+     - not read
+     - not read
+     - walk_done of u_slice_6 -15.6 ps and an interaction hold budget -2.2 ps
 
 Runs rt-10 to rt-17 give the flow's own timing on extracted wires at 6_final, rt-18 and rt-19 the figures that the repair on extracted wires kept,
 not the sign-off command's, and rt-20 the sign-off command's. The hold column at placement is with ideal clocks and says little. The routed
@@ -423,6 +553,9 @@ register ranges (rt-20) in port_register_ranges.rst, the clock gates at the
 slice ports (rt-21, rt-22) in port_skew_gates.rst, the far miss station's
 region (rt-23 to rt-25) in miss_station.rst, the regions tried for the
 status and walk-done stations (rt-26 to rt-28) in spine_stations.rst, the
+workload and the count of contexts (wl-1 to wl-4, pl-8 to pl-10) in contexts.rst, the
+layout of the five-context slice (rt-29 to rt-34) in five_contexts_layout.rst, the two top
+faults in top_faults.rst, the
 top's routing reserve (rt-17, rt-18) in slice_congestion.rst, the trials against the slice's utilization figure (pl-6,
 pl-7) in utilization.rst, the own checks on their settled rules
 in own_checks.rst, the scan shift with the layouts' delays (sd-1) in
