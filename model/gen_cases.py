@@ -423,8 +423,33 @@ def contention_case():
     return case
 
 
+def returns_case():
+    # A chain from the root to level 14 with a leaf sibling at every level, in
+    # a higher octant than the child that goes on down. The walk pushes every
+    # level it opens and comes back through the key stack one level at a time.
+    rng = random.Random(7007)
+    mass_limit = (UNIT - 1) // tm.LEVELS
+    chain = []
+    bodies = []
+    for level in range(tm.DEEPEST_LEVEL):
+        onward, sibling = sorted(rng.sample(range(8), 2))
+        bodies.append((*cell_center(tm.key_of_path(chain + [sibling])), rng.randint(mass_limit // 2, mass_limit)))
+        chain.append(onward)
+    bodies.append((*cell_center(tm.key_of_path(chain)), rng.randint(mass_limit // 2, mass_limit)))
+    tree = build_tree(bodies)
+    assert depth(tree) == tm.DEEPEST_LEVEL and len(tree) == 2 * tm.DEEPEST_LEVEL + 1
+    assert fits_in_any_order(tree, rng)
+
+    distances = [tm.MAX_DISTANCE] * tm.LEVELS
+    walks = [tm.Group(0x0000, fixed(0.5), fixed(0.5), fixed(0.5), fixed(0.01))]
+    result = tm.walk(tree, walks[0], distances)
+    assert not result.error and len(result.records) == tm.LEVELS + 1
+    return Case("returns", tree, distances, walks)
+
+
 def all_cases():
-    return [workload_case(), *theta_cases(), absent_case(), cold_case(), flush_case(), contention_case()]
+    return [workload_case(), *theta_cases(), absent_case(), cold_case(), flush_case(), contention_case(),
+            returns_case()]
 
 
 def generate(folder):

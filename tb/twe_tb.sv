@@ -195,6 +195,7 @@ module twe_tb;
   int required_lane [int];
   bit dropped [int];
   int open_walks = 0;
+  int peak_open_walks = 0;
   int walks_taken = 0;
   int records = 0;
   int error_ends = 0;
@@ -315,6 +316,8 @@ module twe_tb;
     group_lane.delete(group);
     dropped.delete(group);
     open_walks++;
+    if (open_walks > peak_open_walks)
+      peak_open_walks = open_walks;
   endfunction
 
   function automatic void take_record(int lane, logic [159:0] record);
@@ -1270,7 +1273,30 @@ module twe_tb;
       play_case(name, 0);
       corner_walks_on_every_slice(name);
     end
+    returns_on_every_context();
     wait_idle("theta");
+  endtask
+
+  // The walk of the returns case on every context of every slice, from cold and then from warm
+  // tables. Copies offered back to back from idle fill the slices evenly, so all of them must be
+  // open at once for every context to have taken one.
+  task automatic returns_on_every_context();
+    logic [31:0] contexts;
+    register_read(CONTEXTS_REGISTER, contexts);
+    flush_tables();
+    if (!load_case("returns"))
+      finish_run();
+    write_openings(1'b0);
+    for (int pass = 0; pass < 2; pass++) begin
+      peak_open_walks = open_walks;
+      for (int copy = 0; copy < 8 * contexts; copy++)
+        walk_queue.push_back(relabel(walks[0], pass << 14 | copy << 8));
+      wait_walks(pass == 0 ? "returns, cold tables" : "returns, warm tables");
+      $display("returns: %0d of %0d walks open at once", peak_open_walks, 8 * contexts);
+      if (peak_open_walks != 8 * contexts)
+        fail($sformatf("returns: %0d of %0d walks open at once, so some context took none",
+                       peak_open_walks, 8 * contexts));
+    end
   endtask
 
 
