@@ -1648,6 +1648,7 @@ module twe_tb;
         fail($sformatf("absent key %h was not requested again", key));
     register_check(ERRORS, 32'h2, "ERRORS after the second pass");
     wait_idle("absent, again");
+    errors_on_last_context();
   endtask
 
   // Walks whose slice the dispatch rule fixes. Each walk parked on the held key keeps one
@@ -1709,6 +1710,84 @@ module twe_tb;
                        lane_counted[lane], slice_counted[2 * lane] + slice_counted[2 * lane + 1]));
     register_check(DROPPED, 32'h0, {phase, ": DROPPED"});
     register_check(ERRORS, 32'h0, {phase, ": ERRORS"});
+  endtask
+
+  // Error ends on the last context of every slice. Blockers park on the held key in all other
+  // contexts, and intake takes the lowest idle context, so each round of eight error walks puts
+  // one walk on context CONTEXTS - 1 of each slice: bad start keys, then a non-leaf at level 14,
+  // then a start key that the tree does not hold.
+  task automatic errors_on_last_context();
+    localparam logic [42:0] DEEP_KEY = 43'h400_0000_0765;
+    localparam logic [42:0] ABSENT_KEY = 43'o12345;
+    logic [42:0] bad_keys [8] = '{43'h0, 43'h2, 43'h4, 43'h17, 43'h20, 43'h180, 43'h600, 43'h3ff_ffff_ffff};
+    logic [42:0] start;
+    logic [191:0] walk;
+    int unsigned misses_before [8];
+    int unsigned misses_after [8];
+    int blockers;
+    int group;
+    longint unsigned limit;
+    longint unsigned phase_cycle;
+
+    if (u_memory.in_tree(HELD_KEY) || u_memory.in_tree(DEEP_KEY) || u_memory.in_tree(ABSENT_KEY))
+      fail("last context: a key of the error rounds is part of the absent case");
+    u_memory.tree[HELD_KEY] = make_cell(HELD_KEY, 8'h00, 1'b1, 128'h0200_0000_7000_0000_7100_0000_7200_0000);
+    u_memory.tree[DEEP_KEY] = make_cell(DEEP_KEY, 8'h81, 1'b0, 128'h0100_0000_5000_0000_5100_0000_5200_0000);
+    u_memory.allowed[HELD_KEY] = 1'b1;
+    u_memory.allowed[DEEP_KEY] = 1'b1;
+    u_memory.allowed[ABSENT_KEY] = 1'b1;
+    u_memory.held[HELD_KEY] = 1'b1;
+    expect_leaf_walk(BLOCKER_SOURCE, HELD_KEY);
+    register_write(ERRORS, 32'h3);
+    register_check(ERRORS, 32'h0, "last context: ERRORS before the blockers");
+
+    // All slices tie from idle, so every eight blockers go to eight different slices
+    phase_cycle = cycle;
+    blockers = 8 * (CONTEXTS - 1);
+    sum_counters(MISSES, misses_before);
+    walk = '0;
+    walk[95:0] = 96'h3000_0000_3000_0000_3000_0000;
+    walk[127:96] = 32'h0100_0000;
+    walk[186:144] = HELD_KEY;
+    for (int index = 0; index < blockers; index++) begin
+      group = 32'h6000 + index;
+      group_source[group] = BLOCKER_SOURCE;
+      walk[143:128] = 16'(group);
+      walk_queue.push_back(walk);
+    end
+    limit = cycle + STALL_CYCLES;
+    do begin
+      sum_counters(MISSES, misses_after);
+    end while (misses_after.sum() - misses_before.sum() < blockers && cycle < limit);
+    for (int slice = 0; slice < 8; slice++)
+      if (misses_after[slice] - misses_before[slice] != CONTEXTS - 1)
+        fail($sformatf("last context: slice %0d parked %0d blockers, expected %0d", slice,
+                       misses_after[slice] - misses_before[slice], CONTEXTS - 1));
+
+    // Each slice now has one free context, so a round of eight reaches every slice once
+    for (int round = 0; round < 3; round++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        group = 32'h6100 + 16 * round + slot;
+        start = round == 0 ? bad_keys[slot] : round == 1 ? DEEP_KEY : ABSENT_KEY;
+        expect_all[group].delete();
+        expect_all[group].push_back({14'd0, KIND_ERROR, 16'(group), 128'd0});
+        walk[143:128] = 16'(group);
+        walk[186:144] = start;
+        walk_queue.push_back(walk);
+      end
+      wait_open_walks(blockers, $sformatf("last context, error round %0d", round));
+      register_check(ERRORS, 32'h2, $sformatf("last context: ERRORS after error round %0d", round));
+      register_write(ERRORS, 32'h2);
+      repeat (32)
+        @(posedge core_clk);
+    end
+
+    // Release the blockers, which end without an error
+    u_memory.held.delete(HELD_KEY);
+    wait_walks("last context, blockers");
+    register_check(ERRORS, 32'h0, "last context: ERRORS after the blockers");
+    $display("last context: %0d blockers and 24 error walks in %0d cycles", blockers, cycle - phase_cycle);
+    wait_idle("last context");
   endtask
 
   // INTERACTIONS_5 through the carry into its upper half. Every other slice has all its
