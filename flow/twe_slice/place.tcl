@@ -10,12 +10,16 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 check_macros
 
 # The placer keeps none of its own sizing. With it, the five-context slice's target density
-# rose to 0.61 and the strip along the spine edge placed at 60.5%, over its limit, while
-# the repair below sizes only what misses.
-global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+# rose to 0.61 and the strip along the spine edge placed at 60.5%, over its limit. The
+# cells then fill the regions to 59.3% on average against their 60% limit, so placement
+# spreads twice, to an overflow of 0.05 and, after the buffers of the repair, to a target
+# just under the limit. Setup is repaired once the tree gives real clock arrivals, since
+# at placement the repair sized 13,010 cells, mostly on paths that met.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0 -overflow 0.05
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+global_placement -incremental -density 0.595 -keep_resize_below_overflow 0
+estimate_parasitics -placement
 detailed_placement
 improve_placement
 

@@ -64,7 +64,11 @@ set unscanned {*reset_sync*}
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_max_skew 30
+# The tree builder spends skew up to its bound. At 30 ps it gave column 2 a buffer level
+# more than the others, which came 15 ps late on extracted wires, beyond what the slice
+# balance can take back, and port skew reached 35.1 ps. At 15 ps the global route
+# overflowed on 7 edges.
+set clock_max_skew 20
 set slice_balance_limit 30
 # Slice balance. The slice's registers at its ports span about 35 ps of clock arrival,
 # and the top's registers at them about 25 ps, so the pairs across the ports stay within
