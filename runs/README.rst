@@ -522,12 +522,12 @@ otherwise. The records beside this file give the cause and the fix.
    * - rt-33
      - 48a4419 (0d8d511 with the changes of rt-31 and the fill credit station in the far miss station's box)
      - both
-     - GDS, every own layout check; kept
+     - GDS, every own layout check; its slice failed the floorplan check
      - slice +14.9, top +134.5 (flow)
      - 0
      - flat +16.9 at SS, +4.9 at FF
      - not read
-     - see release 1.7
+     - not read
      - largest pair 19.0 ps at SS, 18.9 ps at FF; tightest budget margin +20.4 ps
    * - rt-34
      - 0d8d511 with the changes of rt-31 and the credit station in its own box
@@ -539,6 +539,66 @@ otherwise. The records beside this file give the cause and the fix.
      - not read
      - not read
      - walk_done of u_slice_6 -15.6 ps and an interaction hold budget -2.2 ps
+   * - pl-11 to pl-17
+     - c562715 with no setup repair at placement, and spreading settings
+     - slice, 5 contexts
+     - placement; not kept
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - placed 51.9%; one region of the floorplan check at 60.0% to 60.3%, over
+   * - pl-18
+     - c562715 with no setup repair at placement, overflow 0.05, and a second spread at 0.595
+     - slice, 5 contexts
+     - placement
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - placed 51.9%; regions 59.8%, 60.0%, 59.3%, 58.1% by the floorplan check
+   * - rt-35
+     - c562715 with pl-18, 8 threads
+     - both
+     - GDS, every own layout check; not kept
+     - slice +15.5, top +142.2 (flow)
+     - 0
+     - not read
+     - not read
+     - not read
+     - column 2 15 ps late on extracted wires; largest pair 35.1 ps at SS
+   * - rt-36
+     - as rt-35, top tree skew bound 15 ps
+     - top
+     - stopped at global route
+     - -117.3 (global route)
+     - -1,405
+     - -4.4 (global route)
+     - 7 edges over the adjusted capacity
+     - not run
+     - 
+   * - rt-37
+     - as rt-35, no skew on purpose in the top tree
+     - top
+     - GDS, port skew, budget and flat timing; not kept
+     - as rt-35
+     - 0
+     - not read
+     - not read
+     - not read
+     - largest pair 35.1 ps at SS
+   * - rt-38
+     - c562715 with pl-18 and the top tree bound to 20 ps, 8 threads (commit of the release 1.7 run)
+     - both
+     - GDS, every own layout check; kept
+     - slice +15.5, top +96.8 (flow)
+     - 0
+     - flat +26.0 at SS, +3.2 at FF
+     - see release 1.7
+     - see release 1.7
+     - largest pair 23.4 ps at SS, 19.5 ps at FF; tightest budget margin +12.0 ps (hold)
 
 Runs rt-10 to rt-17 give the flow's own timing on extracted wires at 6_final, rt-18 and rt-19 the figures that the repair on extracted wires kept,
 not the sign-off command's, and rt-20 the sign-off command's. The hold column at placement is with ideal clocks and says little. The routed
@@ -554,7 +614,7 @@ slice ports (rt-21, rt-22) in port_skew_gates.rst, the far miss station's
 region (rt-23 to rt-25) in miss_station.rst, the regions tried for the
 status and walk-done stations (rt-26 to rt-28) in spine_stations.rst, the
 workload and the count of contexts (wl-1 to wl-4, pl-8 to pl-10) in contexts.rst, the
-layout of the five-context slice (rt-29 to rt-34) in five_contexts_layout.rst, the two top
+layout of the five-context slice (rt-29 to rt-38, pl-11 to pl-18) in five_contexts_layout.rst, the two top
 faults in top_faults.rst, the
 top's routing reserve (rt-17, rt-18) in slice_congestion.rst, the trials against the slice's utilization figure (pl-6,
 pl-7) in utilization.rst, the own checks on their settled rules
