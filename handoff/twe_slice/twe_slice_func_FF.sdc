@@ -82,11 +82,11 @@ set port_budget(scan_out) {output {scan_out[*]} func {920 0} shift {5000 0}}
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at g_opening[0].distance[17]$_DFF_P_/CLK: 130.121 ps early, 153.703 ps late
+#   core_clk at g_opening[8].distance[27]$_DFF_P_/CLK: 121.042 ps early, 142.706 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 130.121
-set core_late 153.703
+set core_early 121.042
+set core_late 142.706
 foreach group [lsort [array names port_budget]] {
   set setting $port_budget($group)
   lassign [dict get $setting $port_budget_mode] maximum minimum

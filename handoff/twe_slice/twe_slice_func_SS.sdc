@@ -82,11 +82,11 @@ set port_budget(scan_out) {output {scan_out[*]} func {920 0} shift {5000 0}}
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_bank_1.key_word[51]$_DFF_P_/CLK: 226.653 ps early, 268.639 ps late
+#   core_clk at u_scheduler.g_context[3].u_context.reach[2]$_DFF_P_/CLK: 211.124 ps early, 249.147 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 226.653
-set core_late 268.639
+set core_early 211.124
+set core_late 249.147
 foreach group [lsort [array names port_budget]] {
   set setting $port_budget($group)
   lassign [dict get $setting $port_budget_mode] maximum minimum

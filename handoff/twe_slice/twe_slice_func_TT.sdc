@@ -82,11 +82,11 @@ set port_budget(scan_out) {output {scan_out[*]} func {920 0} shift {5000 0}}
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_scheduler.g_context[4].u_context.reach[7]$_DFF_P_/CLK: 164.240 ps early, 194.359 ps late
+#   core_clk at u_interaction_queue.g_slot[1].record[119]$_DFF_P_/CLK: 152.642 ps early, 180.504 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 164.240
-set core_late 194.359
+set core_early 152.642
+set core_late 180.504
 foreach group [lsort [array names port_budget]] {
   set setting $port_budget($group)
   lassign [dict get $setting $port_budget_mode] maximum minimum

@@ -82,11 +82,11 @@ set port_budget(scan_out) {output {scan_out[*]} func {920 0} shift {5000 0}}
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_bank_1.address_key[14]$_DFF_P_/CLK: 134.422 ps early, 154.812 ps late
+#   core_clk at u_bank_1.memory_key[5]$_DFF_P_/CLK: 126.686 ps early, 147.937 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 134.422
-set core_late 154.812
+set core_early 126.686
+set core_late 147.937
 foreach group [lsort [array names port_budget]] {
   set setting $port_budget($group)
   lassign [dict get $setting $port_budget_mode] maximum minimum

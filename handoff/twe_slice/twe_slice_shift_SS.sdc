@@ -82,11 +82,11 @@ set port_budget(scan_out) {output {scan_out[*]} func {920 0} shift {5000 0}}
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_scheduler.parent_word[29]$_DFF_P_/CLK: 225.879 ps early, 267.920 ps late
+#   core_clk at u_bank_2.address_key[33]$_DFF_P_/CLK: 214.439 ps early, 253.912 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 225.879
-set core_late 267.920
+set core_early 214.439
+set core_late 253.912
 foreach group [lsort [array names port_budget]] {
   set setting $port_budget($group)
   lassign [dict get $setting $port_budget_mode] maximum minimum

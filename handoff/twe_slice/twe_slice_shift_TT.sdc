@@ -82,11 +82,11 @@ set port_budget(scan_out) {output {scan_out[*]} func {920 0} shift {5000 0}}
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_bank_0.address_context[2]$_DFF_P_/CLK: 166.680 ps early, 195.433 ps late
+#   core_clk at u_scheduler.write_address[5]$_DFF_P_/CLK: 158.077 ps early, 185.182 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 166.680
-set core_late 195.433
+set core_early 158.077
+set core_late 185.182
 foreach group [lsort [array names port_budget]] {
   set setting $port_budget($group)
   lassign [dict get $setting $port_budget_mode] maximum minimum

@@ -40,15 +40,15 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_lane_output_1.u_queue.g_entry[2].entry_data[73]$_DFF_P_/CLK: 262.614 ps early, 303.880 ps late
-#   cfg_clk at u_register_port.reg_rdata[29]$_DFFE_PP_/CLK: 43.360 ps early, 50.343 ps late
+#   core_clk at u_merge_3.g_queue[0].u_queue.g_entry[0].entry_data[60]$_DFF_P_/CLK: 241.211 ps early, 278.992 ps late
+#   cfg_clk at u_register_port.core_write_data[28]$_DFFE_PP_/CLK: 47.332 ps early, 54.517 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 262.614
-set core_late 303.880
+set core_early 241.211
+set core_late 278.992
 set cfg {-clock cfg_clk}
-set cfg_early 43.360
-set cfg_late 50.343
+set cfg_early 47.332
+set cfg_late 54.517
 
 # The minimum port delays are 0. The layout flow's hold repair alone sets
 # ::flow_port_min_delay below 0, as a margin of its own (the top's flow settings say why);

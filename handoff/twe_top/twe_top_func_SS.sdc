@@ -40,15 +40,15 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_merge_3.g_queue[1].u_queue.g_entry[2].entry_data[129]$_DFF_P_/CLK: 428.857 ps early, 502.352 ps late
-#   cfg_clk at u_register_port.reg_rdata[29]$_DFFE_PP_/CLK: 75.446 ps early, 88.626 ps late
+#   core_clk at u_lane_output_0.out_data[92]$_DFF_P_/CLK: 392.387 ps early, 453.960 ps late
+#   cfg_clk at u_register_port.core_write_data[7]$_DFFE_PP_/CLK: 84.086 ps early, 97.604 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 428.857
-set core_late 502.352
+set core_early 392.387
+set core_late 453.960
 set cfg {-clock cfg_clk}
-set cfg_early 75.446
-set cfg_late 88.626
+set cfg_early 84.086
+set cfg_late 97.604
 
 # The minimum port delays are 0. The layout flow's hold repair alone sets
 # ::flow_port_min_delay below 0, as a margin of its own (the top's flow settings say why);

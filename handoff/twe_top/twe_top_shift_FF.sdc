@@ -41,15 +41,15 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_coalescer.entry_mask[10][7]$_DFFE_PP_/CLK: 267.211 ps early, 306.335 ps late
-#   cfg_clk at u_register_port.reg_rdata[29]$_DFFE_PP_/CLK: 43.360 ps early, 50.343 ps late
+#   core_clk at u_register_file.g_slice_count[3].u_interactions.low[7]$_DFFE_PP_/CLK: 246.418 ps early, 282.596 ps late
+#   cfg_clk at u_register_port.core_write_data[28]$_DFFE_PP_/CLK: 47.332 ps early, 54.517 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 267.211
-set core_late 306.335
+set core_early 246.418
+set core_late 282.596
 set cfg {-clock cfg_clk}
-set cfg_early 43.360
-set cfg_late 50.343
+set cfg_early 47.332
+set cfg_late 54.517
 
 # The minimum port delays are 0. The layout flow's hold repair alone sets
 # ::flow_port_min_delay below 0, as a margin of its own (the top's flow settings say why);

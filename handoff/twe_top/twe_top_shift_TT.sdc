@@ -41,15 +41,15 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # its registers. Each max delay adds the late arrival and each min delay the
 # early one, inputs with a plus and outputs with a minus, so that every budget
 # still counts from the clock at the port registers.
-#   core_clk at u_coalescer.entry_mask[8][6]$_DFFE_PP_/CLK: 325.528 ps early, 375.780 ps late
-#   cfg_clk at u_register_port.core_address[3]$_DFFE_PP_/CLK: 54.618 ps early, 64.108 ps late
+#   core_clk at u_reset_distribution.stage[0]$_DFF_P_/CLK: 299.436 ps early, 341.746 ps late
+#   cfg_clk at u_register_port.reg_rdata[26]$_DFFE_PP_/CLK: 60.508 ps early, 69.942 ps late
 set_propagated_clock [all_clocks]
 set core {-clock core_clk}
-set core_early 325.528
-set core_late 375.780
+set core_early 299.436
+set core_late 341.746
 set cfg {-clock cfg_clk}
-set cfg_early 54.618
-set cfg_late 64.108
+set cfg_early 60.508
+set cfg_late 69.942
 
 # The minimum port delays are 0. The layout flow's hold repair alone sets
 # ::flow_port_min_delay below 0, as a margin of its own (the top's flow settings say why);
