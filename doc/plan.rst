@@ -1052,9 +1052,10 @@ about 100 ps early at SS. Up to run rt-20 the slices' ``miss_valid`` and
 ``interaction_valid`` drove the enables of the top's queue and station gates,
 and those 52 pairs reached 117.3 ps at SS and 65.7 ps at FF. Since rt-22 they
 end on registers only (see Scan and clock gating), and no pair at the slice
-ports ends on a gate. The slice's tree is built with a skew bound of 15 ps,
-since the tree builder spends skew on setup up to its bound, and at 30 ps it
-clocked some port registers of the five-context slice 20 ps late. Register
+ports ends on a gate. The slice's tree is built with a skew bound of 15 ps
+and the top's with 20 ps, since the tree builder spends skew up to its bound.
+At 30 ps it clocked some port registers of the five-context slice 20 ps late,
+and at the top a whole column of slices 15 ps late. Register
 pairs span about -17 to +21 ps across a slice balanced on its mean
 (u_slice_0 in trial rt-15), so they keep only a few picoseconds for the spread
 of the top's registers and the balance between the levels. On rt-19 the top's
