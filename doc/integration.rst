@@ -13,10 +13,10 @@ the four force pipelines at its east edge. The ports, records and registers are
 specified in the interface specification, and the floorplan, clocking and
 budgets in the plan.
 
-Every figure on this page comes from the closing layouts of run rt-25 (commit
-1e212c8, rebuilt byte for byte by the release 1.5 run), unless the text names
-another run. The slice's layout is that of run rt-13. The slice is 160 x 130 um, the outline frozen in the limits, and the top
-761.184 x 311.580 um.
+Every figure on this page comes from the closing layouts of both levels in run
+rt-38 (commit 8d26137, rebuilt by the release 1.7 run), unless the text names
+another run. The slice is 160 x 130 um, the outline frozen in the limits, and
+the top 761.184 x 311.580 um.
 
 Hand-off views
 --------------
@@ -133,7 +133,8 @@ outputs, which is how the timer treats a reference register. The mode file and
 the common file are joined into one file per mode and corner, which also sets
 the clocks as propagated. The generator then times the block again under the
 delivered file and fails if any port's setup or hold slack moves by more than
-0.005 ps. On the closing layouts the largest difference was 0.001 ps (make handoff, 1e212c8).
+0.005 ps. On the closing layouts the largest difference was 0.001 ps (make
+handoff, 8d26137).
 
 .. list-table:: Clock arrivals written into the delivered ``func`` constraints
    :header-rows: 1
@@ -144,20 +145,20 @@ delivered file and fails if any port's setup or hold slack moves by more than
      - TT (early, late)
      - FF (early, late)
    * - twe_top, core_clk
-     - 389.7 ps, 454.1 ps
-     - 293.4 ps, 340.7 ps
-     - 241.5 ps, 276.8 ps
+     - 392.4 ps, 454.0 ps
+     - 296.6 ps, 340.3 ps
+     - 241.2 ps, 279.0 ps
    * - twe_top, cfg_clk
-     - 95.4 ps, 112.8 ps
-     - 73.0 ps, 85.5 ps
-     - 60.7 ps, 70.7 ps
+     - 84.1 ps, 97.6 ps
+     - 60.5 ps, 69.9 ps
+     - 47.3 ps, 54.5 ps
    * - twe_slice, core_clk
-     - 210.2 ps, 249.3 ps
-     - 153.5 ps, 178.2 ps
-     - 120.8 ps, 141.3 ps
+     - 211.1 ps, 249.1 ps
+     - 152.6 ps, 180.5 ps
+     - 121.0 ps, 142.7 ps
 
 In ``shift`` the registers that count differ a little, and the figures move by
-up to 6.4 ps. Note that the arrivals follow the layout, so the delivered files
+up to 5.6 ps. Note that the arrivals follow the layout, so the delivered files
 must be regenerated whenever either level is routed again.
 
 Pins
@@ -186,32 +187,31 @@ the centres of their shapes, in um from the die's lower left corner.
    * - east
      - 648
      - M4
-     - y = 110.556 to 200.316
+     - y = 110.556 to 200.412
      - Lane 3 in the north to lane 0 in the south.
    * - south
      - 25
      - M5
-     - x = 397.356 to 399.660
+     - x = 397.404 to 399.708
      - West to east: ``core_clk``, ``core_rst_n``, ``scan_en``,
        ``test_mode`` and ``scan_in[0]`` to ``scan_in[20]``.
    * - north
      - 21
      - M5
-     - x = 397.548 to 399.468
+     - x = 397.596 to 399.516
      - ``scan_out[0]`` to ``scan_out[20]``.
 
 The south and north pins lie in the middle channel, between columns 1 and 2.
 The pin generator fails if a pin lies on an edge that the floorplan does not
 give its group, so the files also confirm each pin's side.
 
-The slice has all 645 signal pins on M5 along its spine edge, which is the
-north edge as drawn (R0). The slice's pin map gives each pin once, from west
+The slice has all 645 signal pins on M3 and M5 along its spine edge, which is
+the north edge as drawn (R0). The slice's pin map gives each pin once, from west
 to east, for all eight instances. MX mirrors the slice about its horizontal
 axis, so x is unchanged, y becomes 130 um less y, and the pins move to the
 south edge. Both rows therefore present the same order from west to east. For
-example, ``scan_en`` is at (9.612, 129.958) in R0 and at (9.612, 0.042) in MX.
-The slice's pin plan is being reworked, and the map is read from the slice's
-abstract, so it follows the next routed slice.
+example, ``scan_en`` is at (11.100, 129.958) in R0 and at (11.100, 0.042) in
+MX. The map is read from the slice's abstract, so it follows the routed slice.
 
 Clocks and resets
 -----------------
@@ -229,7 +229,7 @@ Clocks and resets
      - core clock, the spine and all eight slices
      - 850 MHz
      - 100 MHz
-     - south, x = 397.356
+     - south, x = 397.404
    * - ``cfg_clk``
      - register port only, asynchronous to core_clk
      - 200 MHz
@@ -247,17 +247,18 @@ Clocks and resets
      - west, beside cfg_clk
 
 The top's tree brings core_clk to the slices' clock pins earlier than to its
-own registers, by the slice's mean insertion delay (208.0 ps at SS with an
+own registers, by the slice's mean insertion delay (205.9 ps at SS with an
 ideal clock edge, more at the pin's real transition), so the port registers on
 both sides of a slice boundary are clocked together. A top that holds the
 slice must balance it by that mean, which the clock file beside each timing
-view gives, and not by the view's clock tree paths: their midpoint is 19.9 ps
-lower at SS and 9.9 ps lower at FF, because the slice's SRAMs are clocked
+view gives, and not by the view's clock tree paths: their midpoint is 8.7 ps
+lower at SS and 3.9 ps lower at FF, because the slice's SRAMs are clocked
 ahead of its registers. Our flow stops when a slice's registers are more than
 30 ps from the mean of the top registers at its ports. On the closing layout
-they are 1.6 ps before to 3.6 ps after the middle of the top's port register
+they are 1.4 ps before to 3.3 ps after the middle of the top's port register
 arrivals at SS, measured on extracted wires, and the top's registers at each
-slice's ports span 14.3 to 20.9 ps (run rt-25, run record Far miss station placed by region).
+slice's ports span 21.3 to 26.5 ps (run rt-38, run record Layout of the
+five-context slice and the mended top).
 
 The resets follow these rules:
 
@@ -299,18 +300,18 @@ except the two reset synchronizers are on a chain.
    * - 4c + i (c = 0 to 3, i = 0 to 3)
      - core_clk
      - chain i of slice 2c, then chain i of slice 2c + 1
-     - 4,264 to 4,266
+     - 4,458 each
    * - 16 to 19
      - core_clk
      - the top's core_clk flops
-     - 3,468 each
+     - 3,475 or 3,476
    * - 20
      - cfg_clk
      - the top's cfg_clk flops
      - 84
 
-Each slice chain holds 2,132 or 2,133 flops. The lengths were traced from the
-final netlists by ``make scan-shift`` (commit 41db3fa), which also shifted a
+Each slice chain holds 2,229 flops. The lengths were traced from the final
+netlists by ``make scan-shift`` (commit 8d26137), which also shifted a
 pattern through every chain. Chain n enters at ``scan_in[n]`` and leaves at
 ``scan_out[n]``. Every flop shifts on the rising edge of its clock.
 
@@ -350,22 +351,22 @@ map and have the IR drop run again.
      - VDD
      - VSS
      - Limit
-   * - Slice grid (release 1.5 run)
-     - 0.28%
-     - 0.28%
+   * - Slice grid (release 1.7 run)
+     - IRxx
+     - IRxx
      - 0.5%
-   * - Top grid with slices as loads (release 1.5 run)
-     - 2.09% (14.7 mV)
-     - 2.23% (15.6 mV)
+   * - Top grid with slices as loads (release 1.7 run)
+     - IRxx
+     - IRxx
      - 2.5%
    * - Both levels added
-     - 2.38%
-     - 2.51%
+     - IRxx
+     - IRxx
      - 3%
 
-The top draws 627.0 mW in the workload at TT (release 1.5 run). Each slice draws
-76.8 mW, 71.1 mW of it in its SRAMs. These figures rest on the SRAMs'
-assumed power and are estimates.
+The top draws POWERxx mW in the workload at TT (release 1.7 run). Each slice
+draws POWERxx mW, POWERxx mW of it in its SRAMs. These figures rest on the
+SRAMs' assumed power and are estimates.
 
 Corners and derates
 -------------------
@@ -395,14 +396,8 @@ delivered constraints carry all of these.
 Limitations and open items
 --------------------------
 
-* The design is not signed off. In the release 1.5 run every check of the
-  sign-off command that judges a layout passed at both levels, but the run
-  ended OPEN at both, because the own utilization check misses (next item) and
-  its fault entry then leaves the slice's faults check open, on which the
-  top's levels check does not pass (runs/release-1.5.rst).
-* The placed slice fills 50.5% of its core outside the SRAMs against 52%
-  within a point, on the frozen 160 x 130 um outline. Three flows were
-  measured against the figure, and none reached it (runs/utilization.rst).
+* The sign-off state of both levels is given in the README and in the run
+  record Release 1.7 run. RELEASE17 STATE
 * Every port delay of the top counts from one reference register near the
   clock's mean arrival, and a timer that loads one corner at a time can pick a
   different register from one that loads several. On the same layout that
@@ -410,13 +405,19 @@ Limitations and open items
   hold margin), so the flow repairs the ports' hold 10 ps beyond their minimum
   delays. A chip timer that picks the reference otherwise may read the port
   hold figures a few picoseconds apart from ours.
-* The status station is placed freely in the spine. Its register for
-  ``status_ready`` of ``u_slice_7`` sits about 510 um from that pin, and the
-  path takes 750 ps of the 780 ps budget at SS, the tightest setup margin on
-  the top's side (runs/miss_station.rst). Regions for the status and walk-done
-  stations fixed their own paths in trials, but the tightest margin then moved
-  to other slice ports, down to +22 ps, because the top's flow does not time
-  the slice pins against the budget (runs/spine_stations.rst).
+* The status station is placed freely in the spine. Its registers for
+  ``status_ready`` of ``u_slice_6`` and ``u_slice_7`` sit about 440 um from
+  those pins, and the paths take up to 649 ps of the 780 ps budget at SS
+  (+131.5 ps), so they are not the tightest on the top's side. The tightest
+  setup margin is +26.4 ps, for ``scan_in`` of ``u_slice_6``, which the top's
+  ``scan_in[15]`` pin feeds with no register between them, and the tightest
+  hold margins are +12.0 ps at SS (``interaction`` of ``u_slice_2`` and
+  ``u_slice_3``) and +13.7 ps at FF (``interaction_credit`` of ``u_slice_7``),
+  in the run record Layout of the five-context slice and the mended top.
+  Regions for the status and walk-done stations fixed their own paths in
+  trials, but the tightest margin then moved to other slice ports, down to
+  +22 ps, because the top's flow does not time the slice pins against the
+  budget (runs/spine_stations.rst).
 * The SRAMs are the kit's example memories, with typical-only timing, no
   layout and assumed power. Every timing, power and IR figure that rests on
   them is an estimate, and the GDS holds them as black boxes.
