@@ -400,7 +400,7 @@ Limitations and open items
   record Release 1.7 run. RELEASE17 STATE
 * Every port delay of the top counts from one reference register near the
   clock's mean arrival, and a timer that loads one corner at a time can pick a
-  different register from one that loads several. On the same layout that
+  different register from one that loads several. On one layout (rt-18) that
   moved the top's worst input hold at FF by 6.9 ps (runs/hold_cause.rst, Port
   hold margin), so the flow repairs the ports' hold 10 ps beyond their minimum
   delays. A chip timer that picks the reference otherwise may read the port
