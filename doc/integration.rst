@@ -352,20 +352,20 @@ map and have the IR drop run again.
      - VSS
      - Limit
    * - Slice grid (release 1.7 run)
-     - IRxx
-     - IRxx
+     - 0.28%
+     - 0.28%
      - 0.5%
    * - Top grid with slices as loads (release 1.7 run)
-     - IRxx
-     - IRxx
+     - 2.10% (14.7 mV)
+     - 2.24% (15.7 mV)
      - 2.5%
    * - Both levels added
-     - IRxx
-     - IRxx
+     - 2.39%
+     - 2.52%
      - 3%
 
-The top draws POWERxx mW in the workload at TT (release 1.7 run). Each slice
-draws POWERxx mW, POWERxx mW of it in its SRAMs. These figures rest on the
+The top draws 630.2 mW in the workload at TT (release 1.7 run). Each slice
+draws 77.2 mW, 71.1 mW of it in its SRAMs. These figures rest on the
 SRAMs' assumed power and are estimates.
 
 Corners and derates
@@ -397,7 +397,13 @@ Limitations and open items
 --------------------------
 
 * The sign-off state of both levels is given in the README and in the run
-  record Release 1.7 run. RELEASE17 STATE
+  record Release 1.7 run. In that run both levels ended SIGNOFF PASS and
+  every own check passed.
+* Some margins of the release layout are thin. Hold at FF is +1.8 ps in the
+  slice and +1.9 ps at the top, the largest register pair across the slice
+  ports is 23.4 ps at SS against 25 ps, and the slice's key gap places at
+  60.0% against the 60% region limit, so any growth of the slice fails the
+  floorplan check.
 * Every port delay of the top counts from one reference register near the
   clock's mean arrival, and a timer that loads one corner at a time can pick a
   different register from one that loads several. On one layout (rt-18) that

@@ -622,4 +622,4 @@ in own_checks.rst, the scan shift with the layouts' delays (sd-1) in
 scan_shift_delays.rst, the traffic weighting of the floorplan in
 floorplan_traffic.rst, and the release runs in release-1.0.rst,
 release-1.1.rst, release-1.2.rst, release-1.3.rst, release-1.4.rst,
-release-1.5.rst and release-1.6.rst.
+release-1.5.rst, release-1.6.rst and release-1.7.rst.
