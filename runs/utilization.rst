@@ -55,3 +55,12 @@ spare cells or upsizing without a timing reason, which the specification
 rules out as logic added to reach a size. The miss stays in the list of open
 items with its figure (50.5%), and with it the slice's fault check, the top's
 levels check and the IR split, which read the result of the check.
+
+At five contexts
+----------------
+
+The fifth walk context, which the workload run asks for, adds about 1,000
+cells to the slice. With setup left to the repair after the tree and the
+cells spread twice, the slice now places at 51.9% (6,140 um2) on the same
+outline, within the band, and the check passes (runs pl-18 and rt-38, record
+Layout of the five-context slice and the mended top; release 1.7 run).
