@@ -140,7 +140,8 @@ The survivors of the mutant runs are slice mutants 16 and 98 and top mutant
 sign-off command within its time.
 
 CI (``.ci/run`` on a clean clone with an empty home folder) passed 16 of 16
-steps in 18 min 44 s at 662b319. Its slice equivalence step had ended without
+steps in 18 min 44 s at 662b319, and again at 2b24168, which holds this
+record, in 17 min 1 s. Its slice equivalence step had ended without
 an answer at a38ac1b (15 of 16), until the job took the RTL's unknowns as
 don't-cares (commit 21c291f, tools notes). The commits after a38ac1b change
 documents, records and that job alone.
