@@ -368,7 +368,7 @@ registers are ignored.
    * - 0x002
      - CONTEXTS
      - RO
-     - 4
+     - 5
      - walk contexts per slice
    * - 0x003
      - ERRORS

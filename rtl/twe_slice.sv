@@ -1,4 +1,4 @@
-// Walk slice: eight walk contexts, a four-bank cell cache, the opening test and the
+// Walk slice: CONTEXTS walk contexts, a four-bank cell cache, the opening test and the
 // parked-walk match, hardened once and placed eight times. Every port is registered here.
 module twe_slice
   import twe_pkg::*;

@@ -43,9 +43,10 @@ syntheses: the first with 8-entry queues at medium effort, the second with
      - 4046
 
 Above 5 contexts the four lanes bind, as the plan's throughput budget says.
-Four contexts is the fewest that reaches 4,000 and the nearest to the planned
-size, so CONTEXTS is 4. The margin is 1.2%, so any change that lengthens the
-per-context loop must be measured again, and 5 contexts is the fallback.
+Four contexts was the fewest that reached 4,000 and the nearest to the planned
+size, so CONTEXTS was set to 4 at that point. The margin was 1.2%, so any change
+that lengthened the per-context loop had to be measured again, with 5 contexts
+as the fallback. The workload runs below did so and moved CONTEXTS to 5.
 
 The slice stays well above the plan's 24,000 cells. Its registers (8,529) are
 the contexts, the five-entry hit queue, the test pipeline and the port
