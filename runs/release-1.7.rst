@@ -144,4 +144,6 @@ steps in 18 min 44 s at 662b319, and again at 2b24168, which holds this
 record, in 17 min 1 s. Its slice equivalence step had ended without
 an answer at a38ac1b (15 of 16), until the job took the RTL's unknowns as
 don't-cares (commit 21c291f, tools notes). The commits after a38ac1b change
-documents, records and that job alone.
+documents, records, that job and one comment: 1aa33df gives the register map's
+CONTEXTS row its value 5 and rewrites the slice's header comment, which gave a
+count of eight contexts. CI passed 16 of 16 at 1aa33df in 19 min 15 s.
